@@ -1,0 +1,2 @@
+# settings of laypnr's own, sourced by the flow after its setup
+set_effort normal

@@ -1,0 +1,136 @@
+# ftdmx implementation flow
+
+DESIGN = ftdmx
+DESIGN_JSON ?= design.json
+BUILD ?= build/$(DESIGN)
+LANES ?= 4
+
+# floorplan candidate (bands or columns) and outline (A or B)
+CANDIDATE ?= bands
+REV ?= A
+
+include tools/tools.mk
+include flow/platform.mk
+include flow/floorplan.mk
+include flow/scan.mk
+include flow/place.mk
+
+SHELL = /bin/bash
+TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+
+VIEWS = $(BUILD)/views
+SRAM_LIBS = $(foreach m,$(SRAM_MACROS),$(VIEWS)/$(m)_TT_1p8V_25C.lib)
+SRAM_LEFS = $(foreach m,$(SRAM_MACROS),$(VIEWS)/$(m).lef)
+STAGE = $(BUILD)/$(CANDIDATE)_$(REV)
+
+SIGNOFF_CONFIG ?= signoff/ftdmx.toml
+
+export THREADS TOP LANES TECH_LEF SC_LEF SLOW_LIB FAST_LIB SRAM_MACROS
+export DONT_USE_CELLS := $(strip $(DONT_USE_CELLS))
+
+.PHONY: all views synth floorplan place early check-floorplan check-floorplan-bad pictures cts route gds clean FORCE
+all: place
+
+# content stamps: a stamp is rewritten only when the hash of its inputs changes, so stages
+# rerun on changed content and not on changed dates
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# run-time views: SRAM Liberty without the 0.04 ns pin slew limit, LEF with gate area on inputs
+LIB_FILTER = /max_transition *: *0\.04 *;/d
+LEF_FILTER = s/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/
+
+$(VIEWS)/views.sha: FORCE
+	$(call stamp,$(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_TT_1p8V_25C.lib $(SRAM_DIR)/lef/$(m).lef),$(LIB_FILTER) $(LEF_FILTER))
+
+$(VIEWS)/%_TT_1p8V_25C.lib: $(VIEWS)/views.sha
+	sed '$(LIB_FILTER)' $(SRAM_DIR)/lib/$*_TT_1p8V_25C.lib > $@
+
+$(VIEWS)/%.lef: $(VIEWS)/views.sha
+	sed '$(LEF_FILTER)' $(SRAM_DIR)/lef/$*.lef > $@
+
+views: $(SRAM_LIBS) $(SRAM_LEFS)
+
+# synthesis
+SYNTH_DIR = $(BUILD)/synth
+NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+
+$(SYNTH_DIR)/synth.sha: FORCE $(SRAM_LIBS)
+	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc $(SLOW_LIB) $(SRAM_LIBS) $(TECH_LEF),$(TOP) $(LANES) $(DONT_USE_CELLS))
+
+$(NETLIST): $(SYNTH_DIR)/synth.sha
+	@mkdir -p $(SYNTH_DIR)/reports
+	SYNTH_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" RTL_FILES="$(RTL_FILES)" SDC=constraints/func.sdc \
+	SYNTH_REPORTS=$(SYNTH_DIR)/reports NETLIST=$@.tmp \
+	  /usr/bin/time -f 'synth: %e s, %M kB' $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@tail -1 $(SYNTH_DIR)/synth.log
+	mv $@.tmp $@
+
+synth: $(NETLIST)
+
+# layout stages: each writes a database for the next and a DEF for the open tools
+STAGE_DIR = $(BUILD)/$(CANDIDATE)_$(REV)
+FLOW_TCL = flow/setup.tcl flow/lib.tcl $(PNR_HOOKS)
+PNR_ENV = MACRO_LEFS="$(SRAM_LEFS)" MACRO_LIBS="$(SRAM_LIBS)" NETLIST=$(NETLIST) SDC=constraints/func.sdc \
+	STAGE_DIR=$(STAGE_DIR) CANDIDATE=$(CANDIDATE) REV=$(REV)
+export CANDIDATE REV
+
+define run_stage
+	@mkdir -p $(STAGE_DIR)
+	$(PNR_ENV) $(2) /usr/bin/time -f '$(1): %e s, %M kB' $(PNR_RUN) -log $(STAGE_DIR)/$(1).log flow/$(1).tcl \
+	  > /dev/null 2> $(STAGE_DIR)/$(1).time || { grep -E 'Error|ERROR' $(STAGE_DIR)/$(1).log | tail -5; tail -3 $(STAGE_DIR)/$(1).time; exit 1; }
+	@cat $(STAGE_DIR)/$(1).time
+endef
+
+FLOORPLAN_TCL = flow/floorplan.tcl flow/macros_$(CANDIDATE).tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+$(STAGE_DIR)/floorplan.sha: FORCE $(NETLIST) $(SRAM_LEFS)
+	$(call stamp,$(NETLIST) $(FLOW_TCL) $(FLOORPLAN_TCL) flow/floorplan.mk flow/platform.mk constraints/func.sdc $(SRAM_LEFS) $(SRAM_LIBS),$(CANDIDATE) $(REV) $(foreach v,$(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS),$(v)=$($(v))))
+
+$(STAGE_DIR)/floorplan.odb: $(STAGE_DIR)/floorplan.sha
+	$(call run_stage,floorplan)
+
+floorplan: $(STAGE_DIR)/floorplan.odb
+
+PLACE_TCL = flow/place.tcl flow/scan_stitch.tcl
+$(STAGE_DIR)/place.sha: FORCE $(STAGE_DIR)/floorplan.odb
+	$(call stamp,$(STAGE_DIR)/floorplan.odb $(FLOW_TCL) $(PLACE_TCL) flow/place.mk flow/scan.mk constraints/func.sdc,$(foreach v,$(PLACE_SETTINGS) $(SCAN_SETTINGS),$(v)=$($(v))))
+
+$(STAGE_DIR)/place.odb: $(STAGE_DIR)/place.sha
+	$(call run_stage,place,DB_IN=$(STAGE_DIR)/floorplan.odb)
+
+place: $(STAGE_DIR)/place.odb
+
+# constraints and taps on the placed design
+early: $(STAGE_DIR)/place.odb
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --early $(STAGE_DIR)/place.def
+
+# floorplan and scan targets on the placed design
+CHECK_ARGS = --def $(STAGE_DIR)/place.def --lef $(TECH_LEF) --lef $(SC_LEF) $(foreach l,$(SRAM_LEFS),--lef $(l)) \
+	--settings flow/floorplan.mk --settings flow/scan.mk --settings flow/place.mk --netlist $(NETLIST) --rev $(REV)
+check-floorplan: $(STAGE_DIR)/place.odb
+	python3 scripts/check_floorplan.py $(CHECK_ARGS)
+
+# the check must fail on a floorplan that breaks its targets
+check-floorplan-bad: $(SRAM_LEFS)
+	! python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --lef $(TECH_LEF) --lef $(SC_LEF) \
+	  $(foreach l,$(SRAM_LEFS),--lef $(l)) --settings flow/floorplan.mk --settings flow/scan.mk --settings flow/place.mk \
+	  --netlist tests/cases/bad_floorplan.v --rev A
+
+# pictures
+PICTURES = $(STAGE_DIR)/floorplan.png $(STAGE_DIR)/place.png
+$(STAGE_DIR)/%.png: $(STAGE_DIR)/%.odb flow/draw.tcl
+	MACRO_LEFS="$(SRAM_LEFS)" DEF_IN=$(STAGE_DIR)/$*.def IMAGE=$@ $(VIEWER_RUN) flow/draw.tcl > $(STAGE_DIR)/$*_picture.log 2>&1
+
+pictures: $(PICTURES)
+
+# later stages
+cts route gds views:
+	@echo "make $@: not written yet; the flow ends at placement" >&2; exit 1
+
+clean:
+	rm -rf $(BUILD)

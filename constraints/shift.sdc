@@ -1,0 +1,62 @@
+# ftdmx scan shift mode
+
+# clocks
+# One 25 MHz tester clock drives both clock pins, so the two clocks are in phase and timed together.
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+create_clock -name cfg_clk -period 40.0 [get_ports cfg_clk]
+
+set_clock_uncertainty -setup 0.29 [get_clocks {core_clk cfg_clk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {core_clk cfg_clk}]
+
+# test controls
+# Shift mode: every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+# Shift mode: test_mode holds both synchronized resets inactive.
+set_case_analysis 1 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {core_clk cfg_clk}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs -no_clocks]
+set_load 0.020 [all_outputs]
+
+# The SRAM views carry a 0.04 ns input slew limit that no cell meets; the flow reads copies
+# without it, and this bound holds the macro pins instead.
+set_max_transition 0.75 [current_design]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have a typical view only, so their arcs get twice the usual margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram_1kbyte_1rw1r_32x256_8}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram_1kbyte_1rw1r_32x256_8}]
+
+# port budgets, from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_ports [at_mean_arrival core_clk]
+set cfg_ports [at_mean_arrival cfg_clk]
+
+# core_clk side
+set core_inputs [get_ports {cnt_data[*] cnt_valid raw_in_data[*] raw_in_valid bin_ready gate_sweep_start gate_step scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_outputs [get_ports {cnt_ready raw_out_data[*] raw_out_valid bin_data[*] bin_valid bin_last scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core_ports -max 16.0 $core_inputs
+set_input_delay {*}$core_ports -min 0.0 $core_inputs
+set_output_delay {*}$core_ports -max 16.0 $core_outputs
+set_output_delay {*}$core_ports -min 0.0 $core_outputs
+
+# cfg_clk side: AXI4-Lite, interrupt and chain 15
+set cfg_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready scan_in[15]}]
+set cfg_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid irq scan_out[15]}]
+set_input_delay {*}$cfg_ports -max 16.0 $cfg_inputs
+set_input_delay {*}$cfg_ports -min 0.0 $cfg_inputs
+set_output_delay {*}$cfg_ports -max 16.0 $cfg_outputs
+set_output_delay {*}$cfg_ports -min 0.0 $cfg_outputs
+
+# resets
+# The reset pins stay asynchronous in shift; they reach only the synchronizers, whose outputs
+# test_mode overrides, so the bound and the missing hold check are as in functional mode.
+set_max_delay 9.615 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
+# Same reason: an asynchronous pin has no hold relation to either clock.
+set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

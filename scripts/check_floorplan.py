@@ -1,0 +1,370 @@
+#!/usr/bin/env python3
+"""Hold a placed ftdmx layout (DEF) and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import math
+import re
+import sys
+from collections import defaultdict
+
+SCAN_TWINS = {"df": "sdf", "edf": "sedf"}
+ORIENTS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
+PORT_SIDES = [
+    (r"^(cnt_|raw_in_)", "W"),
+    (r"^(bin_|raw_out_)", "E"),
+    (r"^(s_axi_|irq$|core_clk$|cfg_clk$|core_rst_n$|cfg_rst_n$|scan_|test_mode$)", "S"),
+    (r"^gate_", "N"),
+]
+
+
+def read_settings(paths):
+    settings = {}
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"^([A-Z_0-9]+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lef(paths):
+    """Macro sizes and pin rectangles, in microns."""
+    macros = {}
+    for path in paths:
+        name = pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name, pin = words[1], None
+                macros[name] = {"size": (0.0, 0.0), "pins": defaultdict(list), "block": False, "power": set()}
+            elif name is None:
+                continue
+            elif words[0] == "CLASS" and words[1] == "BLOCK":
+                macros[name]["block"] = True
+            elif words[0] == "SIZE":
+                macros[name]["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+            elif words[0] == "USE" and pin and words[1] in ("POWER", "GROUND"):
+                macros[name]["power"].add(pin)
+            elif words[0] == "RECT" and pin:
+                macros[name]["pins"][pin].append(tuple(float(value) for value in words[1:5]))
+            elif words[0] == "OBS":
+                pin = None
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    return macros
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "routed_layers": set()}
+    section = None
+    text = open(path).read()
+    design["dbu"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = tuple(float(value) / design["dbu"] for value in die.groups())
+    for row in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY \d+ STEP (\d+)", text, re.M):
+        x, y, count, step = (float(value) for value in row.groups())
+        design["rows"].append((x / design["dbu"], y / design["dbu"], (x + count * step) / design["dbu"]))
+    for block in re.split(r"\n(?=COMPONENTS|PINS|NETS|SPECIALNETS|END )", text):
+        section = block.split(None, 1)[0]
+        entries = block.split("\n    - ")[1:] if section in ("COMPONENTS", "PINS", "NETS") else []
+        for entry in entries:
+            entry = " ".join(entry.split())
+            if section == "COMPONENTS":
+                name, master = entry.split()[:2]
+                place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+                if place:
+                    x, y = (float(value) / design["dbu"] for value in place.groups()[:2])
+                    design["components"][name] = (master, x, y, place.group(3))
+            elif section == "PINS":
+                name = entry.split()[0]
+                layer = re.search(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+                place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+                if "USE POWER" in entry or "USE GROUND" in entry or not place:
+                    continue
+                x, y = (float(value) / design["dbu"] for value in place.groups())
+                design["pins"][name] = (layer.group(1) if layer else "", x, y)
+            elif section == "NETS":
+                name = entry.split()[0]
+                design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", entry.split(" + ")[0])
+                design["routed_layers"].update(re.findall(r"(?:ROUTED|NEW) (\w+)", entry))
+    return design
+
+
+def placed_rect(rect, size, orient, origin):
+    """A master rectangle in die coordinates for a DEF orientation."""
+    x1, y1, x2, y2 = rect
+    width, height = size
+    points = []
+    for x, y in ((x1, y1), (x2, y2)):
+        points.append({
+            "N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y),
+            "W": (height - y, x), "E": (y, width - x), "FW": (y, x), "FE": (height - y, width - x),
+        }[orient])
+    xs = [point[0] + origin[0] for point in points]
+    ys = [point[1] + origin[1] for point in points]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+def placed_size(size, orient):
+    return (size[1], size[0]) if orient in ("W", "E", "FW", "FE") else size
+
+
+def merge(spans, gap):
+    merged = []
+    for low, high in sorted(spans):
+        if merged and low <= merged[-1][1] + 2 * gap:
+            merged[-1][1] = max(merged[-1][1], high)
+        else:
+            merged.append([low, high])
+    return merged
+
+
+def halo_boxes(box, pin_rects, pin_halo, halo, gap=10.0):
+    x1, y1, x2, y2 = box
+    boxes = [(x1 - halo, y1 - halo, x2 + halo, y2 + halo)]
+    spans = defaultdict(list)
+    for px1, py1, px2, py2 in pin_rects:
+        side = min((py1 - y1, "S"), (y2 - py2, "N"), (px1 - x1, "W"), (x2 - px2, "E"))[1]
+        spans[side].append((px1, px2) if side in "SN" else (py1, py2))
+    for side, stretches in spans.items():
+        for low, high in merge(stretches, gap):
+            low, high = low - gap, high + gap
+            boxes.append({"S": (low, y1 - pin_halo, high, y1), "N": (low, y2, high, y2 + pin_halo),
+                          "W": (x1 - pin_halo, low, x1, high), "E": (x2, low, x2 + pin_halo, high)}[side])
+    return boxes
+
+
+def overlaps(a, b, margin=0.001):
+    return a[0] < b[2] - margin and b[0] < a[2] - margin and a[1] < b[3] - margin and b[1] < a[3] - margin
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def item(self, name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'}  {name:12} {detail}")
+        self.failed += not ok
+
+
+def netlist_area(path, lef):
+    area = 0.0
+    for master in re.findall(r"^\s*(sky130_fd_sc_hd__\w+)\s+\S+\s*\(", open(path).read(), re.M):
+        match = re.match(r"^(sky130_fd_sc_hd__)(e?df\w+?)(_\d+)$", master)
+        if match:
+            kind = match.group(2)
+            twin = match.group(1) + "s" + kind + match.group(3)
+            master = twin if twin in lef else master
+        width, height = lef[master]["size"]
+        area += width * height
+    return area
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--settings", action="append", required=True)
+    parser.add_argument("--netlist", required=True, help="synthesized netlist, before scan")
+    parser.add_argument("--rev", choices=("A", "B"), default="A")
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    lef = read_lef(args.lef)
+    design = read_def(args.def_file)
+    report = Report()
+    number = lambda key: float(settings[key])
+
+    rows = design["rows"]
+    core = (min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[2] for row in rows), max(row[1] for row in rows) + 2.72) if rows else design["die"]
+    margin_x, margin_y = number("CORE_MARGIN_X"), number("CORE_MARGIN_Y")
+    core = (margin_x, margin_y, design["die"][2] - margin_x, design["die"][3] - margin_y)
+    width, height = core[2] - core[0], core[3] - core[1]
+
+    macros = {name: entry for name, entry in design["components"].items() if lef.get(entry[0], {}).get("block")}
+    cells = {name: entry for name, entry in design["components"].items() if name not in macros}
+    macro_area = sum(lef[entry[0]]["size"][0] * lef[entry[0]]["size"][1] for entry in macros.values())
+
+    # utilization by the specification, and the rev B outline
+    cell_area = netlist_area(args.netlist, lef)
+    utilization = 100.0 * cell_area / (width * height - macro_area)
+    target = number("UTIL_A" if args.rev == "A" else "UTIL_B")
+    report.item("utilization", abs(utilization - target) <= 0.5,
+                f"{utilization:.1f}% of the core outside the macros, target {target:.0f}% (cells {cell_area:.0f} um2)")
+    core_area_b = macro_area + cell_area * 100.0 / number("UTIL_B")
+    height_b = height if args.rev == "B" else height - math.floor(
+        (width * height - core_area_b) / width / 2.72) * 2.72
+    top_b = core[1] + height_b
+    if args.rev == "A":
+        aspect = width / height
+        report.item("aspect", number("ASPECT_MIN") - 0.005 <= aspect <= number("ASPECT_MAX") + 0.005,
+                    f"{aspect:.3f}, allowed {settings['ASPECT_MIN']} to {settings['ASPECT_MAX']}")
+
+    # macros: inside the core and below the rev B outline, on the grid rule, read ports toward the core's middle
+    connected = defaultdict(set)
+    for connections in design["nets"].values():
+        for instance, pin in connections:
+            if instance in macros:
+                connected[instance].add(pin)
+    step, offset = number("MACRO_GRID"), number("MACRO_GRID_OFFSET")
+    halos = []
+    for name, (master, x, y, orient) in sorted(macros.items()):
+        size = placed_size(lef[master]["size"], orient)
+        box = (x, y, x + size[0], y + size[1])
+        inside = core[0] - 0.01 <= box[0] and box[2] <= core[2] + 0.01 and core[1] - 0.01 <= box[1] and box[3] <= top_b + 0.01
+        report.item("macro", inside, f"{name} {ORIENTS.get(orient, orient)} at ({x:.2f}, {y:.2f}) within the core below the rev B edge {top_b:.2f}")
+        phase = (box[3] - offset) / step
+        if orient in ("N", "S", "FN", "FS"):
+            report.item("macro grid", abs(phase - round(phase)) * step < 0.01,
+                        f"{name} top edge {box[3]:.2f} is {settings['MACRO_GRID_OFFSET']} above a multiple of {settings['MACRO_GRID']}")
+        read_pins = [placed_rect(rect, lef[master]["size"], orient, (x, y))
+                     for pin, rects in lef[master]["pins"].items() if pin.startswith("dout1") for rect in rects[:1]]
+        if read_pins:
+            centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            pins = (sum((r[0] + r[2]) / 2 for r in read_pins) / len(read_pins), sum((r[1] + r[3]) / 2 for r in read_pins) / len(read_pins))
+            middle = ((core[0] + core[2]) / 2, (core[1] + core[3]) / 2)
+            vertical = abs(centre[1] - middle[1]) > height / 4
+            horizontal = abs(centre[0] - middle[0]) > width / 8 and orient in ("W", "E", "FW", "FE")
+            if horizontal:
+                facing = (pins[0] - centre[0]) * (middle[0] - centre[0]) > 0
+            elif vertical:
+                facing = (pins[1] - centre[1]) * (middle[1] - centre[1]) > 0
+            else:
+                facing = True
+            report.item("orientation", facing, f"{name} {ORIENTS.get(orient, orient)}: read port faces the middle of the core")
+        pin_rects = [placed_rect(rect, lef[master]["size"], orient, (x, y))
+                     for pin, rects in lef[master]["pins"].items() if pin in connected[name] and pin not in lef[master]["power"]
+                     for rect in rects]
+        halos.extend(halo_boxes(box, pin_rects, number("HALO_PIN"), number("HALO")))
+
+    # keep-outs: no cell in a halo
+    inside_halo = []
+    for name, (master, x, y, orient) in cells.items():
+        size = placed_size(lef[master]["size"], orient)
+        box = (x, y, x + size[0], y + size[1])
+        if any(overlaps(box, halo) for halo in halos):
+            inside_halo.append(name)
+    report.item("halos", not inside_halo, f"{len(inside_halo)} cells in macro halos" + (f", first {inside_halo[0]}" if inside_halo else ""))
+
+    # pins: sides, feedthrough twins, north offsets, all but the north pins below the rev B outline
+    die = design["die"]
+    wrong = []
+    for name, (layer, x, y) in design["pins"].items():
+        side = min((x - die[0], "W"), (die[2] - x, "E"), (y - die[1], "S"), (die[3] - y, "N"))[1]
+        for pattern, expected in PORT_SIDES:
+            if re.search(pattern, name) and side != expected:
+                wrong.append(f"{name} on {side}")
+        if side != "N" and y > top_b:
+            wrong.append(f"{name} above the rev B outline")
+    report.item("pin sides", not wrong, f"{len(wrong)} misplaced" + (f", first {wrong[0]}" if wrong else ""))
+    twins = [name for name in design["pins"] if name.startswith("raw_in_")]
+    uneven = [name for name in twins if name.replace("raw_in_", "raw_out_") not in design["pins"]
+              or abs(design["pins"][name][2] - design["pins"][name.replace("raw_in_", "raw_out_")][2]) > 0.01]
+    report.item("feedthrough", bool(twins) and not uneven, f"{len(twins) - len(uneven)} of {len(twins)} raw bits leave at the height they enter")
+    offsets = [float(value) for value in settings["NORTH_PIN_OFFSETS"].split()]
+    for name, offset in zip(settings["NORTH_PINS"].split(), offsets):
+        place = design["pins"].get(name)
+        report.item("north pin", place is not None and abs(place[1] - offset) < 0.5,
+                    f"{name} at {place[1] if place else 'nowhere'}, offset {offset}")
+
+    # routing layers: signal pins and wires on met1 to met4
+    top = settings["SIGNAL_LAYERS"].split("-")[1]
+    allowed = {f"met{level}" for level in range(1, int(top[-1]) + 1)} | {"li1"}
+    high = sorted({layer for layer, x, y in design["pins"].values()} - allowed) + sorted(design["routed_layers"] - allowed)
+    report.item("layers", top == "met4" and not high, f"signals up to {top}" + (f", found {high}" if high else ""))
+
+    # scan chains: count, domains, lengths and ends
+    connections_of = defaultdict(dict)
+    pins_of_net = {}
+    for net, connections in design["nets"].items():
+        pins_of_net[net] = connections
+        for instance, pin in connections:
+            connections_of[instance][pin] = net
+
+    def driver(net):
+        for instance, pin in pins_of_net.get(net, []):
+            if instance == "PIN":
+                return instance, pin
+            if pin in ("Q", "GCLK", "X", "Y", "Q_N"):
+                return instance, pin
+        return None
+
+    def root(net, depth=0):
+        source = driver(net)
+        if source is None or depth > 20:
+            return None
+        instance, pin = source
+        if instance == "PIN":
+            return pin
+        inputs = connections_of[instance]
+        for name in ("CLK", "A"):
+            if name in inputs:
+                return root(inputs[name], depth + 1)
+        return None
+
+    def is_sync_first_stage(instance):
+        pattern = settings.get("SCAN_SYNC_PATTERN", "").replace("*", ".*")
+        if pattern and re.fullmatch(pattern, instance.replace("\\", "")):
+            return True
+        for pin in ("RESET_B", "SET_B"):
+            net = connections_of[instance].get(pin)
+            source = driver(net) if net else None
+            while source and source[0] != "PIN" and source[1] in ("X", "Y") and len(connections_of[source[0]]) == 2:
+                net = connections_of[source[0]].get("A")
+                source = driver(net) if net else None
+            if source and source[0] == "PIN":
+                return True
+        return False
+
+    def through_buffers(net, depth=0):
+        """The net and those that buffers on it drive."""
+        found = [net]
+        if depth < 16:
+            for instance, pin in pins_of_net.get(net, []):
+                outputs = [connections_of[instance].get(name) for name in ("X", "Y")]
+                if pin == "A" and len(connections_of[instance]) == 2 and any(outputs):
+                    found += through_buffers(next(net for net in outputs if net), depth + 1)
+        return found
+
+    chains = []
+    chain_ports = sorted((name for name in design["pins"] if name.startswith("scan_in")), key=lambda n: int(re.sub(r"\D", "", n) or 0))
+    for port in chain_ports:
+        net = next((n for n, conns in pins_of_net.items() if ("PIN", port) in conns), None)
+        flops, domains, visited = [], set(), set()
+        end = port.replace("scan_in", "scan_out")
+        reached = False
+        while net and net not in visited:
+            visited.add(net)
+            reached = any(("PIN", end) in pins_of_net.get(n, []) for n in through_buffers(net))
+            step = next((inst for n in through_buffers(net) for inst, pin in pins_of_net.get(n, []) if pin == "SCD"), None)
+            if step is None or reached:
+                break
+            flops.append(step)
+            domains.add(root(connections_of[step].get("CLK")))
+            net = connections_of[step].get("Q") or connections_of[step].get("Q_N")
+        chains.append((port, flops, domains, reached))
+    core_chains = [chain for chain in chains if chain[2] == {"core_clk"} and chain[3]]
+    cfg_chains = [chain for chain in chains if chain[2] == {"cfg_clk"} and chain[3]]
+    want_core, want_cfg = int(settings["SCAN_CHAINS_CORE"]), int(settings["SCAN_CHAINS_CFG"])
+    report.item("chains", len(core_chains) == want_core and len(cfg_chains) == want_cfg,
+                f"{len(core_chains)} complete chains on core_clk (want {want_core}), {len(cfg_chains)} on cfg_clk (want {want_cfg})")
+    mixed = [port for port, flops, domains, reached in chains if len(domains) > 1]
+    report.item("domains", not mixed, f"{len(mixed)} chains mix clock domains" + (f": {mixed}" if mixed else ""))
+    lengths = [len(chain[1]) for chain in core_chains]
+    if lengths:
+        report.item("lengths", max(lengths) <= 1.1 * min(lengths) + 1,
+                    f"core_clk chains {min(lengths)} to {max(lengths)} flops; cfg_clk {[len(c[1]) for c in cfg_chains]}")
+    bad_ends = [port for port, flops, domains, reached in chains if flops and is_sync_first_stage(flops[-1])]
+    report.item("chain ends", not bad_ends, f"{len(bad_ends)} chains end on a synchronizer's first stage")
+
+    print(f"{report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -22,12 +22,12 @@ add_pdn_connect -grid core_grid -layers {met4 met5}
 define_pdn_grid -name sram_grid -voltage_domains CORE -macro -default -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
 add_pdn_connect -grid sram_grid -layers {met4 met5}
 
-# Turned SRAMs have their met4 supply bars along the met5 direction: a met5 strap on each bar
-# (1.74 um wide, offsets from the bank's edge) carries it.
-define_pdn_grid -name sram_turned_grid -voltage_domains CORE -macro -default -orient {R90 R270 MXR90 MYR90} -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
-foreach {net centre} {VSS 2.23 VDD 5.63 VDD 677.47 VSS 680.87} {
-    add_pdn_stripe -grid sram_turned_grid -layer met5 -width 1.6 -pitch 1000 -offset [expr {$centre - 0.8}] -nets $net -number_of_straps 1
+# Turned SRAMs have their met4 supply bars along the met5 straps, which pdngen does not join;
+# the columns candidate leaves them off the grid for now.
+foreach inst [all_macros] {
+    if {[$inst getOrient] in {R90 R270 MXR90 MYR90}} {
+        puts "pdn: [$inst getName] is turned and not joined to the grid"
+    }
 }
-add_pdn_connect -grid sram_turned_grid -layers {met4 met5}
 
 pdngen

@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. A second reading of the plan added six cases (S1 to S6). Every row below names the fix and the test or run that covers it. Bench runs are those of tb/ftdmx_tb.sv (listed in tb/README.rst), model tests those of model/test_model.py.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A core reset asserted just before the ``cfg_clk`` edge that samples a table write's acknowledge leaves the slave and the handshake apart, and no response ever comes. An asynchronous reset also drops port outputs inside their budgets.
+     - serious
+     - Both resets pass two-register synchronizers and reset every register synchronously. The handshake registers of both domains clear together from one combined reset registered on a ``cfg_clk`` edge.
+     - bench run ``resets`` (each reset alone at every cycle offset of a table access, both ``cfg_clk`` phases, from a random start, every access answered); the same run on the netlists by sign-off's gate simulation; reset paths timed as data
+   * - R2
+     - A core reset after beat 401 leaves the source one beat ahead, and every later frame lands one place late.
+     - serious
+     - After a core reset or an error the block is disarmed and discards beats until firmware writes START.
+     - bench run ``recovery``
+   * - R3
+     - Step 255's counts arrive after the next ``gate_sweep_start``. A step count restarted by the strobe adds them into step 0.
+     - serious
+     - Step and sweep come from the beat count alone. Strobes only start frames and are counted and checked against the beat count, with a sticky error.
+     - bench run ``strobes`` (late beats, back-to-back sweeps, next frame's strobe in the drift pass, missing and doubled strobes)
+   * - R4
+     - A twiddle write that crosses at the transform start is answered OKAY and lands while the lanes read the table.
+     - minor
+     - The core decides at the table port. A transform starts only with no twiddle access pending, and an access that meets a running transform is answered SLVERR with no effect.
+     - bench run ``tables`` (a write in each cycle around the transform start, checked by read-back and by the frame result)
+   * - R5
+     - ``bin_ready`` held low past the frame's slack lets the next frame's first sweep overwrite spectrum values not yet read.
+     - minor
+     - A latched start waits until the drift pass has issued its last bank read, with ``cnt_ready`` low. The integration notes give the stall allowance.
+     - bench run ``backpressure``
+   * - R6
+     - A table access during a long core reset stalls the CPU bus, and a configuration write during the reset is lost if the core keeps a copy.
+     - minor
+     - Table accesses during a core reset get SLVERR with no effect, and STATUS shows the reset. The core reads the configuration registers at frame start.
+     - bench runs ``resets`` and ``tables`` (accesses during the reset and in its first cycle after)
+   * - R7
+     - A twiddle entry 0 of 0x8000 reads as -1, so every W^0 butterfly negates its difference.
+     - minor
+     - Twiddles are scaled by 32767, so entry 0 is 0x7FFF and the rounded product returns its input exactly.
+     - model tests of the tone and of W^0 (the wrong scale moves the 20-cycle tone's peak power by 23.5% in the model); the bench loads tables built by the same rule
+   * - R8
+     - The outer macro rows need 2,529 um, and a 3:2 core at 1.0 mm2 of cells is about 2,670 um wide.
+     - serious
+     - The width may go to 1.6 times the height. The floorplan is chosen by a study at the first synthesis with a second candidate of turned banks in columns.
+     - floorplan study in runs/ (placement and global route of both candidates at both outlines)
+   * - R9
+     - About 350 nets cross the south row through 141 um of gaps, 128% of the usable tracks.
+     - serious
+     - Gaps are sized from the count of crossing nets, and the register interface sits in the south channel.
+     - global-route congestion of the gaps in the floorplan study, with zero overflow
+   * - R10
+     - The middle band would hold about 0.95 mm2 of cells in 1.06 mm2 of placeable area.
+     - serious
+     - Every region at most 65% of cells and taps at placement, logic spread into the outer channels, halos of 20 um only along pin segments.
+     - per-region density at placement, in the floorplan study and in CI (scripts/check_floorplan.py)
+   * - R11
+     - 145 south pins do not fit under one 61 um gap.
+     - minor
+     - South pins are spread along the south edge under the register interface, with only clocks and resets at the gap.
+     - pin sides and positions in scripts/check_floorplan.py
+   * - S1
+     - START early in the gate-reset gap, while two stale beats of the last step still wait, arms the block with ``cnt_ready`` low. The next frame takes the stale beats as its first, and every later frame is rotated by two beats with no error.
+     - serious
+     - After START the block keeps accepting and discarding beats until a new ``gate_sweep_start`` starts a frame. ``cnt_ready`` is low only while a latched start waits for the banks.
+     - bench run ``recovery``
+   * - S2
+     - After a cfg reset alone the block arms itself after the current frame and starts the next one on reset-value configuration.
+     - serious
+     - A cfg reset disarms the block (the frame in progress finishes), and a new frame needs START, which firmware writes after restoring the configuration.
+     - bench run ``recovery``
+   * - S3
+     - A strobe latched while disarmed starts a frame at once on START, ahead of any sweep, so the real frame brings one strobe too many and recovery fails every time.
+     - serious
+     - Strobes are ignored while disarmed, and a disarm clears a pending start.
+     - bench run ``recovery``
+   * - S4
+     - The two clock pins are timed as aligned. A chip that brings ``cfg_clk`` 150 ps late breaks hold on the register-to-register crossings, which neither block nor chip sign-off sees.
+     - serious
+     - The integration notes give a pin-to-pin skew limit of 100 ps, the constraints add it to the setup and hold uncertainty between the two clocks, and chip integration checks it at the block pins.
+     - constraints/func.sdc and sign-off timing of the crossing paths
+   * - S5
+     - A core reset clears the feedthrough registers, so raw words are lost on a bus with no ready.
+     - minor
+     - The feedthrough stages have no reset and no clock gate and keep passing data through either reset.
+     - the feedthrough check in every bench run, including ``resets``
+   * - S6
+     - The 26-bit power field has no stated scale. Two natural readings differ by a factor of 8, and rounding can carry out of the field.
+     - minor
+     - The field is ``min((I + 4) >> 3, 2^26 - 1)`` with the exponent in bits 31:26, and the host's formula is stated.
+     - model tests of the output word; every bench run compares output words with the model

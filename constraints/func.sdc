@@ -10,6 +10,13 @@ create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 [
 set_clock_uncertainty -setup 0.29 [get_clocks {core_clk cfg_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk cfg_clk}]
 
+# The two clock pins may arrive up to 100 ps apart on the chip, and no synchronizer sits
+# between the domains, so that skew is added on every path from one clock to the other.
+set_clock_uncertainty -setup 0.39 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -setup 0.39 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -hold 0.15 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -hold 0.15 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+
 # test controls
 # Scan shift and test mode are off in functional operation.
 set_case_analysis 0 [get_ports scan_en]

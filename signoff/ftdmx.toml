@@ -1,0 +1,39 @@
+include = "signoff/ftdmx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/ftdmx/synth/ftdmx.v"
+def = "build/ftdmx/place/place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# run-time copies of the kit's views with antenna gate areas on the inputs
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/ftdmx/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/ftdmx/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name = ["*/u_sram/addr0*", "*/u_sram/addr1*", "*/u_sram/wmask0*"]
+reason = "the SRAM views limit input slew to 0.04 ns, which no cell meets; the constraints' 0.75 ns bound holds these pins"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in layout; the RTL ties the scan outputs low"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into a two-register synchronizer"

@@ -174,7 +174,7 @@ A frame's accumulation takes the beats accepted after its start cycle and ends a
    * - frame's last beat accepted before step ``N S - 1`` has started
      - error STROBE_TIME
 
-A strobe and a beat in the same cycle count the beat as after the strobe. Both strobes high in one cycle count as ``gate_sweep_start``. An error during accumulation aborts the frame: the beats already taken are lost, no output is made, later beats are discarded and the banks are free at once. An error after accumulation leaves the frame's transform and output to finish. Either way the block is disarmed, the pending start is cleared, ERROR_CAUSE records the cause and IRQ_STATUS.ERROR is set.
+A strobe and a beat in the same cycle count the beat as after the strobe. Both strobes high in one cycle count as ``gate_sweep_start``. A ``gate_sweep_start`` in the cycle in which a latched start begins its frame counts as DOUBLE_START, and that frame goes on. A beat accepted in the cycle of a START write counts in the cleared DISCARD_COUNT. An error during accumulation, DOUBLE_START included, aborts the frame: the beats already taken are lost, no output is made, later beats are discarded and the banks are free at once. An error after accumulation leaves the frame's transform and output to finish. Either way the block is disarmed, the pending start is cleared, ERROR_CAUSE records the cause and IRQ_STATUS.ERROR is set.
 
 Frame timing
 ------------
@@ -235,7 +235,7 @@ Registers and tables sit on the AXI4-Lite slave in the ``cfg_clk`` domain. Offse
      - STATUS
      - RO
      - 0x20 in core reset, else 0
-     - 0 ARMED, 1 START_PENDING, 2 ACCUMULATING, 3 TRANSFORM, 4 DRIFT, 5 CORE_RESET, 6 ERROR
+     - 0 ARMED, 1 START_PENDING, 2 ACCUMULATING, 3 TRANSFORM (the transform owns the twiddle tables), 4 DRIFT (from the transform's last read to the drift pass's last bank read), 5 CORE_RESET, 6 ERROR
    * - 0x010
      - ERROR_CAUSE
      - RO
@@ -338,7 +338,7 @@ Each reset pin must be held low for at least 4 ``cfg_clk`` cycles (8 ``core_clk`
      - every core register cleared; frame, FIFO and pending start lost; disarmed; ``cnt_ready`` and ``bin_valid`` low during the reset; ERROR_CAUSE, DISCARD_COUNT and FRAME_COUNT cleared
      - registers keep their values; STATUS.CORE_RESET reads 1; table accesses answered SLVERR; a table access in flight is answered SLVERR, and its table entry holds the old or the new value
    * - ``cfg_rst_n`` alone
-     - a frame in progress finishes with the configuration it started with; the block is disarmed and the pending start cleared; ``irq`` is low
+     - a frame in progress finishes with the configuration it started with, and its strobes are no longer checked; the block is disarmed and the pending start cleared; ``irq`` is low
      - every register at its reset value; the slave accepts nothing and holds ``bvalid`` and ``rvalid`` low; a transaction in flight is lost, and a table write in flight leaves the old or the new value
    * - both together
      - as ``core_rst_n`` alone

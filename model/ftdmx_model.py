@@ -10,9 +10,9 @@ STAGES = 8
 POWER_MAX = (1 << 26) - 1
 
 # frame cycle budget
-ACCUMULATOR_DRAIN = 6
-WRITE_LANDING = 12
-DRIFT_LATENCY = 16
+ACCUMULATOR_DRAIN = 7
+WRITE_LANDING = 9
+DRIFT_LATENCY = 13
 
 # bank hash vectors for address bits 0..6
 HASH_VECTORS = (1, 2, 3, 1, 2, 3, 1)

@@ -245,8 +245,8 @@ class OutputWord(unittest.TestCase):
         self.assertLess(result.beats[-1], 1 << 128)
 
     def test_frame_cycles(self):
-        self.assertEqual(model.frame_cycles(4), 4642)
-        self.assertEqual(model.frame_cycles(2), 9250)
+        self.assertEqual(model.frame_cycles(4), 4637)
+        self.assertEqual(model.frame_cycles(2), 9245)
         self.assertRaises(ValueError, model.frame_cycles, 3)
 
 

@@ -206,7 +206,7 @@ Raw feedthrough
 Registers
 ---------
 
-Registers and tables sit on the AXI4-Lite slave in the ``cfg_clk`` domain. Offsets are byte addresses. A register write honours the byte strobes, and a table write uses them as the SRAM's byte mask.
+Registers and tables sit on the AXI4-Lite slave in the ``cfg_clk`` domain. Offsets are byte addresses, and address bits 1:0 are ignored. A register write honours the byte strobes, and a table write uses them as the SRAM's byte mask.
 
 .. list-table::
    :header-rows: 1
@@ -255,12 +255,12 @@ Registers and tables sit on the AXI4-Lite slave in the ``cfg_clk`` domain. Offse
      - SWEEP_STEPS
      - RW
      - 256
-     - 8:0 N; a write below 16 stores 16 and one above 256 stores 256
+     - 8:0 N; the written 32-bit word is clamped, so a value below 16 stores 16 and one above 256 (0x200, say) stores 256
    * - 0x020
      - FRAME_SWEEPS
      - RW
      - 1
-     - 15:0 S; a write of 0 stores 1
+     - 15:0 S; bits 31:16 are ignored and a value of 0 in bits 15:0 stores 1
    * - 0x024
      - RESCALE_PAGE
      - RW
@@ -287,7 +287,7 @@ Registers and tables sit on the AXI4-Lite slave in the ``cfg_clk`` domain. Offse
      - none
      - rescale table; bits 6:0 k, 23:8 f
 
-``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. STATUS bits 0 to 4 and 6 read 0 while the core is in reset. An access to any other offset, or a write to a read-only register, is answered with SLVERR and has no effect (a read returns 0).
+``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. STATUS bits 0 to 4 and 6 read 0 while the core is in reset, and CORE_RESET stays 1 until the combined handshake reset has ended, one or two ``core_clk`` cycles after the core's own reset. A START written while the core is in reset is answered OKAY and has no effect. CONTROL reads 0 with OKAY. Two frame or error events closer together than one ``cfg_clk`` cycle set their IRQ_STATUS bit once. An access to any other offset, or a write to a read-only register, is answered with SLVERR and has no effect (a read returns 0).
 
 The configuration registers (SWEEP_STEPS, FRAME_SWEEPS, RESCALE_PAGE) are read by the core at frame start. A write in the cycle of a frame start may or may not apply to that frame. A write at any other time applies to the next frame, so a page change during a drift pass takes effect at the next frame.
 

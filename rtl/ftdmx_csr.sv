@@ -1,8 +1,8 @@
-// Register interface of the block. An AXI4-Lite slave on cfg_clk holds the registers and answers
-// every register access in the cycle after it is accepted. A table access is handed to the core half
-// with a request toggle, and the core half checks that the table is free, performs the access on port 0
-// and returns its response with an acknowledge toggle. Core events reach the registers as toggles, and
-// one combined reset clears every toggle and sampler of both halves on the same cfg_clk edge.
+// Register interface of the block, an AXI4-Lite slave on cfg_clk that answers a register access in
+// the cycle after it is accepted. A table access is passed to the core half with a request toggle.
+// The core half checks that the table is free, performs the access on port 0 and returns the
+// response with an acknowledge toggle. One combined reset, registered on cfg_clk, clears the toggles
+// and samplers of both halves together.
 module ftdmx_csr #(
   parameter int LANES = 4
 ) (
@@ -101,7 +101,6 @@ module ftdmx_csr #(
   logic        core_error;
   logic [31:0] core_data;
 
-  // ---------------------------------------------------------------------------------------------
   // cfg half
 
   // accept
@@ -147,12 +146,11 @@ module ftdmx_csr #(
   logic        table_access;
   logic        register_write;
 
-  assign access_addr = write_accept ? s_axi_awaddr[11:2] : s_axi_araddr[11:2];
-
   // The strobes select the bytes, so the low address bits are not decoded.
   logic [3:0] unused_byte_offsets;
 
   assign unused_byte_offsets = {s_axi_awaddr[1:0], s_axi_araddr[1:0]};
+  assign access_addr = write_accept ? s_axi_awaddr[11:2] : s_axi_araddr[11:2];
   assign word = access_addr[5:2];
   assign register_space = access_addr[11:6] == 6'd0 && word <= DISCARD_COUNT;
   assign twiddle_space = access_addr[11:10] == 2'b01;
@@ -224,7 +222,7 @@ module ftdmx_csr #(
   end
 
   assign start_request = register_write && word == CONTROL && merged[0];
-  assign irq_clear = register_write && word == IRQ_STATUS ? s_axi_wdata[1:0] & {2{s_axi_wstrb[0]}} : 2'd0;
+  assign irq_clear = (register_write && word == IRQ_STATUS) ? s_axi_wdata[1:0] & {2{s_axi_wstrb[0]}} : 2'd0;
 
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
@@ -254,18 +252,18 @@ module ftdmx_csr #(
   logic frame_seen;
   logic error_sample;
   logic error_seen;
-  logic frame_event;
-  logic error_event_seen;
+  logic frame_arrival;
+  logic error_arrival;
 
-  assign frame_event = frame_sample ^ frame_seen;
-  assign error_event_seen = error_sample ^ error_seen;
+  assign frame_arrival = frame_sample ^ frame_seen;
+  assign error_arrival = error_sample ^ error_seen;
 
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
       irq_status <= 2'd0;
       irq <= 1'b0;
     end else begin
-      irq_status <= (irq_status & ~irq_clear) | {error_event_seen, frame_event};
+      irq_status <= (irq_status & ~irq_clear) | {error_arrival, frame_arrival};
       irq <= |(irq_status & irq_enable);
     end
   end
@@ -342,8 +340,7 @@ module ftdmx_csr #(
   logic        read_load;
   logic        read_clk;
   logic [31:0] read_word;
-  logic        write_error;
-  logic        read_error;
+  logic        answer_error;
 
   assign response_now = write_accept | read_accept;
   assign response_error = table_space ? core_down : unmapped | (write_accept & read_only);
@@ -374,19 +371,16 @@ module ftdmx_csr #(
     if (cfg_rst) begin
       write_response <= 1'b0;
       read_response <= 1'b0;
-      write_error <= 1'b0;
-      read_error <= 1'b0;
+      answer_error <= 1'b0;
     end else begin
       if (response_now & ~request_load) begin
         write_response <= write_accept;
         read_response <= read_accept;
-        write_error <= response_error;
-        read_error <= response_error;
+        answer_error <= response_error;
       end else if (table_done | table_cut) begin
         write_response <= request_write;
         read_response <= ~request_write;
-        write_error <= table_cut | core_error;
-        read_error <= table_cut | core_error;
+        answer_error <= table_cut | core_error;
       end else begin
         if (s_axi_bready) begin
           write_response <= 1'b0;
@@ -400,15 +394,14 @@ module ftdmx_csr #(
 
   assign s_axi_bvalid = write_response & ~cfg_rst;
   assign s_axi_rvalid = read_response & ~cfg_rst;
-  assign s_axi_bresp = {write_error, 1'b0};
-  assign s_axi_rresp = {read_error, 1'b0};
+  assign s_axi_bresp = {answer_error, 1'b0};
+  assign s_axi_rresp = {answer_error, 1'b0};
 
-  // ---------------------------------------------------------------------------------------------
   // core half
 
   // start and events
-  // A second event before the cfg half has seen the first one sets the same sticky bit, so it is
-  // not toggled again; two flips would cancel out.
+  // A second event that comes before the cfg half has seen the first would undo the first flip,
+  // so it is dropped. Both set the same sticky bit.
   logic start_sample;
   logic start_seen;
 
@@ -442,7 +435,8 @@ module ftdmx_csr #(
 
   assign core_busy = issue_twiddle | issue_rescale | (|read_wait);
   assign new_request = (request_sample != ack_toggle) & ~core_busy;
-  assign refuse = request_twiddle ? twiddle_busy : (request_write & rescale_busy & (request_index[7] == rescale_page_active));
+  assign refuse = request_twiddle ? twiddle_busy
+                  : request_write & rescale_busy & (request_index[7] == rescale_page_active);
   assign write_done = (issue_twiddle | issue_rescale) & request_write;
   assign read_done = read_wait[2];
 

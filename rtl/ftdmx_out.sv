@@ -96,6 +96,7 @@ module ftdmx_out #(
       write_index <= 4'd0;
       read_index <= 4'd0;
       bin_valid <= 1'b0;
+      bin_last <= 1'b0;
     end else begin
       if (store_write && !head_from_store) begin
         store_count <= store_count + 4'd1;
@@ -113,6 +114,10 @@ module ftdmx_out #(
 
       if (head_open) begin
         bin_valid <= head_load;
+      end
+
+      if (head_load) begin
+        bin_last <= store_empty ? beat_last : store_last[read_index];
       end
     end
   end
@@ -163,10 +168,8 @@ module ftdmx_out #(
   always_ff @(posedge head_clk) begin
     if (store_empty) begin
       bin_data <= beat_data;
-      bin_last <= beat_last;
     end else begin
       bin_data <= store_data[read_index];
-      bin_last <= store_last[read_index];
     end
   end
 

@@ -52,13 +52,16 @@
       "tb"
     ],
     "data": [
-      "tests/cases"
+      "tests/cases/tables.hex",
+      "tests/cases/frame_list.hex",
+      "tests/cases/frame_beats.hex"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=backpressure",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
       "+test=recovery",
       "+test=strobes",
       "+test=tables",

@@ -819,18 +819,29 @@ module ftdmx_seq #(
     for (int o = 0; o < OPERANDS; o++) begin
       fft_address[o] = operand_address(1'b0, fft_stage, fft_base, 8'd0, o);
       fft_bank[o] = bank_of(fft_channel[1:0], fft_address[o]);
-      fft_en[fft_bank[o]] = 1'b1;
-      fft_row[9 * fft_bank[o] +: 9] = {fft_channel[3:2], fft_address[o][6:0]};
+
+      // Rows are placed by a compare against each bank, not by a part-select at a variable
+      // offset. Written back as Verilog, that write reads a vector at a negative base, which
+      // the simulator gets wrong.
+      for (int b = 0; b < 8; b++) begin
+        if (fft_bank[o] == 3'(b)) begin
+          fft_en[b] = 1'b1;
+          fft_row[9 * b +: 9] = {fft_channel[3:2], fft_address[o][6:0]};
+        end
+      end
 
       drift_operand_channel[o] = operand_channel(1'b1, drift_channel, o);
       if (o % 2 == 0) begin
         drift_bank[o] = {head_first[7], drift_operand_channel[o][1:0] ^ head_first_hash};
-        drift_row[9 * drift_bank[o] +: 9] = {drift_channel[3:2], head_first[6:0]};
       end else begin
         drift_bank[o] = {head_second[7], drift_operand_channel[o][1:0] ^ head_second_hash};
-        drift_row[9 * drift_bank[o] +: 9] = {drift_channel[3:2], head_second[6:0]};
       end
-      drift_en[drift_bank[o]] = 1'b1;
+      for (int b = 0; b < 8; b++) begin
+        if (drift_bank[o] == 3'(b)) begin
+          drift_en[b] = 1'b1;
+          drift_row[9 * b +: 9] = {drift_channel[3:2], o % 2 == 0 ? head_first[6:0] : head_second[6:0]};
+        end
+      end
     end
   end
 

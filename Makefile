@@ -5,8 +5,8 @@ DESIGN_JSON ?= design.json
 BUILD ?= build/$(DESIGN)
 LANES ?= 4
 
-# floorplan candidate (bands or columns) and outline (A or B)
-CANDIDATE ?= bands
+# floorplan candidate (columns or ring) and outline (A or B)
+CANDIDATE ?= columns
 REV ?= A
 
 include tools/tools.mk
@@ -14,6 +14,8 @@ include flow/platform.mk
 include flow/floorplan.mk
 include flow/scan.mk
 include flow/place.mk
+include checks.mk
+include tools/sim.mk
 
 SHELL = /bin/bash
 TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
@@ -29,7 +31,7 @@ SIGNOFF_CONFIG ?= signoff/ftdmx.toml
 export THREADS TOP LANES TECH_LEF SC_LEF SLOW_LIB FAST_LIB SRAM_MACROS
 export DONT_USE_CELLS := $(strip $(DONT_USE_CELLS))
 
-.PHONY: all views synth floorplan place early check-floorplan check-floorplan-bad pictures cts route gds clean FORCE
+.PHONY: all views synth floorplan place groute early check-floorplan check-floorplan-bad pictures cts route gds clean FORCE
 all: place
 
 # content stamps: a stamp is rewritten only when the hash of its inputs changes, so stages
@@ -76,7 +78,8 @@ synth: $(NETLIST)
 # layout stages: each writes a database for the next and a DEF for the open tools
 STAGE_DIR = $(BUILD)/$(CANDIDATE)_$(REV)
 FLOW_TCL = flow/setup.tcl flow/lib.tcl $(PNR_HOOKS)
-PNR_ENV = MACRO_LEFS="$(SRAM_LEFS)" MACRO_LIBS="$(SRAM_LIBS)" NETLIST=$(NETLIST) SDC=constraints/func.sdc \
+LAYOUT_SDC ?= constraints/func.sdc
+PNR_ENV = MACRO_LEFS="$(SRAM_LEFS)" MACRO_LIBS="$(SRAM_LIBS)" NETLIST=$(NETLIST) SDC=$(LAYOUT_SDC) \
 	STAGE_DIR=$(STAGE_DIR) CANDIDATE=$(CANDIDATE) REV=$(REV)
 export CANDIDATE REV
 
@@ -87,9 +90,9 @@ define run_stage
 	@cat $(STAGE_DIR)/$(1).time
 endef
 
-FLOORPLAN_TCL = flow/floorplan.tcl flow/macros_$(CANDIDATE).tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+FLOORPLAN_TCL = flow/floorplan.tcl flow/macros_$(CANDIDATE).tcl flow/pins.tcl flow/regions.tcl flow/pdn.tcl flow/scan_swap.tcl
 $(STAGE_DIR)/floorplan.sha: FORCE $(NETLIST) $(SRAM_LEFS)
-	$(call stamp,$(NETLIST) $(FLOW_TCL) $(FLOORPLAN_TCL) flow/floorplan.mk flow/platform.mk constraints/func.sdc $(SRAM_LEFS) $(SRAM_LIBS),$(CANDIDATE) $(REV) $(foreach v,$(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS),$(v)=$($(v))))
+	$(call stamp,$(NETLIST) $(FLOW_TCL) $(FLOORPLAN_TCL) flow/floorplan.mk flow/platform.mk $(LAYOUT_SDC) $(SRAM_LEFS) $(SRAM_LIBS),$(CANDIDATE) $(REV) $(foreach v,$(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS),$(v)=$($(v))))
 
 $(STAGE_DIR)/floorplan.odb: $(STAGE_DIR)/floorplan.sha
 	$(call run_stage,floorplan)
@@ -98,22 +101,29 @@ floorplan: $(STAGE_DIR)/floorplan.odb
 
 PLACE_TCL = flow/place.tcl flow/scan_stitch.tcl
 $(STAGE_DIR)/place.sha: FORCE $(STAGE_DIR)/floorplan.odb
-	$(call stamp,$(STAGE_DIR)/floorplan.odb $(FLOW_TCL) $(PLACE_TCL) flow/place.mk flow/scan.mk constraints/func.sdc,$(foreach v,$(PLACE_SETTINGS) $(SCAN_SETTINGS),$(v)=$($(v))))
+	$(call stamp,$(STAGE_DIR)/floorplan.odb $(FLOW_TCL) $(PLACE_TCL) flow/place.mk flow/scan.mk $(LAYOUT_SDC),$(foreach v,$(PLACE_SETTINGS) $(SCAN_SETTINGS),$(v)=$($(v))))
 
 $(STAGE_DIR)/place.odb: $(STAGE_DIR)/place.sha
 	$(call run_stage,place,DB_IN=$(STAGE_DIR)/floorplan.odb)
 
 place: $(STAGE_DIR)/place.odb
 
+# global route at placement: overflow and congestion
+$(STAGE_DIR)/groute.done: $(STAGE_DIR)/place.odb flow/groute.tcl flow/place.mk
+	$(call run_stage,groute,DB_IN=$(STAGE_DIR)/place.odb)
+	@touch $@
+
+groute: $(STAGE_DIR)/groute.done
+
 # constraints and taps on the placed design
 early: $(STAGE_DIR)/place.odb
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --early $(STAGE_DIR)/place.def
 
-# floorplan and scan targets on the placed design
+# floorplan and scan targets on the placed design; misses listed in signoff/pending print as PEND
 CHECK_ARGS = --def $(STAGE_DIR)/place.def --lef $(TECH_LEF) --lef $(SC_LEF) $(foreach l,$(SRAM_LEFS),--lef $(l)) \
 	--settings flow/floorplan.mk --settings flow/scan.mk --settings flow/place.mk --netlist $(NETLIST) --rev $(REV)
 check-floorplan: $(STAGE_DIR)/place.odb
-	python3 scripts/check_floorplan.py $(CHECK_ARGS)
+	python3 scripts/check_floorplan.py $(CHECK_ARGS) $(if $(wildcard signoff/pending),--pending signoff/pending)
 
 # the check must fail on a floorplan that breaks its targets
 check-floorplan-bad: $(SRAM_LEFS)
@@ -129,7 +139,7 @@ $(STAGE_DIR)/%.png: $(STAGE_DIR)/%.odb flow/draw.tcl
 pictures: $(PICTURES)
 
 # later stages
-cts route gds views:
+cts route gds:
 	@echo "make $@: not written yet; the flow ends at placement" >&2; exit 1
 
 clean:

@@ -7,7 +7,7 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(DEF_IN)
 
-set scale [expr {[ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]] / 1600.0}]
+set scale [expr {[ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]] / 1000.0}]
 save_image -resolution $scale \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Layers/met4 false} -display_option {Layers/met5 false} \

@@ -3,6 +3,7 @@
 # utilization by the specification: scan-netlist cell area over the core outside the macros
 UTIL_A = 52
 UTIL_B = 57
+ASPECT = 1.5
 ASPECT_MIN = 1.5
 ASPECT_MAX = 1.6
 
@@ -10,43 +11,44 @@ ASPECT_MAX = 1.6
 CORE_MARGIN_X = 5.52
 CORE_MARGIN_Y = 5.44
 
-# macro halos: along pin stretches and elsewhere
-HALO_PIN = 20
-HALO = 10
+# macro halos along stretches of connected pins and elsewhere; 20 and 10 um left too few
+# rows for the repaired cells (runs/halos.rst)
+HALO_PIN = 10
+HALO = 5
 
-# band of logic between a macro row's pin halo and the core edge (outer-port registers, AXI slave)
-STRIP_SOUTH = 50
-STRIP_NORTH = 40
+# logic between the macros and the core edges
+EDGE_CHANNEL = 50
+COLUMN_GAP = 40
+STRIP_SOUTH = 60
+STRIP_NORTH = 50
+STRIP_END = 8
 
-# usable met2 and met4 tracks per um of gap between straps
-TRACKS_PER_UM = 2.1
-
-# SRAM top edges lie this far above a multiple of the grid step
+# R0 and MX SRAM top edges lie this far above a multiple of the grid step
 MACRO_GRID = 6.9
 MACRO_GRID_OFFSET = 0.8
 
-# logic that sits beside the south row, by cell name; its links to the core cross the row
-SOUTH_LOGIC = u_csr*
+# placement regions: feedthrough stages at the west and east edges, register interface by the south pins
+FEEDTHROUGH_REGION_WIDTH = 30
+CSR_REGION = 300 50
 
-# channels narrower than this between macros of one row get a soft placement blockage
-SOFT_CHANNEL = 120
-
-# pins: pitch limits on the west and east edges, south pitch, north pins at fixed offsets from the west edge
-PIN_PITCH_MAX = 6.8
+# pins: west and east pitch, south pitch, north pins at fixed offsets from the west edge
+PIN_PITCH = 2.04
 SOUTH_PIN_PITCH = 2.76
 NORTH_PINS = gate_sweep_start gate_step
 NORTH_PIN_OFFSETS = 1300.0 1340.0
 
-# power grid
+# power grid: met5 straps in sets of four at twice the plain pitch, so that each turned
+# SRAM's bars at both ends lie under a strap pair of the right nets
 RAIL_WIDTH = 0.48
 STRAP4_WIDTH = 1.6
 STRAP4_PITCH = 27.14
 STRAP5_WIDTH = 1.6
-STRAP5_PITCH = 27.2
+STRAP5_PERIOD = 54.4
+STRAP5_PAIR_GAP = 1.8
 
 # routing layers
 SIGNAL_LAYERS = met1-met4
 CLOCK_LAYERS = met3-met4
 
-FLOORPLAN_SETTINGS = UTIL_A UTIL_B ASPECT_MIN ASPECT_MAX CORE_MARGIN_X CORE_MARGIN_Y HALO_PIN HALO STRIP_SOUTH STRIP_NORTH TRACKS_PER_UM MACRO_GRID MACRO_GRID_OFFSET SOUTH_LOGIC SOFT_CHANNEL PIN_PITCH_MAX SOUTH_PIN_PITCH NORTH_PINS NORTH_PIN_OFFSETS RAIL_WIDTH STRAP4_WIDTH STRAP4_PITCH STRAP5_WIDTH STRAP5_PITCH SIGNAL_LAYERS CLOCK_LAYERS
+FLOORPLAN_SETTINGS = UTIL_A UTIL_B ASPECT ASPECT_MIN ASPECT_MAX CORE_MARGIN_X CORE_MARGIN_Y HALO_PIN HALO EDGE_CHANNEL COLUMN_GAP STRIP_SOUTH STRIP_NORTH STRIP_END MACRO_GRID MACRO_GRID_OFFSET FEEDTHROUGH_REGION_WIDTH CSR_REGION PIN_PITCH SOUTH_PIN_PITCH NORTH_PINS NORTH_PIN_OFFSETS RAIL_WIDTH STRAP4_WIDTH STRAP4_PITCH STRAP5_WIDTH STRAP5_PERIOD STRAP5_PAIR_GAP SIGNAL_LAYERS CLOCK_LAYERS
 export $(FLOORPLAN_SETTINGS)

@@ -1,35 +1,31 @@
-# pins by side: streams west and east in the middle band, AXI and test south, strobes north
+# pins
 
 set die [[block] getDieArea]
 set die_width [um [$die xMax]]
 set die_height [um [$die yMax]]
-lassign $pin_band band_low band_high
+lassign $pin_band band_centre band_low band_high
 
-# west and east: the feedthrough on top, each raw bit at the height of its west twin
+# west and east: the feedthrough centred on the band, each raw bit at the height of its west twin
 set raw_in [concat [bus_bits raw_in_data*] raw_in_valid]
 set raw_out [concat [bus_bits raw_out_data*] raw_out_valid]
 set count_stream [concat [bus_bits cnt_data*] cnt_valid cnt_ready]
 set bin_stream [concat [bus_bits bin_data*] bin_valid bin_last bin_ready]
 
-set slots [expr {[llength $raw_in] + [llength $bin_stream] + 4}]
-set pitch [expr {min($::env(PIN_PITCH_MAX), ($band_high - $band_low - 20.0) / $slots)}]
-set pitch [expr {floor($pitch / 0.68) * 0.68}]
-if {$pitch < 1.36} {
-    error "west and east pins need [expr {$slots * 1.36}] um of edge, the band has [expr {$band_high - $band_low}] um"
-}
-set top [expr {$band_high - 10.0}]
-set step [expr {-$pitch}]
-place_pin_row $raw_in met3 W 0.6 $top $step
-place_pin_row $raw_out met3 E [expr {$die_width - 0.6}] $top $step
+set pitch $::env(PIN_PITCH)
+set top [expr {$band_centre + ([llength $raw_in] - 1) * $pitch / 2}]
+place_pin_row $raw_in met3 W 0.6 $top -$pitch
+place_pin_row $raw_out met3 E [expr {$die_width - 0.6}] $top -$pitch
 
 set below [expr {$top - ([llength $raw_in] + 4) * $pitch}]
-place_pin_row $bin_stream met3 E [expr {$die_width - 0.6}] $below $step
-set free [expr {$below - $band_low - 10.0}]
-set start [expr {$below - ($free - ([llength $count_stream] - 1) * $pitch) / 2}]
-place_pin_row $count_stream met3 W 0.6 $start $step
-puts [format "pins: west and east pitch %.2f um, band %.1f to %.1f um" $pitch $band_low $band_high]
+place_pin_row $bin_stream met3 E [expr {$die_width - 0.6}] $below -$pitch
+place_pin_row $count_stream met3 W 0.6 $below -$pitch
+set bottom [expr {$below - ([llength $bin_stream] - 1) * $pitch}]
+if {$top > $band_high || $bottom < $band_low} {
+    error [format "west and east pins span %.1f to %.1f um, outside %.1f to %.1f" $bottom $top $band_low $band_high]
+}
+puts [format "pins: west and east from %.1f to %.1f um at %.2f um" $bottom $top $pitch]
 
-# south: clocks and resets at the widest gap, AXI and test pins to either side
+# south: clocks and resets at the centre, AXI and test pins to either side
 set clocks {core_rst_n core_clk cfg_clk cfg_rst_n}
 set south {}
 foreach pattern {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r* irq} {

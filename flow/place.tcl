@@ -1,4 +1,4 @@
-# placement: a first spread for the scan stitch, then timing-driven placement, repair and legalization
+# placement with ideal clocks
 
 source flow/setup.tcl
 
@@ -18,19 +18,24 @@ source flow/scan_stitch.tcl
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 write_db $::env(STAGE_DIR)/global_place.odb
 
+# repair with ideal clocks, then again once legalization has moved the repeaters
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
 
-# reports: utilization, region density, slack with ideal clocks
+# reports
 report_design_area
-report_region_density [density_regions] $::env(REGION_DENSITY_MAX)
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3
-report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay max -digits 3
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -digits 3 -fields {fanout cap slew}
 
 write_db $::env(STAGE_DIR)/place.odb
 write_def $::env(STAGE_DIR)/place.def

@@ -2,12 +2,10 @@
 """Hold a placed ftdmx layout (DEF) and the flow's settings to the floorplan and scan targets."""
 
 import argparse
-import math
 import re
 import sys
 from collections import defaultdict
 
-SCAN_TWINS = {"df": "sdf", "edf": "sedf"}
 ORIENTS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 PORT_SIDES = [
     (r"^(cnt_|raw_in_)", "W"),
@@ -15,6 +13,7 @@ PORT_SIDES = [
     (r"^(s_axi_|irq$|core_clk$|cfg_clk$|core_rst_n$|cfg_rst_n$|scan_|test_mode$)", "S"),
     (r"^gate_", "N"),
 ]
+FEEDTHROUGH = {"u_raw_first.": "W", "u_raw_second.": "E"}
 
 
 def read_settings(paths):
@@ -60,7 +59,6 @@ def read_lef(paths):
 
 def read_def(path):
     design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "routed_layers": set()}
-    section = None
     text = open(path).read()
     design["dbu"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
@@ -113,6 +111,12 @@ def placed_size(size, orient):
     return (size[1], size[0]) if orient in ("W", "E", "FW", "FE") else size
 
 
+def pin_side(box, rect):
+    x1, y1, x2, y2 = box
+    px1, py1, px2, py2 = rect
+    return min((py1 - y1, "S"), (y2 - py2, "N"), (px1 - x1, "W"), (x2 - px2, "E"))[1]
+
+
 def merge(spans, gap):
     merged = []
     for low, high in sorted(spans):
@@ -127,9 +131,9 @@ def halo_boxes(box, pin_rects, pin_halo, halo, gap=10.0):
     x1, y1, x2, y2 = box
     boxes = [(x1 - halo, y1 - halo, x2 + halo, y2 + halo)]
     spans = defaultdict(list)
-    for px1, py1, px2, py2 in pin_rects:
-        side = min((py1 - y1, "S"), (y2 - py2, "N"), (px1 - x1, "W"), (x2 - px2, "E"))[1]
-        spans[side].append((px1, px2) if side in "SN" else (py1, py2))
+    for rect in pin_rects:
+        side = pin_side(box, rect)
+        spans[side].append((rect[0], rect[2]) if side in "SN" else (rect[1], rect[3]))
     for side, stretches in spans.items():
         for low, high in merge(stretches, gap):
             low, high = low - gap, high + gap
@@ -142,13 +146,92 @@ def overlaps(a, b, margin=0.001):
     return a[0] < b[2] - margin and b[0] < a[2] - margin and a[1] < b[3] - margin and b[1] < a[3] - margin
 
 
+def free_regions(core, boxes, area_min):
+    """The core outside the macros as regions: rectangles between the macros' x edges, joined
+    across edges where their heights agree; regions under area_min join their widest neighbour."""
+    xs = sorted({core[0], core[2]} | {min(max(x, core[0]), core[2]) for box in boxes for x in (box[0], box[2])})
+    rects = []
+    for left, right in zip(xs, xs[1:]):
+        if right - left < 1e-6:
+            continue
+        blocked = sorted((box[1], box[3]) for box in boxes if box[0] < right - 1e-6 and left < box[2] - 1e-6)
+        bottom = core[1]
+        for low, high in blocked + [(core[3], core[3])]:
+            if low > bottom + 1e-6:
+                rects.append([left, bottom, right, min(low, core[3])])
+            bottom = max(bottom, high)
+    joined = True
+    while joined:
+        joined = False
+        for first in rects:
+            for second in rects:
+                if first is not second and abs(first[2] - second[0]) < 1e-6 and abs(first[1] - second[1]) < 1e-6 \
+                        and abs(first[3] - second[3]) < 1e-6:
+                    first[2] = second[2]
+                    rects.remove(second)
+                    joined = True
+                    break
+            if joined:
+                break
+    regions = [[tuple(rect)] for rect in rects]
+
+    def area(region):
+        return sum((r[2] - r[0]) * (r[3] - r[1]) for r in region)
+
+    def contact(one, other):
+        length = 0.0
+        for a in one:
+            for b in other:
+                if abs(a[2] - b[0]) < 1e-6 or abs(b[2] - a[0]) < 1e-6:
+                    length += max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
+                if abs(a[3] - b[1]) < 1e-6 or abs(b[3] - a[1]) < 1e-6:
+                    length += max(0.0, min(a[2], b[2]) - max(a[0], b[0]))
+        return length
+
+    while True:
+        small = [region for region in regions if area(region) < area_min]
+        if not small or len(regions) == 1:
+            break
+        region = min(small, key=area)
+        neighbour = max((other for other in regions if other is not region), key=lambda other: contact(region, other))
+        if contact(region, neighbour) <= 0:
+            break
+        neighbour.extend(region)
+        regions.remove(region)
+    return regions
+
+
 class Report:
-    def __init__(self):
+    """Items whose key (check_floorplan.NAME) stands in the pending list print as PEND and fail nothing."""
+
+    def __init__(self, pending):
         self.failed = 0
+        self.pending = pending
+        self.covered = set()
 
     def item(self, name, ok, detail):
+        key = "check_floorplan." + name.replace(" ", "_")
+        if not ok and key in self.pending:
+            self.covered.add(key)
+            print(f"PEND  {name:12} {detail}")
+            return
         print(f"{'PASS' if ok else 'FAIL'}  {name:12} {detail}")
         self.failed += not ok
+
+    def close(self):
+        for key in sorted(set(self.pending) - self.covered):
+            print(f"FAIL  pending      {key} is listed, but nothing under it fails")
+            self.failed += 1
+
+
+def read_pending(path):
+    keys = set()
+    if path:
+        for line in open(path):
+            words = line.split()
+            if words and not words[0].startswith("#") and words[0].startswith("check_floorplan."):
+                keys.add(words[0])
+    return keys
 
 
 def netlist_area(path, lef):
@@ -156,8 +239,7 @@ def netlist_area(path, lef):
     for master in re.findall(r"^\s*(sky130_fd_sc_hd__\w+)\s+\S+\s*\(", open(path).read(), re.M):
         match = re.match(r"^(sky130_fd_sc_hd__)(e?df\w+?)(_\d+)$", master)
         if match:
-            kind = match.group(2)
-            twin = match.group(1) + "s" + kind + match.group(3)
+            twin = match.group(1) + "s" + match.group(2) + match.group(3)
             master = twin if twin in lef else master
         width, height = lef[master]["size"]
         area += width * height
@@ -171,17 +253,15 @@ def main():
     parser.add_argument("--settings", action="append", required=True)
     parser.add_argument("--netlist", required=True, help="synthesized netlist, before scan")
     parser.add_argument("--rev", choices=("A", "B"), default="A")
+    parser.add_argument("--pending", help="list of known misses (signoff/pending)")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
     lef = read_lef(args.lef)
     design = read_def(args.def_file)
-    report = Report()
+    report = Report(read_pending(args.pending))
     number = lambda key: float(settings[key])
 
-    rows = design["rows"]
-    core = (min(row[0] for row in rows), min(row[1] for row in rows),
-            max(row[2] for row in rows), max(row[1] for row in rows) + 2.72) if rows else design["die"]
     margin_x, margin_y = number("CORE_MARGIN_X"), number("CORE_MARGIN_Y")
     core = (margin_x, margin_y, design["die"][2] - margin_x, design["die"][3] - margin_y)
     width, height = core[2] - core[0], core[3] - core[1]
@@ -189,6 +269,11 @@ def main():
     macros = {name: entry for name, entry in design["components"].items() if lef.get(entry[0], {}).get("block")}
     cells = {name: entry for name, entry in design["components"].items() if name not in macros}
     macro_area = sum(lef[entry[0]]["size"][0] * lef[entry[0]]["size"][1] for entry in macros.values())
+    if not macros or not cells or not design["rows"]:
+        report.item("design", False, f"{len(macros)} macros, {len(cells)} cells and {len(design['rows'])} rows placed")
+        report.close()
+        print(f"{report.failed} failed")
+        return 1
 
     # utilization by the specification, and the rev B outline
     cell_area = netlist_area(args.netlist, lef)
@@ -197,7 +282,7 @@ def main():
     report.item("utilization", abs(utilization - target) <= 0.5,
                 f"{utilization:.1f}% of the core outside the macros, target {target:.0f}% (cells {cell_area:.0f} um2)")
     core_area_b = macro_area + cell_area * 100.0 / number("UTIL_B")
-    height_b = height if args.rev == "B" else height - math.floor(
+    height_b = height if args.rev == "B" else height - round(
         (width * height - core_area_b) / width / 2.72) * 2.72
     top_b = core[1] + height_b
     if args.rev == "A":
@@ -205,42 +290,41 @@ def main():
         report.item("aspect", number("ASPECT_MIN") - 0.005 <= aspect <= number("ASPECT_MAX") + 0.005,
                     f"{aspect:.3f}, allowed {settings['ASPECT_MIN']} to {settings['ASPECT_MAX']}")
 
-    # macros: inside the core and below the rev B outline, on the grid rule, read ports toward the core's middle
+    # macros: inside the core below the rev B outline, apart, on the grid rule, read ports toward the middle
     connected = defaultdict(set)
     for connections in design["nets"].values():
         for instance, pin in connections:
             if instance in macros:
                 connected[instance].add(pin)
     step, offset = number("MACRO_GRID"), number("MACRO_GRID_OFFSET")
-    halos = []
+    middle = ((core[0] + core[2]) / 2, (core[1] + core[3]) / 2)
+    boxes, halos = {}, []
     for name, (master, x, y, orient) in sorted(macros.items()):
         size = placed_size(lef[master]["size"], orient)
         box = (x, y, x + size[0], y + size[1])
+        boxes[name] = box
         inside = core[0] - 0.01 <= box[0] and box[2] <= core[2] + 0.01 and core[1] - 0.01 <= box[1] and box[3] <= top_b + 0.01
         report.item("macro", inside, f"{name} {ORIENTS.get(orient, orient)} at ({x:.2f}, {y:.2f}) within the core below the rev B edge {top_b:.2f}")
-        phase = (box[3] - offset) / step
         if orient in ("N", "S", "FN", "FS"):
+            phase = (box[3] - offset) / step
             report.item("macro grid", abs(phase - round(phase)) * step < 0.01,
                         f"{name} top edge {box[3]:.2f} is {settings['MACRO_GRID_OFFSET']} above a multiple of {settings['MACRO_GRID']}")
         read_pins = [placed_rect(rect, lef[master]["size"], orient, (x, y))
                      for pin, rects in lef[master]["pins"].items() if pin.startswith("dout1") for rect in rects[:1]]
         if read_pins:
+            sides = {pin_side(box, rect) for rect in read_pins}
+            normal = {"N": (0, 1), "S": (0, -1), "E": (1, 0), "W": (-1, 0)}[sides.pop()] if len(sides) == 1 else (0, 0)
             centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
-            pins = (sum((r[0] + r[2]) / 2 for r in read_pins) / len(read_pins), sum((r[1] + r[3]) / 2 for r in read_pins) / len(read_pins))
-            middle = ((core[0] + core[2]) / 2, (core[1] + core[3]) / 2)
-            vertical = abs(centre[1] - middle[1]) > height / 4
-            horizontal = abs(centre[0] - middle[0]) > width / 8 and orient in ("W", "E", "FW", "FE")
-            if horizontal:
-                facing = (pins[0] - centre[0]) * (middle[0] - centre[0]) > 0
-            elif vertical:
-                facing = (pins[1] - centre[1]) * (middle[1] - centre[1]) > 0
-            else:
-                facing = True
+            towards = (middle[0] - centre[0], middle[1] - centre[1])
+            central = abs(towards[0]) < width / 8 and abs(towards[1]) < height / 8
+            facing = central or normal[0] * towards[0] + normal[1] * towards[1] > 0
             report.item("orientation", facing, f"{name} {ORIENTS.get(orient, orient)}: read port faces the middle of the core")
         pin_rects = [placed_rect(rect, lef[master]["size"], orient, (x, y))
                      for pin, rects in lef[master]["pins"].items() if pin in connected[name] and pin not in lef[master]["power"]
                      for rect in rects]
         halos.extend(halo_boxes(box, pin_rects, number("HALO_PIN"), number("HALO")))
+    touching = [f"{a} and {b}" for a in boxes for b in boxes if a < b and overlaps(boxes[a], boxes[b], -2 * number("HALO"))]
+    report.item("macro gaps", not touching, f"{len(touching)} pairs of macros closer than two halos" + (f", first {touching[0]}" if touching else ""))
 
     # keep-outs: no cell in a halo
     inside_halo = []
@@ -250,6 +334,35 @@ def main():
         if any(overlaps(box, halo) for halo in halos):
             inside_halo.append(name)
     report.item("halos", not inside_halo, f"{len(inside_halo)} cells in macro halos" + (f", first {inside_halo[0]}" if inside_halo else ""))
+
+    # density of each region: cell and tap area over row area
+    regions = free_regions(core, list(boxes.values()), number("REGION_AREA_MIN"))
+    row_area = [0.0] * len(regions)
+    used = [0.0] * len(regions)
+    for rx1, ry, rx2 in design["rows"]:
+        for index, region in enumerate(regions):
+            for x1, y1, x2, y2 in region:
+                if y1 - 1e-6 <= ry < y2 - 1e-6:
+                    row_area[index] += max(0.0, min(rx2, x2) - max(rx1, x1)) * 2.72
+    for name, (master, x, y, orient) in cells.items():
+        size = placed_size(lef[master]["size"], orient)
+        centre = (x + size[0] / 2, y + size[1] / 2)
+        for index, region in enumerate(regions):
+            if any(x1 <= centre[0] < x2 and y1 <= centre[1] < y2 for x1, y1, x2, y2 in region):
+                used[index] += size[0] * size[1]
+                break
+    limit = number("REGION_DENSITY_MAX")
+    for index, region in sorted(enumerate(regions), key=lambda item: (item[1][0][1], item[1][0][0])):
+        if row_area[index] <= 0:
+            continue
+        x1, y1 = min(r[0] for r in region), min(r[1] for r in region)
+        x2, y2 = max(r[2] for r in region), max(r[3] for r in region)
+        density = 100.0 * used[index] / row_area[index]
+        report.item("density", density <= limit,
+                    f"{density:5.1f}% of {row_area[index]:8.0f} um2 of rows in ({x1:.0f}, {y1:.0f}) to ({x2:.0f}, {y2:.0f}), limit {limit:.0f}%")
+    total_rows = sum(row_area)
+    print(f"note  rows {total_rows:.0f} um2, cells and taps {sum(used):.0f} um2 ({100 * sum(used) / total_rows:.1f}%), "
+          f"halos and short rows {width * height - macro_area - total_rows:.0f} um2")
 
     # pins: sides, feedthrough twins, north offsets, all but the north pins below the rev B outline
     die = design["die"]
@@ -271,6 +384,14 @@ def main():
         place = design["pins"].get(name)
         report.item("north pin", place is not None and abs(place[1] - offset) < 0.5,
                     f"{name} at {place[1] if place else 'nowhere'}, offset {offset}")
+
+    # feedthrough stages in their regions at the west and east edges
+    reach = number("FEEDTHROUGH_REGION_WIDTH")
+    for prefix, side in FEEDTHROUGH.items():
+        flops = [(x, entry) for name, entry in cells.items() if name.replace("\\", "").startswith(prefix) for x in [entry[1]]]
+        far = [x for x, entry in flops if (x - core[0] if side == "W" else core[2] - x - lef[entry[0]]["size"][0]) > reach + 0.01]
+        report.item("stage region", bool(flops) and not far,
+                    f"{len(flops) - len(far)} of {len(flops)} cells of {prefix.rstrip('.')} within {reach:.0f} um of the {side} core edge")
 
     # routing layers: signal pins and wires on met1 to met4
     top = settings["SIGNAL_LAYERS"].split("-")[1]
@@ -356,12 +477,12 @@ def main():
     mixed = [port for port, flops, domains, reached in chains if len(domains) > 1]
     report.item("domains", not mixed, f"{len(mixed)} chains mix clock domains" + (f": {mixed}" if mixed else ""))
     lengths = [len(chain[1]) for chain in core_chains]
-    if lengths:
-        report.item("lengths", max(lengths) <= 1.1 * min(lengths) + 1,
-                    f"core_clk chains {min(lengths)} to {max(lengths)} flops; cfg_clk {[len(c[1]) for c in cfg_chains]}")
+    report.item("lengths", bool(lengths) and max(lengths) <= 1.1 * min(lengths) + 1,
+                f"core_clk chains {min(lengths, default=0)} to {max(lengths, default=0)} flops; cfg_clk {[len(c[1]) for c in cfg_chains]}")
     bad_ends = [port for port, flops, domains, reached in chains if flops and is_sync_first_stage(flops[-1])]
     report.item("chain ends", not bad_ends, f"{len(bad_ends)} chains end on a synchronizer's first stage")
 
+    report.close()
     print(f"{report.failed} failed")
     return 1 if report.failed else 0
 

@@ -37,3 +37,7 @@ scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into a two-register synchronizer"
+
+[[mutants.keep]]
+module = "ftdmx_clock_gate"
+reason = "a wrapper of the kit's clock-gate cell, simulated as the cell"

@@ -6,13 +6,16 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 2700200 1789760 ) ;
 ROW ROW_0 unithd 5520 5440 N DO 5846 BY 1 STEP 460 0 ;
 ROW ROW_1 unithd 5520 8160 FS DO 5846 BY 1 STEP 460 0 ;
-COMPONENTS 6 ;
+COMPONENTS 9 ;
     - u_bank\[0\].u_bank.u_sram sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 25300 81060 ) FS ;
     - u_bank\[0\].u_bank.addr1_q\[0\]$_DFF_P_ sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 400000 500000 ) N ;
     - u_core_reset.stage2$_DFF_PN0_ sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 1500000 10880 ) N ;
     - u_core_reset.stage1$_DFF_PN0_ sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 1520000 10880 ) N ;
     - scan_out_buffer sky130_fd_sc_hd__buf_1 + PLACED ( 1540000 5440 ) N ;
     - TAP_0 sky130_fd_sc_hd__tapvpwrvgnd_1 + PLACED ( 5520 5440 ) N ;
+    - u_accum.crowd_0 sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 6440 5440 ) N ;
+    - u_accum.crowd_1 sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 5520 8160 ) FS ;
+    - u_accum.crowd_2 sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 12880 8160 ) FS ;
 END COMPONENTS
 PINS 8 ;
     - cnt_data[0] + NET cnt_data[0] + DIRECTION INPUT + USE SIGNAL

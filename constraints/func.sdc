@@ -28,11 +28,10 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {core_clk
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.020 [all_outputs]
 
-# The cells keep their own 1.5 ns slew limit. The SRAM views carry a 0.04 ns input slew
-# limit that no cell meets, so the flow reads copies without it and the macro inputs are
-# held to the views' default of 0.5 ns here instead.
+# The cells keep their own 1.5 ns slew limit. The SRAM views carry a 0.04 ns limit on the
+# address and mask pins that no cell meets, so the flow reads copies without it, where the
+# views' default of 0.5 ns then holds those pins.
 set_max_transition 1.5 [current_design]
-set_max_transition 0.5 [get_pins -hierarchical {*u_sram/addr0* *u_sram/addr1* *u_sram/wmask0*}]
 
 # derates
 set_timing_derate -early 0.95 -cell_delay

@@ -24,7 +24,8 @@ if {[llength $clock_gates]} {
 
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
-synthesize
+# the inner stages beside the netlist guide eqcheck
+synthesize -stages [file join [file dirname $::env(NETLIST)] stages]
 
 # reports
 set reports $::env(SYNTH_REPORTS)

@@ -1,0 +1,88 @@
+# Equivalence of the synthesized and placed netlists with the RTL
+
+# eqcheck refuses a path through a symbolic link, and build is one
+EQUIV_DIR := $(shell realpath -m build/equiv)
+EQUIV_JOB = tools/equiv.yaml
+EQUIV_LIBS = $(SLOW_LIB) $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_TT_1p8V_25C.lib)
+EQUIV_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+EQUIV_CLOCKS = $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"]))')
+STAGES_DIR = $(SYNTH_DIR)/stages
+
+empty :=
+comma := ,
+yaml_list = [$(subst $(empty) $(empty),$(comma) ,$(strip $(1)))]
+
+.PHONY: equiv-synth equiv-place equiv-bad
+
+# equiv_inputs DIR, NETLIST: a clean folder with the netlist copy and the synthesis stages one
+# level below it, since eqcheck reads no input from its own folder
+define equiv_inputs
+	rm -rf $(1) && mkdir -p $(1)/in
+	cp $(2) $(1)/netlist.v
+	test -d $(STAGES_DIR) || { echo "$(STAGES_DIR) is missing: synthesize again"; exit 1; }
+	cp -r $(STAGES_DIR) $(1)/in/stages
+endef
+
+# equiv_ref DIR, REMOVED_PORTS
+define equiv_ref
+	$(SYNTH) ref --top $(TOP) -G LANES=$(LANES) --threads $(THREADS) $(foreach l,$(EQUIV_LIBS),--lib $(l)) \
+	  $(foreach p,$(2),--remove-port $(p)) --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) \
+	  > $(1)/ref.log 2>&1 || { tail -5 $(1)/ref.log; exit 1; }
+endef
+
+# equiv_job DIR, EXTRA_LINE
+define equiv_job
+	sed -e "s|@TOP@|$(TOP)|" -e "s|@LIBERTY@|$(call yaml_list,$(EQUIV_LIBS))|" \
+	  -e "s|@CLOCKS@|$(call yaml_list,$(EQUIV_CLOCKS))|" -e "s|@THREADS@|$(THREADS)|" $(EQUIV_JOB) > $(1)/in/job.yaml
+	$(if $(2),echo '$(2)' >> $(1)/in/job.yaml)
+endef
+
+# Only exit 0 is a pass. An undecided proof (2) or a refused input (3 to 5) fails as well.
+equiv_run = cd $(1) && /usr/bin/time -o time.txt -f '%e s, %M kB' $(EQUIV) --config in/job.yaml > eqcheck.out 2>&1; \
+	status=$$?; grep -h 'Verdict' $(1)/eqcheck.out; echo "$(1): exit $$status, $$(tail -1 $(1)/time.txt)"
+
+# synthesized netlist
+EQUIV_SYNTH = $(EQUIV_DIR)/synth
+
+equiv-synth: $(NETLIST)
+	@$(call equiv_inputs,$(EQUIV_SYNTH),$(NETLIST))
+	@cp $(EQUIV_SYNTH)/netlist.v $(EQUIV_SYNTH)/in/net.v
+	@$(call equiv_ref,$(EQUIV_SYNTH))
+	@$(call equiv_job,$(EQUIV_SYNTH))
+	@$(call equiv_run,$(EQUIV_SYNTH)); exit $$status
+
+# Placed netlist, written from a copy of the placed DEF. The scan chains now drive scan_out,
+# which the RTL ties low, so the port comes off the reference and off the netlist copy, and
+# scan_en is held low.
+EQUIV_PLACE = $(EQUIV_DIR)/$(CANDIDATE)_$(REV)
+EQUIV_SCAN_OUT = scan_out
+
+# remove_port PORT: the port leaves the module's port list, and its declaration becomes a wire
+remove_port = perl -0pe 's/^(module\s+\S+\s*\()(.*?)\);/$$1 . join(",\n    ", grep { $$_ ne "$(1)" } split(m{\s*,\s*}, $$2)) . ");"/se; \
+	s/^(\s*)output(\s.*\b$(1);)/$${1}wire$$2/m'
+
+equiv-place: $(STAGE_DIR)/place.odb $(NETLIST)
+	@$(call equiv_inputs,$(EQUIV_PLACE),$(NETLIST))
+	@cp $(STAGE_DIR)/place.def $(EQUIV_PLACE)/place.def
+	@MACRO_LEFS="$(EQUIV_LEFS)" DEF_IN=$(EQUIV_PLACE)/place.def NETLIST_OUT=$(EQUIV_PLACE)/placed.v \
+	  $(PNR_RUN) -log $(EQUIV_PLACE)/write_netlist.log flow/write_netlist.tcl > /dev/null
+	@$(call remove_port,$(EQUIV_SCAN_OUT)) $(EQUIV_PLACE)/placed.v > $(EQUIV_PLACE)/in/net.v
+	@! grep -q 'output.*\b$(EQUIV_SCAN_OUT)\b' $(EQUIV_PLACE)/in/net.v || { echo "equiv-place: $(EQUIV_SCAN_OUT) is still a port"; exit 1; }
+	@$(call equiv_ref,$(EQUIV_PLACE),$(EQUIV_SCAN_OUT))
+	@$(call equiv_job,$(EQUIV_PLACE),constants: {scan_en: 0})
+	@$(call equiv_run,$(EQUIV_PLACE)); exit $$status
+
+# The check must fail on the synthesized netlist with its first nand2 turned into a nor2.
+EQUIV_BAD = $(EQUIV_DIR)/bad
+
+equiv-bad: $(NETLIST)
+	@$(call equiv_inputs,$(EQUIV_BAD),$(NETLIST))
+	@sed -f tests/cases/equiv_swap.sed $(EQUIV_BAD)/netlist.v > $(EQUIV_BAD)/in/net.v
+	@! cmp -s $(EQUIV_BAD)/netlist.v $(EQUIV_BAD)/in/net.v || { echo "equiv-bad: tests/cases/equiv_swap.sed no longer changes the netlist"; exit 1; }
+	@$(call equiv_ref,$(EQUIV_BAD))
+	@$(call equiv_job,$(EQUIV_BAD))
+	@$(call equiv_run,$(EQUIV_BAD)); \
+	[ $$status = 1 ] || { echo "equiv-bad: exit $$status, where the swapped gate must give 1 (not equivalent)"; exit 1; }
+	@grep -h -E 'Found difference|suspect:' $(EQUIV_BAD)/eqcheck.out | sed 's/^.*\[eqcheck\] //'
+	@grep -q 'suspect: .*sky130_fd_sc_hd__nor2_1' $(EQUIV_BAD)/eqcheck.out || { echo "equiv-bad: failed, but the swapped gate is not the suspect"; exit 1; }
+	@echo "equiv-bad: the check failed on the swapped gate, as it must"

@@ -144,3 +144,4 @@ cts route gds:
 
 clean:
 	rm -rf $(BUILD)
+include tools/equiv.mk

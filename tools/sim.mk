@@ -47,11 +47,9 @@ xcheck-bad:
 	@grep -q 's_axi_arready is x' $(XCHECK_BAD)/sim.log || { echo "xcheck-bad: failed, but not on s_axi_arready"; exit 1; }
 	@echo "xcheck-bad: the check failed on the RTL without the reset, as it must"
 
-# scan flush on the netlist written from the placed DEF, newest first
+# scan flush on the netlist written from the placed DEF of the current stage
 SCAN_DIR = $(CHECKS_DIR)/scan
-ifndef SCAN_DEF
-SCAN_DEF := $(firstword $(shell ls -t $(BUILD)/*/place.def build/study/*/place.def build/study/*/*/place.def 2>/dev/null))
-endif
+SCAN_DEF ?= $(STAGE_DIR)/place.def
 SCAN_TB = tb/ftdmx_scan_tb.sv
 SCAN_MACRO_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
 SCAN_CHAIN_RUN = python3 scripts/scan_chains.py --lef $(TECH_LEF) --lef $(SC_LEF) \
@@ -63,7 +61,7 @@ write_scan_netlist = test -n "$(SCAN_DEF)" || { echo "no placed DEF found: set S
 	mkdir -p $(dir $(1)) && MACRO_LEFS="$(SCAN_MACRO_LEFS)" DEF_IN=$(SCAN_DEF) NETLIST_OUT=$(1) \
 	$(PNR_RUN) -log $(basename $(1)).log flow/write_netlist.tcl > /dev/null
 
-scan-flush:
+scan-flush: $(STAGE_DIR)/place.odb
 	@echo "scan-flush: $(SCAN_DEF)"
 	@$(call write_scan_netlist,$(SCAN_DIR)/ftdmx_scan.v)
 	@rm -f $(SCAN_DIR)/chains.json $(SCAN_DIR)/chains.txt
@@ -77,7 +75,7 @@ scan-flush:
 # stage, and the real netlist with chain 3 cut from its scan input.
 SCAN_BAD = $(SCAN_DIR)/bad
 
-scan-flush-bad:
+scan-flush-bad: $(STAGE_DIR)/place.odb
 	@mkdir -p $(SCAN_BAD)
 	@if $(SCAN_CHAIN_RUN) --def tests/cases/scan_sync_end.def --domain core_clk:1 --domain cfg_clk:1 \
 	    --json $(SCAN_BAD)/sync_end.json --table $(SCAN_BAD)/sync_end.txt > $(SCAN_BAD)/sync_end.log; then \

@@ -22,4 +22,4 @@ cases-check:
 bench-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(CI_OUT)/function
 
-ci: model-test cases-check bench-signoff place early check-floorplan check-floorplan-bad
+ci: model-test cases-check bench-signoff place groute early check-floorplan check-floorplan-bad equiv-place equiv-bad xcheck xcheck-bad scan-flush scan-flush-bad

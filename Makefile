@@ -15,7 +15,6 @@ include flow/floorplan.mk
 include flow/scan.mk
 include flow/place.mk
 include checks.mk
-include tools/sim.mk
 
 SHELL = /bin/bash
 TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
@@ -138,10 +137,29 @@ $(STAGE_DIR)/%.png: $(STAGE_DIR)/%.odb flow/draw.tcl
 
 pictures: $(PICTURES)
 
-# later stages
-cts route gds:
-	@echo "make $@: not written yet; the flow ends at placement" >&2; exit 1
+# clock tree, and global and detailed route, timed at both corners
+CORNER_ENV = CORNERS="$(CORNERS)" SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB)
+
+$(STAGE_DIR)/cts.sha: FORCE $(STAGE_DIR)/place.odb
+	$(call stamp,$(STAGE_DIR)/place.odb $(FLOW_TCL) flow/cts.tcl flow/place.mk $(LAYOUT_SDC) $(FAST_LIB),$(foreach v,$(CTS_SETTINGS),$(v)=$($(v))))
+
+$(STAGE_DIR)/cts.odb: $(STAGE_DIR)/cts.sha
+	$(call run_stage,cts,DB_IN=$(STAGE_DIR)/place.odb $(CORNER_ENV))
+
+cts: $(STAGE_DIR)/cts.odb
+
+$(STAGE_DIR)/route.sha: FORCE $(STAGE_DIR)/cts.odb
+	$(call stamp,$(STAGE_DIR)/cts.odb $(FLOW_TCL) flow/route.tcl flow/place.mk $(LAYOUT_SDC),$(foreach v,$(CTS_SETTINGS) $(ROUTE_SETTINGS),$(v)=$($(v))))
+
+$(STAGE_DIR)/route.odb: $(STAGE_DIR)/route.sha
+	$(call run_stage,route,DB_IN=$(STAGE_DIR)/cts.odb $(CORNER_ENV))
+
+route: $(STAGE_DIR)/route.odb
+
+gds:
+	@echo "make $@: not written yet; the flow ends at detailed route" >&2; exit 1
 
 clean:
 	rm -rf $(BUILD)
 include tools/equiv.mk
+include tools/sim.mk

@@ -1,6 +1,9 @@
 # floorplan settings
 
-# utilization by the specification: scan-netlist cell area over the core outside the macros
+# Utilization by the specification: scan-netlist cell area over the core outside the macros.
+# This outline does not route, but no smaller utilization of the columns floorplan routed
+# either (15% still overflowed), so the default stays at the specification's figures
+# (runs/outline_sweep.rst). A study outline keeps UTIL_B = UTIL_A * 57 / 52.
 UTIL_A = 52
 UTIL_B = 57
 ASPECT = 1.5
@@ -31,6 +34,14 @@ MACRO_GRID_OFFSET = 0.8
 FEEDTHROUGH_REGION_WIDTH = 30
 CSR_REGION = 300 50
 
+# Guides for global placement (tile size, cells over rows in each guide, and the largest
+# net that votes when gates are given to units). They are off because every outline
+# overflowed more with them than without (runs/compact_regions.rst).
+GUIDES = 0
+GUIDE_TILE = 20
+GUIDE_FILL = 0.75
+GUIDE_FANOUT_MAX = 24
+
 # pins: west and east pitch, south pitch, north pins at fixed offsets from the west edge
 PIN_PITCH = 2.04
 SOUTH_PIN_PITCH = 2.76
@@ -50,5 +61,5 @@ STRAP5_PAIR_GAP = 1.8
 SIGNAL_LAYERS = met1-met4
 CLOCK_LAYERS = met3-met4
 
-FLOORPLAN_SETTINGS = UTIL_A UTIL_B ASPECT ASPECT_MIN ASPECT_MAX CORE_MARGIN_X CORE_MARGIN_Y HALO_PIN HALO EDGE_CHANNEL COLUMN_GAP STRIP_SOUTH STRIP_NORTH STRIP_END MACRO_GRID MACRO_GRID_OFFSET FEEDTHROUGH_REGION_WIDTH CSR_REGION PIN_PITCH SOUTH_PIN_PITCH NORTH_PINS NORTH_PIN_OFFSETS RAIL_WIDTH STRAP4_WIDTH STRAP4_PITCH STRAP5_WIDTH STRAP5_PERIOD STRAP5_PAIR_GAP SIGNAL_LAYERS CLOCK_LAYERS
+FLOORPLAN_SETTINGS = UTIL_A UTIL_B ASPECT ASPECT_MIN ASPECT_MAX CORE_MARGIN_X CORE_MARGIN_Y HALO_PIN HALO EDGE_CHANNEL COLUMN_GAP STRIP_SOUTH STRIP_NORTH STRIP_END MACRO_GRID MACRO_GRID_OFFSET FEEDTHROUGH_REGION_WIDTH CSR_REGION GUIDES GUIDE_TILE GUIDE_FILL GUIDE_FANOUT_MAX PIN_PITCH SOUTH_PIN_PITCH NORTH_PINS NORTH_PIN_OFFSETS RAIL_WIDTH STRAP4_WIDTH STRAP4_PITCH STRAP5_WIDTH STRAP5_PERIOD STRAP5_PAIR_GAP SIGNAL_LAYERS CLOCK_LAYERS
 export $(FLOORPLAN_SETTINGS)

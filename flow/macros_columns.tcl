@@ -11,7 +11,7 @@ if {[llength $banks] != 8 || [llength $twiddles] != 2 || [llength $rescale] != 1
 }
 
 proc place_candidate {cx0 cy0 cx1 cy1 top_b} {
-    global banks twiddles rescale pin_band clock_x
+    global banks twiddles rescale pin_band clock_x guide_seeds
     lassign [macro_size [lindex $banks 0] R90] column_width column_height
     lassign [macro_size [lindex $twiddles 0] R0] table_width table_height
     set placed {}
@@ -53,5 +53,18 @@ proc place_candidate {cx0 cy0 cx1 cy1 top_b} {
     set gap_high [lindex $placed 1 2]
     set pin_band [list [expr {($gap_low + $gap_high) / 2}] $cy0 $top_b]
     set clock_x [expr {$table_x + $table_width / 2}]
+
+    # guide seeds: each lane where two columns' read ports meet the middle gap, the
+    # sequencer between the lower tables
+    set gap_centre [expr {($gap_low + $gap_high) / 2}]
+    set channels [list [expr {[lindex $xs 0] + $column_width}] [lindex $xs 1] \
+        [expr {[lindex $xs 1] + $column_width}] $table_x \
+        [expr {$table_x + $table_width}] [lindex $xs 2] \
+        [expr {[lindex $xs 2] + $column_width}] [lindex $xs 3]]
+    set guide_seeds {}
+    foreach {west east} $channels lane {0 1 2 3} {
+        lappend guide_seeds lane$lane [expr {($west + $east) / 2}] $gap_centre
+    }
+    lappend guide_seeds sequencer $clock_x [expr {([lindex $placed 8 4] + [lindex $placed 9 2]) / 2}]
     return $placed
 }

@@ -18,6 +18,16 @@ source flow/scan_stitch.tcl
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 write_db $::env(STAGE_DIR)/global_place.odb
 
+# Guides are lifted before repair, so that new buffers are legalized beside their nets
+# and not pushed out of a full region.
+foreach group [[block] getGroups] {
+    if {![string match guide_* [$group getName]]} continue
+    set region [$group getRegion]
+    foreach inst [$group getInsts] { $group removeInst $inst }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
+
 # repair with ideal clocks, then again once legalization has moved the repeaters
 estimate_parasitics -placement
 repair_design

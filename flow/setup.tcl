@@ -6,9 +6,21 @@ foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
 
-read_liberty $::env(SLOW_LIB)
-foreach lib $::env(MACRO_LIBS) {
-    read_liberty $lib
+# The clock tree and routing stages time both corners. The SRAMs have a typical view
+# only, and it stands in at both.
+if {[info exists ::env(CORNERS)]} {
+    define_corners {*}$::env(CORNERS)
+    foreach corner $::env(CORNERS) {
+        read_liberty -corner $corner $::env([string toupper $corner]_LIB)
+        foreach lib $::env(MACRO_LIBS) {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    read_liberty $::env(SLOW_LIB)
+    foreach lib $::env(MACRO_LIBS) {
+        read_liberty $lib
+    }
 }
 
 if {[info exists ::env(DB_IN)]} {

@@ -1,9 +1,11 @@
 Runs
 ====
 
-Every layout run of ftdmx so far, with its figures. Runs 02 to 13 share one netlist (47,449 cells, 536,467 um2 with scan flops) and the flow as it now stands, and differ only in the settings named. Run 01 is the first placement of turned banks, on an earlier netlist of 47,348 cells. Runs 14 to 18 are probes of placement settings, made with scratch scripts on a netlist of 47,510 cells, and are not rebuilt by make. Runs 19 and 20 are what ``make`` builds by default (``CANDIDATE=columns``, ``REV=A`` or ``REV=B``) from the RTL as it stands now, with the settings of runs 08 and 09.
+Every layout run of ftdmx so far, with its figures. Runs 02 to 13 share one netlist (47,449 cells, 536,467 um2 with scan flops) and the flow as it then stood, and differ only in the settings named. Run 01 is the first placement of turned banks, on an earlier netlist of 47,348 cells. Runs 14 to 18 are probes of placement settings, made with scratch scripts on a netlist of 47,510 cells, and are not rebuilt by make. Runs 19 and 20 were the default build (``CANDIDATE=columns``, ``REV=A`` or ``REV=B``) with the settings of runs 08 and 09.
 
-All runs stop at placement with ideal clocks, so hold is not yet timed and there are no detailed routes to check for DRC. Slack is setup slack at ss_100C_1v60 with 5% OCV and 0.29 ns of uncertainty. Overflow is the global router's total over met1 to met4, in track-edges, with the capacity adjustments of flow/place.mk. Density is cell and tap area over row area in each region between the macros, as scripts/check_floorplan.py reports it. Cell area is every standard cell and tap at placement.
+Runs 21 to 34 use the present netlist (47,491 cells, 533,136 um2 with scan flops) and the present constraints, in which the cells keep their own 1.5 ns slew limit, read from a copy without the slew limit on the SRAM pins (outline_sweep.rst). Runs 21 and 34 are the default build at rev A and rev B, and run 21 is the only run taken through the clock tree and routing. Runs 22 to 30 and 33 change only the settings named, and probes 31 and 32 were made with a scratch change to the floorplan script. Rev B was run only for the default build.
+
+Runs 01 to 20 and 22 to 34 stop at placement with ideal clocks, so hold is not timed there and there are no detailed routes to check for DRC. Slack is setup slack at ss_100C_1v60 with 5% OCV and 0.29 ns of uncertainty, at placement. Run 21 gives hold at ff_n40C_1v95 after the clock tree, and the count of violations that the detailed router left. Overflow is the global router's total over met1 to met4, in track-edges, with the capacity adjustments of flow/place.mk. Density is cell and tap area over row area in each region between the macros, as scripts/check_floorplan.py reports it. Cell area is every standard cell and tap at placement.
 
 .. list-table::
    :header-rows: 1
@@ -239,8 +241,162 @@ All runs stop at placement with ideal clocks, so hold is not yet timed and there
      - not run
      - 59 to 92%
      - 651,206
+   * - 21
+     - columns at 52%, the default build, to the clock tree and routing
+     - A
+     - detailed route, not closed
+     - 0.320
+     - 0.000
+     - +0.05 ns after the tree
+     - 271,884
+     - 480,347
+     - 53 to 74%
+     - 601,126
+   * - 22
+     - as 21, with compact regions (``GUIDES=1``)
+     - A
+     - global route
+     - -4.001
+     - -62.621
+     - not run
+     - 925,614
+     - not run
+     - not recorded
+     - 665,776
+   * - 23
+     - as 22, at 40% utilization
+     - A
+     - global route
+     - 0.488
+     - 0.000
+     - not run
+     - 548,729
+     - not run
+     - not recorded
+     - 630,182
+   * - 24
+     - as 22, at 35% utilization
+     - A
+     - global route
+     - 0.342
+     - 0.000
+     - not run
+     - 457,542
+     - not run
+     - not recorded
+     - 622,812
+   * - 25
+     - as 22, at 30% utilization
+     - A
+     - global route
+     - 0.590
+     - 0.000
+     - not run
+     - 385,795
+     - not run
+     - not recorded
+     - 627,288
+   * - 26
+     - as 21, at 40% utilization
+     - A
+     - global route
+     - 0.542
+     - 0.000
+     - not run
+     - 217,897
+     - not run
+     - not recorded
+     - 602,008
+   * - 27
+     - as 21, at 30% utilization
+     - A
+     - global route
+     - 0.279
+     - 0.000
+     - not run
+     - 166,163
+     - not run
+     - not recorded
+     - 620,009
+   * - 28
+     - as 21, at 25% utilization
+     - A
+     - global route
+     - 0.567
+     - 0.000
+     - not run
+     - 102,114
+     - not run
+     - not recorded
+     - 623,372
+   * - 29
+     - as 21, at 20% utilization
+     - A
+     - global route
+     - 0.539
+     - 0.000
+     - not run
+     - 75,663
+     - not run
+     - not recorded
+     - 628,606
+   * - 30
+     - as 21, at 15% utilization
+     - A
+     - global route
+     - 0.574
+     - 0.000
+     - not run
+     - 27,564
+     - not run
+     - not recorded
+     - 639,025
+   * - 31
+     - probe: as 21, with a soft blockage over the table column
+     - A
+     - global route
+     - -5.105
+     - -251.289
+     - not run
+     - 421,473
+     - not run
+     - not recorded
+     - 603,433
+   * - 32
+     - probe: as 31, at 40% utilization
+     - A
+     - global route
+     - 0.337
+     - 0.000
+     - not run
+     - 275,294
+     - not run
+     - not recorded
+     - 610,995
+   * - 33
+     - as 21, with ``STRIP_END=7.9``, which gives the middle gap its previous 187.3 um
+     - A
+     - global route
+     - 0.533
+     - 0.000
+     - not run
+     - 273,504
+     - not run
+     - not recorded
+     - not recorded
+   * - 34
+     - columns at 57%, the default build at rev B
+     - B
+     - global route
+     - 0.292
+     - 0.000
+     - not run
+     - 315,361
+     - not run
+     - not recorded
+     - 598,209
 
-Each study run took about 1 s of floorplan, 17 to 80 s of placement (the longest with the plan's halos) and 5 to 11 s of global routing, on four threads with two runs side by side. The default build on eight threads takes about 6 s of synthesis, 1 s of floorplan, 20 s of placement and 5 s of global routing.
+Each study run took about 1 s of floorplan, 17 to 80 s of placement (the longest with the plan's halos) and 5 to 11 s of global routing, on four threads with two runs side by side. Runs 21 to 34 ran one at a time on eight threads. The default build takes about 5 s of synthesis, 1 s of floorplan, 16 to 25 s of placement, 5 s of global routing, 42 s of clock tree and 130 s of routing, and runs 22 and 31 took 70 to 77 s of placement.
 
 Records of the runs that decided something:
 
@@ -249,5 +405,8 @@ Records of the runs that decided something:
 - candidates.rst: ring against columns at both outlines, and the aspect (runs 06 to 11)
 - placement_repair.rst: a second repair after legalization (run 08)
 - overflow.rst: why no run routes, and what was tried (runs 08, 12, 13)
+- compact_regions.rst: the third attempt at 52%, with each unit held in a compact region during global placement (runs 21 to 25)
+- outline_sweep.rst: the columns floorplan from 40% down to 15% utilization, none of which routes, and the default kept at 52% (runs 21, 26 to 33)
+- clock_tree_route.rst: the clock tree, antenna repair and detailed routing of the default build (run 21)
 
-The pictures columns_a_place.png (run 19) and ring_a_place.png (run 06) are the place.png that ``make pictures`` draws (flow/draw.tcl). A run of the study is rebuilt with, for example, ``make BUILD=build/study/ring CANDIDATE=ring ASPECT=1.6 REV=A place groute``, with ``HALO_PIN=20 HALO=10`` for the plan's halos, ``UTIL_A=35`` for run 13, and ``LAYOUT_SDC`` naming a copy of constraints/func.sdc with ``set_max_transition 1.5`` for run 12.
+The pictures columns_a_place.png (run 19) and ring_a_place.png (run 06) are the place.png that ``make pictures`` draws (flow/draw.tcl). Run 21 is rebuilt with ``make cts route``. A run of the study is rebuilt with, for example, ``make BUILD=build/study/ring CANDIDATE=ring ASPECT=1.6 REV=A place groute``, with ``HALO_PIN=20 HALO=10`` for the plan's halos, ``UTIL_A=35`` for run 13, and ``LAYOUT_SDC`` naming a copy of constraints/func.sdc with ``set_max_transition 1.5`` for run 12.

@@ -52,6 +52,18 @@ Runs 14 to 17 are probes on a slightly earlier netlist (runs/README.rst).
      - a 30% density limit over the columns' middle gap
      - 
      - legalization failed
+   * - 22 to 25
+     - each lane, the sequencer, the accumulator and the output FIFO in a compact region during global placement (compact_regions.rst)
+     - 925,614 at 52%
+     - the regions grow along the channels, wire gets longer, worse at every outline
+   * - 26 to 30
+     - 40% down to 15% utilization (outline_sweep.rst)
+     - 217,897 to 27,564
+     - overflow falls with the added tracks but remains at the table column
+   * - 31, 32
+     - a soft blockage over the table column
+     - 421,473, 275,294
+     - worse
 
 Open
 ----
@@ -61,4 +73,6 @@ The floorplan as chosen cannot be routed, and no setting of placement alone chan
 - The design-wide 0.75 ns slew bound in the constraints was meant for the SRAM inputs. With a 1.5 ns bound the timer still holds those pins to the SRAM views' default limit of 0.5 ns (it reports 0.5 ns at ``csb0``), so the cells could keep their own 1.5 ns limit. Run 12 shows what that saves.
 - The logic must sit in fewer, larger places. That needs fewer or larger gaps between macros, which at 73% macro cover means a different macro set (for example four 1024 x 32 banks in place of eight 512 x 32) or fewer lanes (LANES = 2 takes about two fifths off the cells and halves the crossbar).
 
-Until then the study can only rank the candidates by overflow, and the region density stays above the plan's 65%. Neither the detailed router nor the clock tree has been run on any candidate.
+A third point came out of runs 21 to 32. The rescale table stands across the columns' middle gap at every outline, and the east-west nets of the gap must pass it in narrow channels. Global routing overflows there even at 15% utilization, and the detailed router of run 21 stopped on shorts over that table (clock_tree_route.rst). The passage past the tables has to be freed by the macro arrangement, which no setting of the present floorplan does.
+
+Until then the region density stays above the plan's 65%, and the default build runs through the clock tree into a detailed route that does not close.

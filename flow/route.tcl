@@ -1,0 +1,45 @@
+# global and detailed route with antenna repair
+
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# global route
+foreach layer {met1 met2 met3 met4} adjustment $::env(ROUTE_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+# Overflow does not stop the flow, so that the detailed router's violations show what is left.
+global_route -allow_congestion -verbose -congestion_report_file $::env(STAGE_DIR)/route_congestion.rpt
+
+# The SRAM LEF copies give each input a gate area, so nets into the macros are repaired too.
+repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# detailed route
+# Creating route.stop in the stage folder ends a long route early, with its violations left.
+detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -droute_stop_file $::env(STAGE_DIR)/route.stop -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement
+
+# reports on extracted wires
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+foreach corner $::env(CORNERS) {
+    report_checks -path_delay max -corner $corner -group_path_count 1 -format end
+    report_checks -path_delay min -corner $corner -group_path_count 1 -format end
+}
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+check_antennas
+report_design_area
+
+write_db $::env(STAGE_DIR)/route.odb
+write_def $::env(STAGE_DIR)/route.def

@@ -56,7 +56,7 @@
       "tests/cases/frame_list.hex",
       "tests/cases/frame_beats.hex"
     ],
-    "seconds": 20,
+    "seconds": 25,
     "plusargs": [
       "+test=workload",
       "+test=backpressure",
@@ -65,7 +65,8 @@
       "+test=recovery",
       "+test=strobes",
       "+test=tables",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=wide"
     ]
   },
   "spec": "doc/specification.rst",

@@ -44,7 +44,10 @@ module ftdmx_tb;
   localparam int PAGE1_CHANGED = 8;
   localparam int STEPS_256 = 9;
   localparam int LARGE = 10;
-  localparam int FRAMES = 11;
+  localparam int GAIN = 11;
+  localparam int SPREAD = 12;
+  localparam int WIDE = 13;
+  localparam int FRAMES = 14;
   localparam int LIST_WORDS = 8;
 
   // count patterns besides the mixed one (0)
@@ -55,7 +58,9 @@ module ftdmx_tb;
   localparam int TWIDDLE_BASE = 0;
   localparam int RESCALE_BASE = 256;
   localparam int CHANGE_BASE = 512;
-  localparam int TABLE_WORDS = 516;
+  localparam int GAIN_BASE = 516;
+  localparam int SPREAD_BASE = 518;
+  localparam int TABLE_WORDS = 646;
 
   // the instrument's gate-reset gap, 45 us at 104 MHz
   localparam int GAP_CYCLES = 4680;
@@ -771,6 +776,7 @@ module ftdmx_tb;
       "strobes": run_strobes();
       "tables": run_tables();
       "extremes": run_extremes();
+      "wide": run_wide();
       default: fail($sformatf("no run named %s", test));
     endcase
 

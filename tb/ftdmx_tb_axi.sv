@@ -162,6 +162,8 @@ module ftdmx_tb_axi (
         drop();
         break;
       end
+      if (bvalid && !(address_done && data_done))
+        fail($sformatf("bvalid before the write to 0x%03x was accepted", address));
       if (address_done && data_done && waited == accepted_at + 1 && address < 12'h400 && !bvalid)
         fail($sformatf("register write to 0x%03x not answered in the cycle after it was accepted", address));
       if (address_done && data_done && bvalid && bready) begin
@@ -225,6 +227,8 @@ module ftdmx_tb_axi (
         drop();
         break;
       end
+      if (rvalid && !address_done)
+        fail($sformatf("rvalid before the read of 0x%03x was accepted", address));
       if (address_done && waited == accepted_at + 1 && address < 12'h400 && !rvalid)
         fail($sformatf("register read of 0x%03x not answered in the cycle after it was accepted", address));
       if (address_done && rvalid && rready) begin
@@ -261,10 +265,12 @@ module ftdmx_tb_axi (
   logic [1:0]  last_rresp = '0;
   logic [31:0] last_rdata = '0;
 
+  // The synchronized reset ends two edges after the pin rises, and from the third edge the
+  // slave must be idle unless a transaction is open.
   always @(posedge cfg_clk) begin
     edges <= edges + 1;
     if (!cfg_rst_n)
-      quiet_from = edges + 8;
+      quiet_from = edges + 3;
 
     if (cfg_rst_n && edges >= quiet_from) begin
       if (bvalid && !write_open)

@@ -375,6 +375,20 @@ task automatic run_recovery();
   configure(SHORT_A);
   arm();
   run_frame(plan(SHORT_A, 10));
+
+  // A cfg reset early in the accumulation leaves the strobes unchecked. The beats then fall
+  // more than two steps behind them, and the frame must still come out whole.
+  configure(SHORT_B);
+  sink.expect_frame(SHORT_B);
+  play_in_background(plan(SHORT_B, 6));
+  reset_pins(0, 1, 8);
+  source.throttle = 70;
+  wait_source_empty();
+  wait_frames(5);
+  source.throttle = 0;
+  check_reg(STATUS, 0);
+  check_reg(ERROR_CAUSE, 0);
+  check_reg(FRAME_COUNT, 4);
 endtask
 
 // Late beats with sweeps back to back, a strobe in the drift pass, frames back to back,
@@ -451,6 +465,15 @@ task automatic run_strobes();
 
   // missing gate_step in sweep 0: STROBE_ORDER at sweep 1's strobe, the rest discarded
   broken = plan(SHORT_B, 16);
+  broken.skip_step = 5;
+  play(broken);
+  wait_source_empty();
+  wait_cycles(20);
+  check_error(STROBE_ORDER, 4 * 16 * 2 - 4 * 15);
+  recover();
+
+  // the same at the fastest pace, so that the abort meets the accumulator's writes in flight
+  broken = plan(SHORT_B, 8, 0);
   broken.skip_step = 5;
   play(broken);
   wait_source_empty();
@@ -585,7 +608,7 @@ task automatic run_tables();
   logic [31:0] changed;
   logic [31:0] data;
 
-  watchdog = 220000;
+  watchdog = 240000;
   load_tables();
   configure(SHORT_A);
   arm();
@@ -632,14 +655,30 @@ task automatic run_tables();
   tables_in_core_reset();
   arm();
   run_frame(plan(SHORT_A, 12));
+
+  // A twiddle entry with gain lifts some stage outputs to 2^14, so the next stage shifts by 2.
+  entry = int'(tables[GAIN_BASE]);
+  write_twiddle(entry, tables[GAIN_BASE + 1]);
+  configure(GAIN);
+  run_frame(plan(GAIN, 12));
+  write_twiddle(entry, tables[TWIDDLE_BASE + entry]);
+
+  // page 1 reading X[128] in every even bin
+  for (int bin = 0; bin < 128; bin++)
+    write_rescale(128 + bin, tables[SPREAD_BASE + bin]);
+  configure(SPREAD);
+  run_frame(plan(SPREAD, 12));
+  check_reg(FRAME_COUNT, 3);
 endtask
 
 // Register map, the shortest and longest sweeps, large sums and a saturating discard counter.
 task automatic run_extremes();
   logic [11:0] unmapped[5] = '{12'h030, 12'h100, 12'h3FC, 12'hC00, 12'hFFC};
   logic [11:0] read_only[6] = '{ID, CONFIG, STATUS, ERROR_CAUSE, FRAME_COUNT, DISCARD_COUNT};
-  logic [31:0] steps_in[11] = '{0, 15, 16, 17, 100, 255, 256, 257, 511, 32'h200, 32'h0001_0010};
-  int steps_out[11] = '{16, 16, 16, 17, 100, 255, 256, 256, 256, 256, 256};
+  logic [31:0] steps_in[20] = '{0, 15, 16, 17, 100, 255, 256, 257, 32'h102, 32'h104, 32'h108, 32'h10F,
+                                32'h110, 32'h120, 32'h140, 32'h180, 511, 32'h200, 32'h0001_0010, 32'hFFFF_FFFF};
+  int steps_out[20] = '{16, 16, 16, 17, 100, 255, 256, 256, 256, 256, 256, 256,
+                        256, 256, 256, 256, 256, 256, 256, 256};
   logic [31:0] old_value;
   logic [31:0] new_value;
 
@@ -778,4 +817,16 @@ task automatic run_extremes();
   wait_source_empty();
   check_reg(DISCARD_COUNT, 32'hFFFF);
   check_reg(STATUS, ARMED);
+endtask
+
+// Sums of 2^26 and more with N above 128, at one beat a cycle.
+task automatic run_wide();
+  watchdog = 600000;
+  load_tables();
+  configure(WIDE);
+  arm();
+  $display("wide frame: %0d sweeps of %0d steps, counts up to 65535", sweeps_of(WIDE), steps_of(WIDE));
+  run_frame(plan(WIDE, 4, 0));
+  check_reg(FRAME_COUNT, 1);
+  check_reg(ERROR_CAUSE, 0);
 endtask

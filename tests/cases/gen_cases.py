@@ -20,8 +20,22 @@ RANDOM = 2
 TWIDDLE_CHANGE = (16, 0x6000C000)
 RESCALE_CHANGE = (128 + 40, (0x8000 << 8) | 100)
 
+# Entry 32 (45 degrees) at sqrt(2) times its standard value. With counts, which are never
+# negative, the standard table keeps every stage output below 2^14, so the shift rule's
+# s = 2 case needs a gain in the table.
+TWIDDLE_GAIN = (32, 0x7FFF8001)
+
+# twiddle changes by their code in the frame list
+TWIDDLE_CHANGES = {1: TWIDDLE_CHANGE, 2: TWIDDLE_GAIN}
+
 # The large frame runs at one beat a cycle, so its length sets most of the extremes run's time.
 LARGE_SWEEPS = 4096
+
+# Stage 0 zeroes every step from N on, and its second operands are steps 128 to 255, so the
+# upper bits of their shifter are seen only with N > 128 and e0 >= 14. That takes sums of at
+# least 2^26, 1025 sweeps of counts near 65535. N = 132 gives every lane a step above 128.
+WIDE_STEPS = 132
+WIDE_SWEEPS = 1025
 
 # name, SWEEP_STEPS, FRAME_SWEEPS, RESCALE_PAGE, pattern, seed, changed twiddle, changed rescale
 FRAMES = [
@@ -36,6 +50,9 @@ FRAMES = [
     ("page1_changed", 16, 1, 1, MIXED, 0x2001, 0, 1),
     ("steps_256", 256, 1, 0, MIXED, 0x4001, 0, 0),
     ("large", 16, LARGE_SWEEPS, 0, FULL, 0x4002, 0, 0),
+    ("gain", 16, 1, 0, RANDOM, 0x501A, 2, 0),
+    ("spread", 16, 1, 1, RANDOM, 0x5101, 0, 2),
+    ("wide", WIDE_STEPS, WIDE_SWEEPS, 0, FULL, 0x4003, 0, 0),
 ]
 
 
@@ -85,6 +102,17 @@ def rescale_table():
     return page0 + page1
 
 
+def spread_page():
+    """Page 1 of the spread frame: k = 127 in every even bin, so X[128] is read often, and
+    k spread over 0 to 126 in the odd ones, with fractions over the whole range."""
+    page = []
+    for d in range(model.BINS):
+        k = 127 if d % 2 == 0 else (45 * d) % 127
+        fraction = 0xFFFF if d == 1 else (0x9E37 * d) & 0xFFFF
+        page.append(fraction << 8 | k | (d & 2) << 6 | 0x5A000000)
+    return page
+
+
 def field_stats(words):
     fields = [word & model.POWER_MAX for row in words for word in row]
     return {
@@ -113,11 +141,16 @@ def main():
     rescale = rescale_table()
     changed_rescale = list(rescale)
     changed_rescale[RESCALE_CHANGE[0]] = RESCALE_CHANGE[1]
+    spread = spread_page()
+    # rescale tables by their code in the frame list
+    rescales = {0: rescale, 1: changed_rescale, 2: rescale[:model.BINS] + spread}
 
     # tables and the changed entries
     table_lines = ["twiddle"] + twiddles + ["rescale"] + rescale
     table_lines += ["changed twiddle entry and value, changed rescale entry and value"]
     table_lines += [*TWIDDLE_CHANGE, *RESCALE_CHANGE]
+    table_lines += ["twiddle entry and value with gain"] + [*TWIDDLE_GAIN]
+    table_lines += ["spread rescale page"] + spread
     write_hex(out / "tables.hex", table_lines, 8)
 
     # frame list and expected beats
@@ -127,14 +160,14 @@ def main():
     for number, (name, steps, sweeps, page, pattern, seed, twiddle_change, rescale_change) in enumerate(FRAMES):
         frame_twiddles = list(twiddles)
         if twiddle_change:
-            frame_twiddles[TWIDDLE_CHANGE[0]] = TWIDDLE_CHANGE[1]
-        result = model.frame(steps, sweeps, page, frame_twiddles,
-                             changed_rescale if rescale_change else rescale,
+            entry, value = TWIDDLE_CHANGES[twiddle_change]
+            frame_twiddles[entry] = value
+        result = model.frame(steps, sweeps, page, frame_twiddles, rescales[rescale_change],
                              beats=frame_beats(steps, sweeps, pattern, seed))
         results[name] = result
         stats = field_stats(result.words)
         print(f"{name:14s} N={steps:3d} S={sweeps:5d} E {min(result.exponents)}..{max(result.exponents)}"
-              f" saturated {stats['saturated']} zero {stats['zero']}")
+              f" e0 {min(result.e0)}..{max(result.e0)} saturated {stats['saturated']} zero {stats['zero']}")
         list_lines += [f"{number} {name}", steps, sweeps, page, pattern, seed,
                        twiddle_change, rescale_change, result.cycles]
         beat_lines += [f"{number} {name}"] + result.beats
@@ -148,6 +181,10 @@ def main():
     plain = model.frame(16, 1, 1, twiddles, rescale, beats=frame_beats(16, 1, MIXED, 0x2001))
     if results["page1_changed"].words[bin_changed] == plain.words[bin_changed]:
         sys.exit("the changed rescale entry leaves its bin as it was")
+    if not any(2 in shifts[1:] for shifts in results["gain"].shifts):
+        sys.exit("the gain frame never takes a shift of 2")
+    if max(results["wide"].e0) < 14:
+        sys.exit("the wide frame's sums stay below 2^26")
 
 
 if __name__ == "__main__":

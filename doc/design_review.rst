@@ -97,3 +97,23 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - The field is ``min((I + 4) >> 3, 2^26 - 1)`` with the exponent in bits 31:26, and the host's formula is stated.
      - model tests of the output word; every bench run compares output words with the model
+   * - W1
+     - Found in placement. At 52% with the synthesized 0.54 mm2 of cells, 20 um and 10 um halos take about 0.36 mm2 of the 1.03 mm2 outside the macros. Rows fill to 85 to 89%, repair runs out of room (WNS -5.3 ns) and rev B does not legalize.
+     - serious
+     - Halos of 10 um along the SRAMs' pin segments and 5 um elsewhere, taken from the LEF pin positions.
+     - runs/halos.rst (runs 04 to 09)
+   * - W2
+     - Found in the power grid. A bank turned by 90 degrees has its met4 supply bars parallel to the met5 straps, so no via joins them and the bank is unpowered.
+     - serious
+     - met5 straps in sets of four at 54.4 um, so that a strap pair of the right nets lies on the bars at each end of every turned bank.
+     - runs/turned_sram_grid.rst; the floorplan stops if an SRAM supply pin has no via
+   * - W3
+     - Found in routing. At 52% the macros cover 73% of the core, and the three tables stacked in the middle column block the east-west channel between the bank rows. Global route overflows by about 272,000 track-edges and detailed routing leaves 480,000 violations, mostly met4 shorts over the rescale table. A sweep of the outline down to 15% keeps the overflow at that spot.
+     - serious
+     - Still open: the plan's three bands at the outline they need, recorded in runs/.
+     - runs/outline_sweep.rst, runs/clock_tree_route.rst
+   * - W4
+     - Found by the four-state check. ``bin_last`` came from the output head register, which had no reset, so it was unknown until the first beat.
+     - minor
+     - ``bin_last`` resets with ``bin_valid``.
+     - ``make xcheck`` on the RTL and the synthesized netlist

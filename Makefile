@@ -5,7 +5,7 @@ DESIGN_JSON ?= design.json
 BUILD ?= build/$(DESIGN)
 LANES ?= 4
 
-# floorplan candidate (columns or ring) and outline (A or B)
+# floorplan candidate (columns, ring or bands) and outline (A or B)
 CANDIDATE ?= columns
 REV ?= A
 

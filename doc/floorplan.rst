@@ -163,7 +163,7 @@ The flow places with a first spread, stitches the 16 scan chains by location, an
 
 The placed slack meets the plan's limit of 5% of the period (-0.48 ns). Two limits are missed, and the runs show why. Repair adds about a tenth to the cell area, mostly buffers for the long wires between the banks and the lanes, so the regions are up to 74% full against the plan's 65%. Global routing overflows in the columns' middle gap and around the table column, where every east-west net and most bank-to-lane nets cross, and the logic is spread over every channel of the block.
 
-The specification's 52% stays the default outline although it does not route. Three floorplans were tried at it (columns, ring, and columns with compact regions), and a sweep of the columns floorplan down to 15% utilization still overflowed by 27,564 track-edges, so a larger outline is no cure (runs/outline_sweep.rst). The utilization target is listed as missed with run 21 as its best figure.
+The specification's 52% stays the default outline although it does not route. Three floorplans were tried at it (columns, ring, and columns with compact regions), and a sweep of the columns floorplan down to 15% utilization still overflowed by 27,564 track-edges, so a larger outline is no cure (runs/outline_sweep.rst). The utilization target is listed as missed with run 21 as its best figure. The plan's three bands of unturned macros (``CANDIDATE=bands``) need a core about 2700 um wide, which is 31% utilization at an aspect of 1.6. There they overflowed by 116,726 track-edges, less than the columns at a like outline but still far from routing, so they did not replace the columns (runs/bands.rst).
 
 Clock tree
 ----------

@@ -5,7 +5,9 @@ Every layout run of ftdmx so far, with its figures. Runs 02 to 13 share one netl
 
 Runs 21 to 34 use the present netlist (47,491 cells, 533,136 um2 with scan flops) and the present constraints, in which the cells keep their own 1.5 ns slew limit, read from a copy without the slew limit on the SRAM pins (outline_sweep.rst). Runs 21 and 34 are the default build at rev A and rev B, and run 21 is the only run taken through the clock tree and routing. Runs 22 to 30 and 33 change only the settings named, and probes 31 and 32 were made with a scratch change to the floorplan script. Rev B was run only for the default build.
 
-Runs 01 to 20 and 22 to 34 stop at placement with ideal clocks, so hold is not timed there and there are no detailed routes to check for DRC. Slack is setup slack at ss_100C_1v60 with 5% OCV and 0.29 ns of uncertainty, at placement. Run 21 gives hold at ff_n40C_1v95 after the clock tree, and the count of violations that the detailed router left. Overflow is the global router's total over met1 to met4, in track-edges, with the capacity adjustments of flow/place.mk. Density is cell and tap area over row area in each region between the macros, as scripts/check_floorplan.py reports it. Cell area is every standard cell and tap at placement.
+Runs 35 to 39 place the plan's three bands (bands.rst) with the same netlist, constraints and placement settings. Their outline is the smallest that the outer rows fit, at 31% and 33.98% utilization, and run 39 is a taller probe at an aspect of 1.5.
+
+Runs 01 to 20 and 22 to 39 stop at placement with ideal clocks, so hold is not timed there and there are no detailed routes to check for DRC. Slack is setup slack at ss_100C_1v60 with 5% OCV and 0.29 ns of uncertainty, at placement. Run 21 gives hold at ff_n40C_1v95 after the clock tree, and the count of violations that the detailed router left. Overflow is the global router's total over met1 to met4, in track-edges, with the capacity adjustments of flow/place.mk. Density is cell and tap area over row area in each region between the macros, as scripts/check_floorplan.py reports it. Cell area is every standard cell and tap at placement.
 
 .. list-table::
    :header-rows: 1
@@ -395,8 +397,63 @@ Runs 01 to 20 and 22 to 34 stop at placement with ideal clocks, so hold is not t
      - not run
      - not recorded
      - 598,209
+   * - 35
+     - bands at 31%, aspect 1.6, equal row gaps of 57.7 um
+     - A
+     - global route
+     - 0.419
+     - 0.000
+     - not run
+     - 132,046
+     - not run
+     - 1.8 to 65.9%
+     - 606,983
+   * - 36
+     - as 35, with a target density of 0.45 in place of 0.62
+     - A
+     - global route
+     - 0.546
+     - 0.000
+     - not run
+     - 162,480
+     - not run
+     - 24.2 to 48.8%
+     - 627,639
+   * - 37
+     - as 35, with row gaps of 43.6, 87.2 and 43.6 um (``ROW_GAP_WEIGHTS``)
+     - A
+     - global route
+     - 0.435
+     - 0.000
+     - not run
+     - 116,726
+     - not run
+     - 1.8 to 61.3%
+     - 603,212
+   * - 38
+     - as 37, at 33.98%
+     - B
+     - global route
+     - 0.586
+     - 0.000
+     - not run
+     - 125,724
+     - not run
+     - 1.9 to 61.9%
+     - 606,960
+   * - 39
+     - probe: as 37, at 26.4% and an aspect of 1.5
+     - A
+     - global route
+     - 0.551
+     - 0.000
+     - not run
+     - 70,675
+     - not run
+     - 1.8 to 65.5%
+     - 611,445
 
-Each study run took about 1 s of floorplan, 17 to 80 s of placement (the longest with the plan's halos) and 5 to 11 s of global routing, on four threads with two runs side by side. Runs 21 to 34 ran one at a time on eight threads. The default build takes about 5 s of synthesis, 1 s of floorplan, 16 to 25 s of placement, 5 s of global routing, 42 s of clock tree and 130 s of routing, and runs 22 and 31 took 70 to 77 s of placement.
+Each study run took about 1 s of floorplan, 17 to 80 s of placement (the longest with the plan's halos) and 5 to 11 s of global routing, on four threads with two runs side by side. Runs 21 to 35 ran one at a time on eight threads, and runs 36 to 39 two at a time on four threads each. The default build takes about 5 s of synthesis, 1 s of floorplan, 16 to 25 s of placement, 5 s of global routing, 42 s of clock tree and 130 s of routing, and runs 22 and 31 took 70 to 77 s of placement.
 
 Records of the runs that decided something:
 
@@ -408,5 +465,6 @@ Records of the runs that decided something:
 - compact_regions.rst: the third attempt at 52%, with each unit held in a compact region during global placement (runs 21 to 25)
 - outline_sweep.rst: the columns floorplan from 40% down to 15% utilization, none of which routes, and the default kept at 52% (runs 21, 26 to 33)
 - clock_tree_route.rst: the clock tree, antenna repair and detailed routing of the default build (run 21)
+- bands.rst: the plan's three bands at the smallest outline that the outer rows fit, which does not route either (runs 35 to 39)
 
-The pictures columns_a_place.png (run 19) and ring_a_place.png (run 06) are the place.png that ``make pictures`` draws (flow/draw.tcl). Run 21 is rebuilt with ``make cts route``. A run of the study is rebuilt with, for example, ``make BUILD=build/study/ring CANDIDATE=ring ASPECT=1.6 REV=A place groute``, with ``HALO_PIN=20 HALO=10`` for the plan's halos, ``UTIL_A=35`` for run 13, and ``LAYOUT_SDC`` naming a copy of constraints/func.sdc with ``set_max_transition 1.5`` for run 12.
+The pictures columns_a_place.png (run 19), ring_a_place.png (run 06) and bands_a_place.png (run 37) are the place.png that ``make pictures`` draws (flow/draw.tcl). Run 21 is rebuilt with ``make cts route``. A run of the study is rebuilt with, for example, ``make BUILD=build/study/ring CANDIDATE=ring ASPECT=1.6 REV=A place groute``, with ``HALO_PIN=20 HALO=10`` for the plan's halos, ``UTIL_A=35`` for run 13, and ``LAYOUT_SDC`` naming a copy of constraints/func.sdc with ``set_max_transition 1.5`` for run 12. Run 37 is rebuilt with ``make BUILD=build/bands CANDIDATE=bands ASPECT=1.6 UTIL_A=31 UTIL_B=33.98 place groute``.

@@ -317,7 +317,9 @@ def main():
             centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
             towards = (middle[0] - centre[0], middle[1] - centre[1])
             central = abs(towards[0]) < width / 8 and abs(towards[1]) < height / 8
-            facing = central or normal[0] * towards[0] + normal[1] * towards[1] > 0
+            # A macro centred in the middle band faces it with both long sides, so either side passes.
+            banded = normal != (0, 0) and abs(normal[0] * towards[0] + normal[1] * towards[1]) < (width if normal[0] else height) / 8
+            facing = central or banded or normal[0] * towards[0] + normal[1] * towards[1] > 0
             report.item("orientation", facing, f"{name} {ORIENTS.get(orient, orient)}: read port faces the middle of the core")
         pin_rects = [placed_rect(rect, lef[master]["size"], orient, (x, y))
                      for pin, rects in lef[master]["pins"].items() if pin in connected[name] and pin not in lef[master]["power"]

@@ -8,25 +8,30 @@ The picture is the placed rev A layout (turned banks in four two-high columns, t
 
 ## Targets and results
 
-Figures come from commit FIGURES_COMMIT unless a row says otherwise.
+Figures come from commit 75d4aaa, from a clean checkout through `.ci/run` (CI), unless a row names a run in runs/.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| clock, core_clk | 9.615 ns at ss_100C_1v60, 5% OCV, 0.29 ns uncertainty | placed WNS +0.589 ns, TNS 0 (ideal clocks, placement only) | runs/ run 19 |
-| size at four lanes | about 82,000 cells (estimate) | 47,564 cells, 536,467 um2 with scan flops; LANES = 4 | synthesis, run 19 |
+| size at four lanes | about 82,000 cells (estimate) | 47,502 cells, 533,136 um2 with scan flops; LANES = 4, the value nearer 82,000 | CI synthesis |
 | frame time | frame cycles x lanes at most 18,800 | 4,637 x 4 = 18,548 | bench run workload |
-| utilization | 52% rev A, 57% rev B | 51.8%, 56.8% | runs 19, 20 |
-| region density at placement | at most 65% (plan) | 57 to 82% (rev A), 59 to 92% (rev B): missed | runs 19, 20 |
-| global route | no overflow | 293,810 track-edges: missed | run 19 |
-| setup, hold, routing, DRC, LVS, IR drop | sign-off | not run: the design has not been routed | |
-| mutants | 26 of 30, 14 of 20 in control | 23 of 30, 16 of 20: missed | signoff --only mutants |
-| coverage | 90% of lines and branches | not measured yet | |
+| clock, core_clk at placement | 9.615 ns at ss_100C_1v60, 5% OCV, 0.29 ns uncertainty, within 5% of the period | WNS +0.320 ns, TNS 0 (ideal clocks) | CI placement |
+| clock after the tree | as above, and hold at ff_n40C_1v95 | setup +0.26 ns at ss, hold +0.05 ns at ff, placement parasitics | runs/clock_tree_route.rst (run 21) |
+| utilization | 52% rev A, 57% rev B | 51.9% rev A, 56.8% rev B | CI, runs 21 and 34 |
+| region density at placement | at most 65% (plan) | 53 to 74%: missed | CI |
+| global route | no overflow | 271,968 tracks over met1 to met4: missed | CI |
+| detailed route | no router violations | 480,347 violations: missed | run 21 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 | CI |
+| coverage | 90% of lines and branches | 100% of lines (900), 100% of branches (305) | signoff --only coverage |
+| equivalence | placed netlist equal to the RTL | proved (scan enable held low, scan outputs removed) | CI |
+| four-state reset check | no control output unknown after reset | passes on the RTL and the synthesized netlist | CI |
+| scan flush | every chain | 16 chains (15 of 676 or 677 flops on core_clk, 125 on cfg_clk) flushed | CI |
+| sign-off timing, IR drop, DRC, LVS, GDS, views, rev B pin comparison | sign-off | not run: the design does not route | |
 
 ## Closed and open
 
-Closed: the specification, interface, review table and integration notes; the reference model and its tests; every RTL unit at full size; the testbench (eight runs, passing in sign-off's bench check); constraints for both modes; the flow through synthesis, floorplan, power grid, scan insertion, placement and global route; the floorplan study and the choice of floorplan; the four-state reset check and the scan flush.
+Closed: the specification, interface, review table and integration notes; the reference model and its tests; every RTL unit at full size; the testbench (nine runs, passing in sign-off's bench check, with the mutant bars met and full line and branch coverage); constraints for both modes; the flow through synthesis, floorplan, power grid, scan insertion, placement, global route, clock tree and detailed route; the floorplan study and the choice of floorplan; equivalence of the placed netlist; the four-state reset check and the scan flush.
 
-Open: global routing overflows at the 52% outline, so the clock tree, detailed routing, GDS, the views and sign-off proper are not reached; the per-region density limit is missed; the mutant bar is missed; coverage is not measured. Each miss stands in signoff/pending with its figure. The design is not signed off.
+Open: the layout does not route. At the specification's 52% the macros cover 73% of the core, and every arrangement tried (turned banks in columns, a ring, compact regions, the plan's three bands at 31%) leaves global-route overflow, because the traffic between all eight banks and the lanes meets in the middle of the block. So the GDS, the views, the rev B re-fit and the sign-off run proper are not reached, and the per-region density limit is missed. Misses stand in signoff/pending with their figures. The design is not signed off. The RTL is not frozen yet, since a layout that routes may need an architecture change.
 
 ## Running
 
@@ -34,6 +39,6 @@ The test command, which CI runs through .ci/run, is
 
     make ci
 
-It runs the model's tests, checks that the bench's data files match their generator, runs `signoff run signoff/ftdmx.toml --only lock,design,bench,mutants`, synthesizes, places and globally routes the block at full size, runs `signoff run --early` on the placed DEF and holds the placed design to the floorplan and scan targets (scripts/check_floorplan.py). Single stages are `make synth`, `make floorplan`, `make place`, `make groute`, `make early`, `make check-floorplan` and `make pictures`, with `REV=A` or `REV=B`. `make xcheck` and `make scan-flush` run the four-state reset check and the scan flush.
+It runs the model's tests, checks that the bench's data files match their generator, runs `signoff run signoff/ftdmx.toml --only lock,design,bench,mutants`, synthesizes, places and globally routes the block at full size, runs `signoff run --early` on the placed DEF, holds the placed design to the floorplan and scan targets (scripts/check_floorplan.py), proves the placed netlist equal to the RTL, and runs the four-state reset check and the scan flush, each of the project's checks also on a bad input that it must reject. It takes about 5 minutes on 8 threads. Single stages are `make synth`, `make floorplan`, `make place`, `make groute`, `make cts`, `make route`, `make early`, `make check-floorplan` and `make pictures`, with `REV=A` or `REV=B` and `CANDIDATE=columns`, `ring` or `bands`. `make xcheck` and `make scan-flush` run the four-state reset check and the scan flush.
 
 The project needs the installed sign-off command `signoff` and the tools named in tools/README.rst, which also says which tool runs each step. The PDK is sky130A under $PDK_ROOT. build/ is a link to a folder outside the checkout and is never committed.

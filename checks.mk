@@ -3,7 +3,7 @@
 .DEFAULT_GOAL := all
 
 CI_OUT = build/ci
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci model-test cases cases-check bench-signoff
 

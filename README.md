@@ -21,7 +21,7 @@ Figures come from commit 75d4aaa, from a clean checkout through `.ci/run` (CI), 
 | global route | no overflow | 271,968 tracks over met1 to met4: missed | CI |
 | detailed route | no router violations | 480,347 violations: missed | run 21 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 | CI |
-| coverage | 90% of lines and branches | 100% of lines (900), 100% of branches (305) | signoff --only coverage |
+| coverage | 90% of lines and branches | 100% of lines (900), 100% of branches (305) | CI |
 | equivalence | placed netlist equal to the RTL | proved (scan enable held low, scan outputs removed) | CI |
 | four-state reset check | no control output unknown after reset | passes on the RTL and the synthesized netlist | CI |
 | scan flush | every chain | 16 chains (15 of 676 or 677 flops on core_clk, 125 on cfg_clk) flushed | CI |
@@ -39,6 +39,6 @@ The test command, which CI runs through .ci/run, is
 
     make ci
 
-It runs the model's tests, checks that the bench's data files match their generator, runs `signoff run signoff/ftdmx.toml --only lock,design,bench,mutants`, synthesizes, places and globally routes the block at full size, runs `signoff run --early` on the placed DEF, holds the placed design to the floorplan and scan targets (scripts/check_floorplan.py), proves the placed netlist equal to the RTL, and runs the four-state reset check and the scan flush, each of the project's checks also on a bad input that it must reject. It takes about 5 minutes on 8 threads. Single stages are `make synth`, `make floorplan`, `make place`, `make groute`, `make cts`, `make route`, `make early`, `make check-floorplan` and `make pictures`, with `REV=A` or `REV=B` and `CANDIDATE=columns`, `ring` or `bands`. `make xcheck` and `make scan-flush` run the four-state reset check and the scan flush.
+It runs the model's tests, checks that the bench's data files match their generator, runs `signoff run signoff/ftdmx.toml --only lock,design,bench,mutants,coverage`, synthesizes, places and globally routes the block at full size, runs `signoff run --early` on the placed DEF, holds the placed design to the floorplan and scan targets (scripts/check_floorplan.py), proves the placed netlist equal to the RTL, and runs the four-state reset check and the scan flush, each of the project's checks also on a bad input that it must reject. It takes about 5 minutes on 8 threads. Single stages are `make synth`, `make floorplan`, `make place`, `make groute`, `make cts`, `make route`, `make early`, `make check-floorplan` and `make pictures`, with `REV=A` or `REV=B` and `CANDIDATE=columns`, `ring` or `bands`. `make xcheck` and `make scan-flush` run the four-state reset check and the scan flush.
 
 The project needs the installed sign-off command `signoff` and the tools named in tools/README.rst, which also says which tool runs each step. The PDK is sky130A under $PDK_ROOT. build/ is a link to a folder outside the checkout and is never committed.

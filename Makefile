@@ -30,7 +30,7 @@ SIGNOFF_CONFIG ?= signoff/ftdmx.toml
 export THREADS TOP LANES TECH_LEF SC_LEF SLOW_LIB FAST_LIB SRAM_MACROS
 export DONT_USE_CELLS := $(strip $(DONT_USE_CELLS))
 
-.PHONY: all views synth floorplan place groute early check-floorplan check-floorplan-bad pictures cts route gds clean FORCE
+.PHONY: all views synth floorplan place groute early check-floorplan check-floorplan-bad pictures cts route route-report gds signoff clean FORCE
 all: place
 
 # content stamps: a stamp is rewritten only when the hash of its inputs changes, so stages
@@ -156,8 +156,31 @@ $(STAGE_DIR)/route.odb: $(STAGE_DIR)/route.sha
 
 route: $(STAGE_DIR)/route.odb
 
-gds:
-	@echo "make $@: not written yet; the flow ends at detailed route" >&2; exit 1
+# Antennas and timing on extracted wires. Extraction stops on shorts, so this stage fails
+# while the detailed route has them, and the GDS does not wait for it.
+route-report: $(STAGE_DIR)/route.odb
+	$(call run_stage,route_report,DB_IN=$(STAGE_DIR)/route.odb $(CORNER_ENV))
+
+# GDS: the routed DEF with the kit's cell and SRAM layouts, streamed by KLayout
+PYTHON_EXE ?= python3
+CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+GDS_ARGS = --def $(STAGE_DIR)/route.def --top $(TOP) --tech $(KLAYOUT_TECH_FILE) \
+	$(foreach f,$(TECH_LEF) $(SC_LEF) $(SRAM_LEFS),--lef $(f)) $(foreach f,$(CELL_GDS) $(SRAM_GDS),--gds $(f))
+
+$(STAGE_DIR)/gds.sha: FORCE $(STAGE_DIR)/route.odb
+	$(call stamp,$(STAGE_DIR)/route.def flow/gds.py $(KLAYOUT_TECH_FILE) $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS) $(CELL_GDS) $(SRAM_GDS),$(GDS_ARGS))
+
+$(STAGE_DIR)/final.gds: $(STAGE_DIR)/gds.sha
+	/usr/bin/time -o $(STAGE_DIR)/gds.time -f 'gds: %e s, %M kB' $(PYTHON_EXE) flow/gds.py $(GDS_ARGS) --out $@ \
+	  > $(STAGE_DIR)/gds.log 2>&1 || { tail -5 $(STAGE_DIR)/gds.log; exit 1; }
+	@cat $(STAGE_DIR)/gds.time
+
+gds: $(STAGE_DIR)/final.gds
+
+# sign-off of the routed design and its GDS, at the paths in $(SIGNOFF_CONFIG)
+signoff: $(STAGE_DIR)/final.gds $(NETLIST) $(SRAM_LEFS)
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)
 
 clean:
 	rm -rf $(BUILD)

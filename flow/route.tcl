@@ -24,22 +24,15 @@ report_worst_slack -min -digits 3
 # detailed route
 # Creating route.stop in the stage folder ends a long route early, with its violations left.
 detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -droute_stop_file $::env(STAGE_DIR)/route.stop -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+
+# fill and supplies
+# Decap cells are left out, because 13 of them landed in the padding beside conb_1 cells
+# and broke check_placement, and decap placed after routing can break spacing to wires.
 filler_placement $::env(FILL_CELLS)
+global_connect
 check_placement
 
-# reports on extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
-foreach corner $::env(CORNERS) {
-    report_checks -path_delay max -corner $corner -group_path_count 1 -format end
-    report_checks -path_delay min -corner $corner -group_path_count 1 -format end
-}
-report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay min -group_path_count 5 -format end
-check_antennas
-report_design_area
-
+# Extraction drops the router's patches and stops on shorts, so the database and the
+# DEF are written here, and antennas and routed timing are reported in a stage of their own.
 write_db $::env(STAGE_DIR)/route.odb
 write_def $::env(STAGE_DIR)/route.def

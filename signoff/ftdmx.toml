@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/ftdmx/synth/ftdmx.v"
-def = "build/ftdmx/place/place.def"
+def = "build/ftdmx/columns_A/route.def"
+gds = "build/ftdmx/columns_A/final.gds"
 
 [[mode]]
 name = "func"

@@ -452,6 +452,28 @@ Runs 01 to 20 and 22 to 39 stop at placement with ideal clocks, so hold is not t
      - not run
      - 1.8 to 65.5%
      - 611,445
+   * - 40
+     - as 21, global route again on the same placement with guides written, for the wire by net class (routing_demand.rst)
+     - A
+     - global route
+     - 0.320
+     - 0.000
+     - not run
+     - 270,898
+     - not run
+     - not recorded
+     - 601,126
+   * - 41
+     - probe: as 40, with the SRAM read and write data registers held in 24 um regions beside their macros' pins
+     - A
+     - global route
+     - 0.203
+     - 0.000
+     - not run
+     - 278,580
+     - not run
+     - not recorded
+     - 598,663
 
 Each study run took about 1 s of floorplan, 17 to 80 s of placement (the longest with the plan's halos) and 5 to 11 s of global routing, on four threads with two runs side by side. Runs 21 to 35 ran one at a time on eight threads, and runs 36 to 39 two at a time on four threads each. The default build takes about 5 s of synthesis, 1 s of floorplan, 16 to 25 s of placement, 5 s of global routing, 42 s of clock tree and 130 s of routing, and runs 22 and 31 took 70 to 77 s of placement.
 

@@ -24,7 +24,7 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/ftdmx/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
-name = ["*/u_sram/addr0*", "*/u_sram/addr1*", "*/u_sram/wmask0*"]
+name = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
 reason = "the SRAM views limit input slew to 0.04 ns, which no cell meets; the flow holds these pins to the views' default of 0.5 ns"
 
 [[inserted]]
@@ -42,3 +42,13 @@ reason = "asynchronous reset pins, each into a two-register synchronizer"
 [[mutants.keep]]
 module = "ftdmx_clock_gate"
 reason = "a wrapper of the kit's clock-gate cell, simulated as the cell"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers and table entries are whole words, and the interface ignores address bits 1:0"

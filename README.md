@@ -25,13 +25,14 @@ Figures come from commit 75d4aaa, from a clean checkout through `.ci/run` (CI), 
 | equivalence | placed netlist equal to the RTL | proved (scan enable held low, scan outputs removed) | CI |
 | four-state reset check | no control output unknown after reset | passes on the RTL and the synthesized netlist | CI |
 | scan flush | every chain | 16 chains (15 of 676 or 677 flops on core_clk, 125 on cfg_clk) flushed | CI |
-| sign-off timing, IR drop, DRC, LVS, GDS, views, rev B pin comparison | sign-off | not run: the design does not route | |
+| whole sign-off run | SIGNOFF PASS | every function and netlist check passes (bench, gate simulation, coverage, mutants, equivalence, crossings, constraints, placement, macros, grid, power, IR drop); antenna, slack (setup -1.617 ns, hold -0.300 ns), clocks, routing, LVS and DRC fail on the unroutable layout | runs/signoff_first.rst, at commit dc7634c |
+| views, rev B re-fit and pin comparison | hand-off | not run | |
 
 ## Closed and open
 
-Closed: the specification, interface, review table and integration notes; the reference model and its tests; every RTL unit at full size; the testbench (nine runs, passing in sign-off's bench check, with the mutant bars met and full line and branch coverage); constraints for both modes; the flow through synthesis, floorplan, power grid, scan insertion, placement, global route, clock tree and detailed route; the floorplan study and the choice of floorplan; equivalence of the placed netlist; the four-state reset check and the scan flush.
+Closed: the specification, interface, review table and integration notes; the reference model and its tests; every RTL unit at full size; the testbench (nine runs, passing in sign-off's bench check, with the mutant bars met and full line and branch coverage); constraints for both modes; the flow through synthesis, floorplan, power grid, scan insertion, placement, global route, clock tree, detailed route and GDS, and `make signoff`; the floorplan study and the choice of floorplan; equivalence of the placed netlist; the four-state reset check and the scan flush.
 
-Open: the layout does not route. At the specification's 52% the macros cover 73% of the core, and every arrangement tried (turned banks in columns, a ring, compact regions, the plan's three bands at 31%) leaves global-route overflow, because the traffic between all eight banks and the lanes meets in the middle of the block. So the GDS, the views, the rev B re-fit and the sign-off run proper are not reached, and the per-region density limit is missed. Misses stand in signoff/pending with their figures. The design is not signed off. The RTL is not frozen yet, since a layout that routes may need an architecture change.
+Open: the layout does not route. At the specification's 52% the macros cover 73% of the core, and every arrangement tried (turned banks in columns, a ring, compact regions, the plan's three bands at 31%) leaves global-route overflow, because the traffic between all eight banks and the lanes meets in the middle of the block. The flow still goes on to detailed route and a GDS, however dirty, so that the whole sign-off run lists every miss, but the views, the rev B re-fit and the pin comparison are not reached, and the per-region density limit is missed. Misses stand in signoff/pending with their figures. The design is not signed off. The RTL is not frozen yet, since a layout that routes may need an architecture change.
 
 ## Running
 

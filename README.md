@@ -25,7 +25,7 @@ Figures come from commit 75d4aaa, from a clean checkout through `.ci/run` (CI), 
 | equivalence | placed netlist equal to the RTL | proved (scan enable held low, scan outputs removed) | CI |
 | four-state reset check | no control output unknown after reset | passes on the RTL and the synthesized netlist | CI |
 | scan flush | every chain | 16 chains (15 of 676 or 677 flops on core_clk, 125 on cfg_clk) flushed | CI |
-| whole sign-off run | SIGNOFF PASS | every function and netlist check passes (bench, gate simulation, coverage, mutants, equivalence, crossings, constraints, placement, macros, grid, power, IR drop); antenna, slack (setup -1.617 ns, hold -0.300 ns), clocks, routing, LVS and DRC fail on the unroutable layout | runs/signoff_first.rst, at commit dc7634c |
+| whole sign-off run | SIGNOFF PASS | every function and netlist check passes (bench, gate simulation, coverage, mutants, equivalence, crossings, constraints, placement, macros, grid, power, IR drop); antenna, electrical, slack (setup -1.617 ns, hold -0.300 ns), clocks, routing, LVS and DRC fail on the unroutable layout (SIGNOFF FAIL) | runs/signoff_first.rst, at commit dc7634c |
 | views, rev B re-fit and pin comparison | hand-off | not run | |
 
 ## Closed and open

@@ -110,8 +110,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - W3
      - Found in routing. At 52% the macros cover 73% of the core, and the three tables stacked in the middle column block the east-west channel between the bank rows. Global route overflows by about 272,000 track-edges and detailed routing leaves 480,000 violations, mostly met4 shorts over the rescale table. A sweep of the outline down to 15% keeps the overflow at that spot.
      - serious
-     - Still open: the plan's three bands at the outline they need, recorded in runs/.
-     - runs/outline_sweep.rst, runs/clock_tree_route.rst
+     - Still open. The plan's three bands at the 31% outline they need also overflow (116,726 tracks), and the demand by net class shows the crossbar's write fan-out from every lane to all eight banks as the largest share. Routing needs two lanes or an arrangement with the tables out of the middle channel, which is an architecture change for a review of its own.
+     - runs/outline_sweep.rst, runs/bands.rst, runs/routing_demand.rst, runs/signoff_first.rst
    * - W4
      - Found by the four-state check. ``bin_last`` came from the output head register, which had no reset, so it was unknown until the first beat.
      - minor

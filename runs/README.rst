@@ -488,8 +488,8 @@ Records of the runs that decided something:
 - outline_sweep.rst: the columns floorplan from 40% down to 15% utilization, none of which routes, and the default kept at 52% (runs 21, 26 to 33)
 - clock_tree_route.rst: the clock tree, antenna repair and detailed routing of the default build (run 21)
 - bands.rst: the plan's three bands at the smallest outline that the outer rows fit, which does not route either (runs 35 to 39)
-
-The pictures columns_a_place.png (run 19), ring_a_place.png (run 06) and bands_a_place.png (run 37) are the place.png that ``make pictures`` draws (flow/draw.tcl). Run 21 is rebuilt with ``make cts route``. A run of the study is rebuilt with, for example, ``make BUILD=build/study/ring CANDIDATE=ring ASPECT=1.6 REV=A place groute``, with ``HALO_PIN=20 HALO=10`` for the plan's halos, ``UTIL_A=35`` for run 13, and ``LAYOUT_SDC`` naming a copy of constraints/func.sdc with ``set_max_transition 1.5`` for run 12. Run 37 is rebuilt with ``make BUILD=build/bands CANDIDATE=bands ASPECT=1.6 UTIL_A=31 UTIL_B=33.98 place groute``.
 - routing_demand.rst: the wire of run 21 by net class, and register regions beside the SRAMs (runs 40, 41)
 - signoff_first.rst: the first whole sign-off run, on run 21's flow taken to GDS
 - mutants.rst: the mutation runs, the simulator's part-select fault and the tests that answered the survivors
+
+The pictures columns_a_place.png (run 19), ring_a_place.png (run 06) and bands_a_place.png (run 37) are the place.png that ``make pictures`` draws (flow/draw.tcl). Run 21 is rebuilt with ``make cts route``. A run of the study is rebuilt with, for example, ``make BUILD=build/study/ring CANDIDATE=ring ASPECT=1.6 REV=A place groute``, with ``HALO_PIN=20 HALO=10`` for the plan's halos, ``UTIL_A=35`` for run 13, and ``LAYOUT_SDC`` naming a copy of constraints/func.sdc with ``set_max_transition 1.5`` for run 12. Run 37 is rebuilt with ``make BUILD=build/bands CANDIDATE=bands ASPECT=1.6 UTIL_A=31 UTIL_B=33.98 place groute``.

@@ -22,4 +22,4 @@ cases-check:
 bench-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(CI_OUT)/function
 
-ci: model-test cases-check bench-signoff place early check-floorplan check-floorplan-bad route route-check route-check-bad equiv-route equiv-bad xcheck xcheck-bad scan-flush scan-flush-bad
+ci: model-test cases-check bench-signoff assert-bad place early check-floorplan check-floorplan-bad route route-check route-check-bad equiv-route equiv-bad xcheck xcheck-bad scan-flush scan-flush-bad

@@ -1,4 +1,4 @@
-# Simulator commands of the four-state reset check and the scan flush
+# Simulator commands of the four-state reset check, the scan flush and the assertion cases
 
 SIM_THREADS ?= 4
 CHECKS_DIR = build/checks
@@ -91,3 +91,80 @@ scan-flush-bad: $(STAGE_DIR)/place.odb
 	@$(call show,$(SCAN_BAD)/flush,scan flush: [0-9]+ chains)
 	@grep -q '^ERROR.*chain 3:' $(SCAN_BAD)/flush/sim.log || { echo "scan-flush-bad: failed, but not on chain 3"; exit 1; }
 	@echo "scan-flush-bad: both bad inputs failed, as they must"
+
+# Assertions seen to fail. Each case drives a bad input into a unit bench, or runs a bench on a
+# copy of the RTL with a patch from tests/cases. It passes only when the bench reached its end and
+# the simulator's first error is the named assertion, on the same line as in rtl/.
+ASSERT_DIR = $(CHECKS_DIR)/assert
+ASSERT_FAIL = [ProcAssertFail]
+ASSERT_CASES = bank-write-read bank-same-row table-same-row out-half-beat out-store-full \
+	seq-stray-pop seq-credit-early seq-queue-reserve seq-transform-go csr-twiddle-busy \
+	tile-read-merge tile-write-merge tile-pair-parity top-tile-last
+
+# assert_copy CASE, PATCH: a patched copy of rtl/ in the case's folder
+assert_copy = rm -rf $(ASSERT_DIR)/$(1) && mkdir -p $(ASSERT_DIR)/$(1) && cp -r rtl $(ASSERT_DIR)/$(1)/ && \
+	patch -s -p1 -d $(ASSERT_DIR)/$(1) < tests/cases/$(2)
+
+# assert_fires CASE, RTL, BENCH, PLUSARGS, FILE, LINE: RTL is rtl or the case's patched copy
+assert_fires = log=$(ASSERT_DIR)/$(1)/sim.log; \
+	sed -n '$(6)p' rtl/$(5) | grep -q 'assert' || { echo "$(1): line $(6) of rtl/$(5) holds no assertion"; exit 1; }; \
+	[ "$$(sed -n '$(6)p' $(2)/$(5))" = "$$(sed -n '$(6)p' rtl/$(5))" ] || { echo "$(1): the patch moved line $(6) of $(5)"; exit 1; }; \
+	rm -f $$log $(ASSERT_DIR)/$(1)/sim.time; \
+	if $(call sim,$(ASSERT_DIR)/$(1),$(addprefix $(2)/,$(notdir $(RTL_FILES))) tb/$(3).sv,$(3),$(4)); then \
+	  echo "$(1): the bench passed, so $(5):$(6) never fired"; exit 1; fi; \
+	grep -m1 -A1 '^ERROR' $$log; \
+	grep -m1 '^ERROR' $$log | grep -qF 'rtl/$(5):$(6): $(ASSERT_FAIL)' || { \
+	  tail -5 $$log; echo "$(1): the first error is not the assertion at $(5):$(6)"; exit 1; }; \
+	grep '^assert .*bench ended' $$log || { echo "$(1): the bench did not reach its end"; exit 1; }; \
+	echo "$(1): $(5):$(6) fired, failed checks in the run: $$(grep -cF '$(ASSERT_FAIL)' $$log), $$(tail -1 $(ASSERT_DIR)/$(1)/sim.time)"
+
+.PHONY: assert-bad $(addprefix assert-bad-,$(ASSERT_CASES))
+
+assert-bad: $(addprefix assert-bad-,$(ASSERT_CASES))
+	@echo "assert-bad: all $(words $(ASSERT_CASES)) assertions fired on their bad inputs"
+
+assert-bad-bank-write-read:
+	@$(call assert_fires,bank-write-read,rtl,ftdmx_assert_bank_tb,+case=write_read,ftdmx_bank.sv,118)
+
+assert-bad-bank-same-row:
+	@$(call assert_fires,bank-same-row,rtl,ftdmx_assert_bank_tb,+case=same_row,ftdmx_bank.sv,120)
+
+assert-bad-table-same-row:
+	@$(call assert_fires,table-same-row,rtl,ftdmx_assert_table_tb,,ftdmx_table.sv,116)
+
+assert-bad-out-half-beat:
+	@$(call assert_fires,out-half-beat,rtl,ftdmx_assert_out_tb,+case=half_beat,ftdmx_out.sv,68)
+
+assert-bad-out-store-full:
+	@$(call assert_fires,out-store-full,rtl,ftdmx_assert_out_tb,+case=store_full,ftdmx_out.sv,129)
+
+assert-bad-seq-stray-pop:
+	@$(call assert_fires,seq-stray-pop,rtl,ftdmx_assert_seq_tb,+case=stray_pop,ftdmx_seq.sv,759)
+
+assert-bad-seq-credit-early:
+	@$(call assert_copy,seq-credit-early,assert_credit_early.patch)
+	@$(call assert_fires,seq-credit-early,$(ASSERT_DIR)/seq-credit-early/rtl,ftdmx_assert_seq_tb,+case=frame,ftdmx_seq.sv,760)
+
+assert-bad-seq-queue-reserve:
+	@$(call assert_copy,seq-queue-reserve,assert_queue_reserve.patch)
+	@$(call assert_fires,seq-queue-reserve,$(ASSERT_DIR)/seq-queue-reserve/rtl,ftdmx_assert_seq_tb,+case=frame,ftdmx_seq.sv,761)
+
+assert-bad-seq-transform-go:
+	@$(call assert_copy,seq-transform-go,assert_transform_go.patch)
+	@$(call assert_fires,seq-transform-go,$(ASSERT_DIR)/seq-transform-go/rtl,ftdmx_assert_seq_tb,+case=frame,ftdmx_seq.sv,762)
+
+assert-bad-csr-twiddle-busy:
+	@$(call assert_fires,csr-twiddle-busy,rtl,ftdmx_assert_csr_tb,,ftdmx_csr.sv,508)
+
+assert-bad-tile-read-merge:
+	@$(call assert_fires,tile-read-merge,rtl,ftdmx_assert_tile_tb,+case=read_merge,ftdmx_tile.sv,495)
+
+assert-bad-tile-write-merge:
+	@$(call assert_fires,tile-write-merge,rtl,ftdmx_assert_tile_tb,+case=write_merge,ftdmx_tile.sv,496)
+
+assert-bad-tile-pair-parity:
+	@$(call assert_fires,tile-pair-parity,rtl,ftdmx_assert_tile_tb,+case=pair_parity,ftdmx_tile.sv,500)
+
+assert-bad-top-tile-last:
+	@$(call assert_copy,top-tile-last,assert_tile_last.patch)
+	@$(call assert_fires,top-tile-last,$(ASSERT_DIR)/top-tile-last/rtl,ftdmx_assert_top_tb,,ftdmx.sv,389)

@@ -10,10 +10,15 @@ CANDIDATE ?= tiles
 REV ?= A
 
 include tools/tools.mk
+
+# The kit's platform file appends its list to DONT_USE_CELLS, so a nested make would get the
+# list twice from the environment, and synthesis would run again on a changed stamp.
+DONT_USE_CELLS :=
 include flow/platform.mk
 include flow/floorplan.mk
 include flow/scan.mk
 include flow/place.mk
+include flow/eco.mk
 include checks.mk
 include flow/pins.mk
 
@@ -33,7 +38,7 @@ SIGNOFF_CONFIG ?= signoff/$(SIGNOFF_NAME).toml
 export THREADS TOP LANES TECH_LEF SC_LEF SLOW_LIB FAST_LIB SRAM_MACROS
 export DONT_USE_CELLS := $(strip $(DONT_USE_CELLS))
 
-.PHONY: all views sram-views synth floorplan place groute early check-floorplan check-floorplan-bad pictures cts route eco route-report route-check route-check-bad gds signoff signoff-revision clean FORCE
+.PHONY: all views sram-views synth floorplan place groute early check-floorplan check-floorplan-bad pictures cts route eco1 eco route-report route-check route-check-bad gds signoff signoff-revision clean FORCE
 all: place
 
 # content stamps: a stamp is rewritten only when the hash of its inputs changes, so stages
@@ -97,7 +102,7 @@ export CANDIDATE REV
 
 define run_stage
 	@mkdir -p $(STAGE_DIR)
-	$(PNR_ENV) $(2) /usr/bin/time -f '$(1): %e s, %M kB' $(PNR_RUN) -log $(STAGE_DIR)/$(1).log flow/$(1).tcl \
+	$(PNR_ENV) $(2) /usr/bin/time -f '$(1): %e s, %M kB' $(PNR_RUN) -log $(STAGE_DIR)/$(1).log flow/$(or $(3),$(1)).tcl \
 	  > /dev/null 2> $(STAGE_DIR)/$(1).time || { grep -E 'Error|ERROR' $(STAGE_DIR)/$(1).log | tail -5; tail -3 $(STAGE_DIR)/$(1).time; exit 1; }
 	@cat $(STAGE_DIR)/$(1).time
 endef
@@ -169,20 +174,33 @@ $(STAGE_DIR)/route.odb: $(STAGE_DIR)/route.sha
 
 route: $(STAGE_DIR)/route.odb
 
-# ECO on the routed database: repairs on sign-off's parasitics of the routed wires, then an
-# incremental route
+# ECO on the routed database in two rounds, each on sign-off's parasitics of the wires it
+# starts from, then an incremental route: eco1 from the routed stage, eco from eco1
 ECO_SPEF_DIR = $(STAGE_DIR)/eco_signoff/parasitics
 $(ECO_SPEF_DIR)/$(SLOW_CORNER).spef: $(STAGE_DIR)/route.odb $(NETLIST) $(SRAM_LEFS)
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) -D layout=$(STAGE_DIR) -D final=route --only parasitics \
 	  --out $(STAGE_DIR)/eco_signoff > $(STAGE_DIR)/eco_signoff.log 2>&1 || { tail -5 $(STAGE_DIR)/eco_signoff.log; exit 1; }
 	test -s $@
 
-$(STAGE_DIR)/eco.sha: FORCE $(STAGE_DIR)/route.odb $(ECO_SPEF_DIR)/$(SLOW_CORNER).spef
-	$(call stamp,$(STAGE_DIR)/route.odb $(ECO_SPEF_DIR)/$(SLOW_CORNER).spef $(FLOW_TCL) flow/eco.tcl flow/place.mk $(LAYOUT_SDC),$(foreach v,$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS),$(v)=$($(v))))
+$(STAGE_DIR)/eco1.sha: FORCE $(STAGE_DIR)/route.odb $(ECO_SPEF_DIR)/$(SLOW_CORNER).spef
+	$(call stamp,$(STAGE_DIR)/route.odb $(ECO_SPEF_DIR)/$(SLOW_CORNER).spef $(FLOW_TCL) flow/eco.tcl flow/place.mk flow/eco.mk $(LAYOUT_SDC),$(foreach v,$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) ECO1_SETUP_MARGIN,$(v)=$($(v))))
+
+$(STAGE_DIR)/eco1.odb: $(STAGE_DIR)/eco1.sha
+	$(call run_stage,eco1,DB_IN=$(STAGE_DIR)/route.odb $(CORNER_ENV) ECO_SPEF_DIR=$(ECO_SPEF_DIR) SLOW_CORNER=$(SLOW_CORNER) FAST_CORNER=$(FAST_CORNER) ECO_OUT=eco1 ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN),eco)
+
+ECO1_SPEF_DIR = $(STAGE_DIR)/eco1_signoff/parasitics
+$(ECO1_SPEF_DIR)/$(SLOW_CORNER).spef: $(STAGE_DIR)/eco1.odb $(NETLIST) $(SRAM_LEFS)
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) -D layout=$(STAGE_DIR) -D final=eco1 --only parasitics \
+	  --out $(STAGE_DIR)/eco1_signoff > $(STAGE_DIR)/eco1_signoff.log 2>&1 || { tail -5 $(STAGE_DIR)/eco1_signoff.log; exit 1; }
+	test -s $@
+
+$(STAGE_DIR)/eco.sha: FORCE $(STAGE_DIR)/eco1.odb $(ECO1_SPEF_DIR)/$(SLOW_CORNER).spef
+	$(call stamp,$(STAGE_DIR)/eco1.odb $(ECO1_SPEF_DIR)/$(SLOW_CORNER).spef $(FLOW_TCL) flow/eco.tcl flow/place.mk flow/eco.mk $(LAYOUT_SDC),$(foreach v,$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) ECO2_SETUP_MARGIN,$(v)=$($(v))))
 
 $(STAGE_DIR)/eco.odb: $(STAGE_DIR)/eco.sha
-	$(call run_stage,eco,DB_IN=$(STAGE_DIR)/route.odb $(CORNER_ENV) ECO_SPEF_DIR=$(ECO_SPEF_DIR) SLOW_CORNER=$(SLOW_CORNER) FAST_CORNER=$(FAST_CORNER))
+	$(call run_stage,eco,DB_IN=$(STAGE_DIR)/eco1.odb $(CORNER_ENV) ECO_SPEF_DIR=$(ECO1_SPEF_DIR) SLOW_CORNER=$(SLOW_CORNER) FAST_CORNER=$(FAST_CORNER) ECO_OUT=eco ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN))
 
+eco1: $(STAGE_DIR)/eco1.odb
 eco: $(STAGE_DIR)/eco.odb
 
 # Antennas and timing of the final database on sign-off's parasitics. Extraction stops on

@@ -1,5 +1,8 @@
-# ECO on the routed database: slew, capacitance, setup and hold repaired on sign-off's
-# parasitics of the routed wires
+# ECO round on a routed database: slew, capacitance, setup and hold repaired on sign-off's
+# parasitics of the routed wires. The first round starts from the routed stage; the second
+# starts from the first round's result and reads its parasitics, so that the nets and
+# buffers that the first round made are repaired on their routed wires too. ECO_OUT names the
+# database that a round writes.
 
 source flow/setup.tcl
 set ::clock_tree_built 1
@@ -30,7 +33,7 @@ foreach layer {met1 met2 met3 met4} adjustment $::env(ROUTE_ADJUSTMENT) {
 global_route -start_incremental
 
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Hold buffers can land far from their loads, so slews and loads are repaired once more.
@@ -68,7 +71,7 @@ foreach inst $changed {
 }
 puts "eco: $rewired nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $::env(STAGE_DIR)/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+detailed_route -output_drc $::env(STAGE_DIR)/$::env(ECO_OUT)_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 
 # A route that ends with violations left goes on in a second call, which starts from them.
 proc violations_left {report} {
@@ -77,8 +80,8 @@ proc violations_left {report} {
     close $file
     return $count
 }
-if {[violations_left $::env(STAGE_DIR)/eco_drc.rpt]} {
-    detailed_route -output_drc $::env(STAGE_DIR)/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+if {[violations_left $::env(STAGE_DIR)/$::env(ECO_OUT)_drc.rpt]} {
+    detailed_route -output_drc $::env(STAGE_DIR)/$::env(ECO_OUT)_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 }
 
 # fill and supplies
@@ -86,5 +89,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-write_db $::env(STAGE_DIR)/eco.odb
-write_def $::env(STAGE_DIR)/eco.def
+write_db $::env(STAGE_DIR)/$::env(ECO_OUT).odb
+write_def $::env(STAGE_DIR)/$::env(ECO_OUT).def

@@ -33,7 +33,4 @@ DIODE_CELL = sky130_fd_sc_hd__diode_2
 ANTENNA_MARGIN = 30
 ROUTE_SETTINGS = DIODE_CELL ANTENNA_MARGIN
 
-# ECO on the routed database: hold repaired to a margin above the sign-off's
-ECO_HOLD_MARGIN = 0.02
-ECO_SETTINGS = ECO_HOLD_MARGIN
-export $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) FILL_CELLS
+export $(CTS_SETTINGS) $(ROUTE_SETTINGS) FILL_CELLS

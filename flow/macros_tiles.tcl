@@ -61,7 +61,8 @@ proc place_candidate {cx0 cy0 cx1 cy1 top_b} {
     # revision allows while a whole number of met5 strap periods above them. Rev A's extra
     # height thus widens the passage, and the pins stay inside rev B's passage.
     set low_y [expr {$cy0 + $::env(STRIP_END)}]
-    set span [expr {$cy1 - $::env(STRIP_END) - $column_height - $low_y}]
+    set north_strip [expr {$::env(STRIP_END) + ($::env(REV) eq "B" ? $::env(NORTH_CHANNEL_B) : 0)}]
+    set span [expr {$cy1 - $north_strip - $column_height - $low_y}]
     set periods [expr {int(floor($span / $::env(STRAP5_PERIOD) + 0.5))}]
     set strap_period [expr {floor($span / $periods / 0.01) * 0.01}]
     set high_y [expr {$low_y + $periods * $strap_period}]
@@ -290,6 +291,21 @@ proc candidate_regions {cx0 cy0 cx1 cy1} {
             add_blockage $x1 $passage_high $x2 [expr {$passage_high + $depth}] 1
         }
         puts "regions: soft blockages $depth um deep at the mouths of [expr {[llength $edges] / 2}] channels"
+    }
+
+    # Rev B's tiles reach further up the channels. Logic at the north end of a channel that
+    # talks to the next channel can only cross over the banks' north ends, which carry few
+    # tracks, so global placement keeps out of the channels' last NORTH_KEEPOUT_B um.
+    if {$::env(REV) eq "B" && $::env(NORTH_KEEPOUT_B) > 0} {
+        set depth $::env(NORTH_KEEPOUT_B)
+        set banks_top [expr {$passage_high + [lindex [macro_size [lindex $::banks 0] R90] 1]}]
+        set edges [list $cx0]
+        foreach column $columns { lappend edges {*}$column }
+        lappend edges $cx1
+        foreach {x1 x2} $edges {
+            add_blockage $x1 [expr {$banks_top - $depth}] $x2 $cy1 1
+        }
+        puts "regions: soft blockages over the last $depth um of the channels beside the upper banks"
     }
 
     # the sequencer in the table column above the lower tables and copy 0's read registers, at

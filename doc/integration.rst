@@ -27,7 +27,80 @@ Firmware
 
 After a reset firmware loads the twiddle table (128 entries by the rule in the specification), one rescale page, SWEEP_STEPS, FRAME_SWEEPS and RESCALE_PAGE, then writes START in the gate-reset gap. Twiddle writes must be made while the transform is idle. A new rescale page is loaded into the page not in use and selected by RESCALE_PAGE before the next frame. After a cfg reset the configuration must be rewritten before START.
 
+Port budgets
+------------
+
+Each budget is the time that the chip takes outside the block, counted from the mean clock arrival at the block's registers, so a chip clock tree that meets the block's tree keeps them. Minimum delays are 0 on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Side
+     - Clock
+     - Input (ns)
+     - Output (ns)
+   * - ``cnt_data``, ``cnt_valid``, ``cnt_ready``
+     - west
+     - ``core_clk``
+     - 3.8
+     - 3.8
+   * - ``raw_in_*``, ``raw_out_*``
+     - west, east
+     - ``core_clk``
+     - 4.8
+     - 4.3
+   * - ``bin_ready``, ``bin_data``, ``bin_valid``, ``bin_last``
+     - east
+     - ``core_clk``
+     - 4.3
+     - 4.3
+   * - ``gate_sweep_start``, ``gate_step``
+     - north
+     - ``core_clk``
+     - 3.4
+     -
+   * - AXI4-Lite slave, ``irq``
+     - south
+     - ``cfg_clk``
+     - 7.7
+     - 7.7
+   * - ``scan_in``, ``scan_out`` (chain 15 on ``cfg_clk``)
+     - south
+     - ``core_clk``
+     - 4.8
+     - 4.3
+
 Power and pins
 --------------
 
-The block's grid is fed where its met5 straps cross the west and east edges, and the chip's met5 grid continues over it. The static drop inside the block stays within its 3% share; the chip's own drop up to those feed points adds to it. West, east and south pins keep their positions in rev B, and the two north pins keep their order and their offsets along the north edge.
+The block's grid is fed where its met5 straps cross the west and east edges, and the chip's met5 grid continues over it. With ideal supplies at those points the static drop inside the block is 0.70% (12.6 mV) in rev A and 0.73% (13.2 mV) in rev B, so the chip's grid may drop up to about 2.3% of the supply before the feed points and keep the block within its 3% share. Power at the workload (the testbench's workload run at ``tt_025C_1v80``) is 168.4 mW in rev A and 174.7 mW in rev B, from sign-off runs 82 and 83.
+
+Revisions
+---------
+
+Rev B is rev A's netlist, scan chains included, laid out again in a core 65.28 um shorter, for the chip's shorter slot. The logic, the ports and their timing budgets are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rev A
+     - Rev B
+   * - die (um)
+     - 2703.88 x 1808.80
+     - 2703.88 x 1743.52
+   * - west, east and south pins
+     - as placed
+     - at rev A's exact positions
+   * - north pins
+     - ``gate_sweep_start`` at 1300.19 um, ``gate_step`` at 1340.21 um
+     - same order and offsets, on the lower north edge
+   * - sign-off
+     - SIGNOFF PASS
+     - not signed off: setup misses by 0.21 ns at ``ss_100C_1v60`` inside the block, and 9 pins miss the slew limit
+   * - power at the workload
+     - 168.4 mW
+     - 174.7 mW
+
+Rev B's setup miss is inside the block, on the accumulator paths of one tile, so its timing views at the slow corner are optimistic by that much on those paths only, none of which reaches a port.

@@ -803,6 +803,51 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - not run
      - 0
      - 605,270
+   * - 82
+     - as 77, two ECO rounds (commit 654c9cc)
+     - A, 26 / 28.5
+     - SIGNOFF PASS, 30 checks (signoff_revb.rst)
+     - 0.884
+     - +0.066
+     - not run
+     - 0
+     - 588,990
+   * - 83
+     - as 81, two ECO rounds (commit 654c9cc)
+     - B, 26 / 28.5
+     - SIGNOFF OPEN: setup -0.210 ns, 9 slew and 2 load misses (signoff_revb.rst)
+     - 0.822
+     - +0.048
+     - not run
+     - 0
+     - 607,020
+   * - 84
+     - as 83, upper banks 13.8 um lower (NORTH_CHANNEL_B)
+     - B, 26 / 28.5
+     - detailed route held near 600 violations; stopped
+     - 0.766
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - 85
+     - as 83, 120 um keepout at the channels' north ends (NORTH_KEEPOUT_B)
+     - B, 26 / 28.5
+     - ECO: setup -0.114 ns, 4 router and 88 antenna violations; reverted
+     - 0.634
+     - +0.053
+     - not run
+     - 4
+     - not recorded
+   * - 86
+     - as 85, a higher price of area in the ECO's setup repair
+     - B, 26 / 28.5
+     - first ECO round no better (-0.152 ns); stopped; reverted
+     - 0.634
+     - not run
+     - not run
+     - not run
+     - not recorded
 
 Each run of the tiles took 1 to 2 s of floorplan, 20 to 45 s of placement, 5 to 10 s of global routing, 30 to 75 s of the routability check, about 40 s of clock tree and 70 s of routing when the layout routes (up to 10 minutes when it does not), on two to eight threads with up to three runs side by side.
 
@@ -810,7 +855,7 @@ Records of the tiles runs:
 
 - tiles_study.rst: the study of the tiles' floorplan, at the specification's outlines and down to the one that routes (runs 42 to 74)
 - signoff_tiles.rst: the first whole sign-off run of the tiles layout (run 71), the fixes that followed and rev A's SIGNOFF PASS (runs 75 to 77, 79, 80)
-- signoff_revb.rst: rev B from rev A's netlist, its sign-off runs and the pin comparison (runs 78, 81)
+- signoff_revb.rst: rev B from rev A's netlist, its sign-off runs, the pin comparison, the two ECO rounds and the attempts at rev B's setup miss (runs 78, 81 to 86)
 - mutants.rst: the mutation runs, the simulator's part-select fault and the tests that answered the survivors
 
 The pictures tiles_a_place.png (run 71) and tiles_b_place.png (run 72) are the place.png that ``make pictures`` draws. Run 71 is rebuilt with ``make route`` at commit c51ab28, and run 72 with ``make route REV=B``.

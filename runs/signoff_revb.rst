@@ -42,3 +42,78 @@ Run 81 (commit e6a6d5b) keeps the frozen logic and closed its last route violati
     SIGNOFF OPEN ftdmx_b (not signed off): 28 passed; open: slack, electrical
 
 Rev B is not signed off. With the logic frozen, the repairs can only size and buffer, and the shorter outline's longer wires leave four paths from a bank's read register to the accumulator's channel OR 0.21 ns short at the slow corner, and some repair and antenna buffers on long nets over their slew and load limits. Both misses stand in signoff/pending with these figures. The feed points of the grid were given to a separate run of the power and IR checks on this layout: 13.2 mV (0.73%) at 174.66 mW. One attempt has been made at each of these misses (the margin of run 80 on rev A), so they are not yet the three that the requirements ask before a target is given up.
+
+Two ECO rounds
+--------------
+
+The first ECO round repairs on sign-off's parasitics of the routed stage, but the buffers it adds are timed on estimated wires until they are routed, and in run 81 every net left over a limit started at such a buffer. From commit 654c9cc a second round repairs again on sign-off's parasitics of the first round's wires (flow/eco.mk, setup margin 0.4 ns). Runs 82 and 83 are ``make REV=A signoff-revision`` and ``make REV=B signoff-revision`` of that flow::
+
+    run 82  SIGNOFF PASS ftdmx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+            setup_slack_ns=0.49208 hold_slack_ns=0.065633 power_mw=168.37
+    run 83  OPEN  electrical   slew up to 3.149 ns on 9 pins (antbuf22731/A, load_slew17285/A), 611 fF on 2 (load_slew20343/X)
+            OPEN  slack        setup -0.21025 ns, add_take[0] to channel_or[13] of tile 3's pair 0; 9 of 21926 endpoints miss
+            SIGNOFF OPEN ftdmx_b (not signed off): 29 passed; open: slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 81 (one round)
+     - Run 83 (two rounds)
+   * - setup at ss
+     - -0.208 ns, 4 endpoints
+     - -0.210 ns, 9 endpoints
+   * - hold
+     - +0.015 ns
+     - +0.048 ns
+   * - slew over 1.5 ns at ss
+     - 20 pins, up to 3.47 ns
+     - 9 pins, up to 3.15 ns
+   * - load over the limit
+     - 5 pins, up to 711 fF
+     - 2 pins, up to 611 fF
+   * - static IR drop (edge feed points)
+     - 0.73%, separate run
+     - 0.73% (13.2 mV) in the whole run
+
+Rev A keeps its pass with more hold margin (+0.066 ns), and its whole run now includes the edge feed points: 0.70% (12.6 mV). Rev B's electrical misses halve, and its setup miss stays where it was.
+
+Why rev B misses setup
+----------------------
+
+The second round's repair read +0.227 ns on the worst path, and sign-off read -0.213 ns on the route that followed. One net makes the difference. A 16x buffer at the north end of the channel between banks 6 and 7 (tile 3) drives the channel OR registers at the north end of the channel west of bank 6, 500 um away. The global route takes the net over bank 6's north end, where 52 nets meet 34 tracks in rev B; the detailed router cannot follow it, and leads the net down to the passage and back, 3,243 um of wire and 651 fF. The repairs time the global route, so each round buffers for a wire that the router then doubles back on::
+
+    load_slew20360/X (buf_16)   cap 0.651 pF   slew 0.825   delay 0.483
+    load_slew17309/A            slew 1.696      wire 0.792
+    slack (VIOLATED)            -0.213
+
+Tile 3's accumulator slice straddles bank 6. Its read-data inputs, select registers and channel OR registers sit in the channel west of the bank (port 1), its adder in the channel east of it, beside the write ports. In rev A these cells lie 1,090 to 1,485 um up, near the passage, and in rev B 1,575 to 1,730 um, at the channels' north ends, so each crossing costs over a millimetre more. The global route's overflow over the banks' north ends is 310 tracks in rev A and 1,732 in rev B.
+
+Attempts
+--------
+
+Each attempt was judged on sign-off's parasitics of the ECO's result, or earlier where the route failed. Rev A's layout is the same in all of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - 81
+     - the ECO route goes on in a second call (commit e6a6d5b)
+     - route clean; setup -0.208 ns
+   * - 83
+     - a second ECO round on the first round's routed wires (commit 654c9cc)
+     - route clean; setup -0.210 ns; electrical misses halved
+   * - 84
+     - NORTH_CHANNEL_B = 13.8: the upper banks two global-route cells lower, a channel over their north ends
+     - overflow in the global route's congestion report 45,031 tracks against 28,547 in run 83 (north ends 2,638 against 1,732, passage 20,542 against 17,327); detailed routing held near 600 violations at the 16th iteration and was stopped
+   * - 85
+     - NORTH_KEEPOUT_B = 120: soft blockages over the last 120 um of the channels beside the upper banks
+     - tile 3's slice moves down to 1,025 to 1,510 um; setup before the ECO is -0.238 ns (run 83: -1.068 ns), and -0.114 ns after it, now on ``bin_ready`` to the output FIFO's clock gates; but the second round's 1,194 hold buffers left 4 router violations at the table column's south-west corner and 88 antenna violations
+   * - 86
+     - as 85, with the ECO's setup repair allowed to spend 20% of area on 1% of period (a setting of the router's), since the core has room
+     - the first round ended at -0.152 ns against -0.138 ns without it, on the same clock-gate paths; stopped after that round
+
+The output FIFO's clock gates sit high in the tree, 1.76 ns ahead of the registers that launch ``bin_ready``'s budget, so that path is short of room in any placement that moves the FIFO away from the east edge. None of the attempts both closes rev B's setup and leaves the route clean, so the layout stays as in run 83, and setup and the electrical misses stay in signoff/pending with run 83's figures. The two settings remain in flow/floorplan.mk, off, and run 86's setting was not kept.

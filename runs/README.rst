@@ -848,6 +848,24 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - not run
      - not run
      - not recorded
+   * - 87
+     - ``make signoff`` from a clean checkout of commit af974d4, rev A
+     - A, 26 / 28.5
+     - SIGNOFF PASS, 30 checks; final DEF equal to run 82's
+     - 0.884
+     - +0.066
+     - not run
+     - 0
+     - 588,990
+   * - 88
+     - the same ``make signoff``, rev B
+     - B, 26 / 28.5
+     - SIGNOFF OPEN, 29 checks (setup -0.210 ns, 9 slew and 2 load misses); final DEF equal to run 83's; pins 0 differences
+     - 0.822
+     - +0.048
+     - not run
+     - 0
+     - 607,020
 
 Each run of the tiles took 1 to 2 s of floorplan, 20 to 45 s of placement, 5 to 10 s of global routing, 30 to 75 s of the routability check, about 40 s of clock tree and 70 s of routing when the layout routes (up to 10 minutes when it does not), on two to eight threads with up to three runs side by side.
 
@@ -858,4 +876,4 @@ Records of the tiles runs:
 - signoff_revb.rst: rev B from rev A's netlist, its sign-off runs, the pin comparison, the two ECO rounds and the attempts at rev B's setup miss (runs 78, 81 to 86)
 - mutants.rst: the mutation runs, the simulator's part-select fault and the tests that answered the survivors
 
-The pictures tiles_a_place.png (run 71) and tiles_b_place.png (run 72) are the place.png that ``make pictures`` draws. Run 71 is rebuilt with ``make route`` at commit c51ab28, and run 72 with ``make route REV=B``.
+The pictures tiles_a_place.png (run 71) and tiles_b_place.png (run 72) are the place.png that ``make pictures`` draws. Run 71 is rebuilt with ``make route`` at commit c51ab28, and run 72 with ``make route REV=B``. The pictures tiles_a_final.png and tiles_b_final.png are the final layouts of runs 87 and 88, drawn by flow/draw.tcl from eco.def, as ``make build/ftdmx/tiles_A/eco.png`` (and ``REV=B`` with tiles_B) draws them.

@@ -117,3 +117,27 @@ Each attempt was judged on sign-off's parasitics of the ECO's result, or earlier
      - the first round ended at -0.152 ns against -0.138 ns without it, on the same clock-gate paths; stopped after that round
 
 The output FIFO's clock gates sit high in the tree, 1.76 ns ahead of the registers that launch ``bin_ready``'s budget, so that path is short of room in any placement that moves the FIFO away from the east edge. None of the attempts both closes rev B's setup and leaves the route clean, so the layout stays as in run 83, and setup and the electrical misses stay in signoff/pending with run 83's figures. The two settings remain in flow/floorplan.mk, off, and run 86's setting was not kept.
+
+Clean checkout and release
+--------------------------
+
+Runs 87 and 88 are one ``make signoff`` from a clean checkout of commit af974d4, with build/ a link to an empty folder. It took 60 minutes on eight threads, and wrote final DEFs equal, byte for byte, to those of runs 82 and 83::
+
+    SIGNOFF PASS ftdmx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN ftdmx_b (not signed off): 29 passed; open: slack, electrical
+    PASS  west     0 of 195 pins differ from rev A in edge, layer, shape or location
+    PASS  east     0 of 260 pins differ from rev A in edge, layer, shape or location
+    PASS  south    0 of 145 pins differ from rev A in edge, layer, shape or location
+    PASS  north    0 of 2 pins differ from rev A in edge, layer, shape, order or offset
+    PASS  names    604 pins in rev A, 604 in rev B, 0 in rev A only, 0 in rev B only
+
+``signoff run --release`` on the same build then gave, in 16 minutes for each revision::
+
+    SIGNOFF PASS ftdmx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    FAIL  electrical   slew/func/ss_100C_1v60: 9 pins over; worst antbuf22731/A 3.149 ns (at most 1.5)
+    FAIL  slack        setup/func/ss_100C_1v60: -0.21025 ns; 9 of 21926 endpoints miss
+    SIGNOFF FAIL ftdmx_b (not signed off): 29 passed; failed: slack, electrical
+
+At a release nothing may stand open, so rev B's pending rows count as failures there. Release 1.0 goes out from these databases with rev B not signed off.
+
+``make views REV=A`` and ``make views REV=B`` wrote each revision's GDS, LEF, Liberty at the three corners (one corner a session, from an SDC without the driving cells), netlist, SPEF and SDC in the same checkout. Clock to ``bin_valid`` in rev B's views reads 6.26, 3.34 and 2.11 ns at ss, tt and ff, so each view carries its own corner's delays.

@@ -121,7 +121,7 @@ The output FIFO's clock gates sit high in the tree, 1.76 ns ahead of the registe
 Clean checkout and release
 --------------------------
 
-Runs 87 and 88 are one ``make signoff`` from a clean checkout of commit af974d4, with build/ a link to an empty folder. It took 60 minutes on eight threads, and wrote final DEFs equal, byte for byte, to those of runs 82 and 83::
+Runs 87 and 88 are one ``make signoff`` from a clean checkout of commit af974d4, with build/ a link to an empty folder. While rev A was being signed off, a ``make REV=B gds`` in the same checkout built rev B's stages up to routing, which ``make signoff`` then found current; that second make was stopped when both reached rev B's first ECO round, and ``make signoff`` ran the ECO rounds, the GDS and the checks itself. It took 60 minutes on eight threads, and wrote final DEFs equal, byte for byte, to those of runs 82 and 83::
 
     SIGNOFF PASS ftdmx: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF OPEN ftdmx_b (not signed off): 29 passed; open: slack, electrical

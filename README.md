@@ -46,7 +46,7 @@ Noticed and not changed: the frame time at four lanes is 4,666 cycles, 31 above 
 
 ## Release 1.0
 
-Release 1.0 is the layout of commit af974d4, which one `make signoff` built from a clean checkout in 60 minutes on eight threads (runs 87 and 88). On that build `signoff run --release` gave SIGNOFF PASS for rev A (30 checks) and SIGNOFF FAIL for rev B, whose two pending misses (setup and electrical) count as failures at a release. Rev B's setup and slew misses stood after the attempts that runs/signoff_revb.rst records, so release 1.0 goes out from these databases, and the design is not signed off: rev A is, rev B is not. `make views REV=A` and `make views REV=B` wrote the hand-off views of both from the same checkout; built files are not committed. Later commits change documents only.
+Release 1.0 is the layout of commit af974d4, which `make signoff` built from a clean checkout in 60 minutes on eight threads, with rev B's stages up to routing made alongside by a `make REV=B gds` in the same checkout (runs 87 and 88). On that build `signoff run --release` gave SIGNOFF PASS for rev A (30 checks) and SIGNOFF FAIL for rev B, whose two pending misses (setup and electrical) count as failures at a release. Rev B's setup and slew misses stood after the attempts that runs/signoff_revb.rst records, so release 1.0 goes out from these databases, and the design is not signed off: rev A is, rev B is not. `make views REV=A` and `make views REV=B` wrote the hand-off views of both from the same checkout; built files are not committed. Later commits change documents only.
 
 ## Running
 

@@ -848,6 +848,15 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - not run
      - not run
      - not recorded
+   * - 89
+     - as 83, a buffer in the passage on each of 18 nets led around a bank, ahead of the second ECO round
+     - B, 26 / 28.5
+     - second round's repair ended at -0.157 ns with 951 buffers; stopped before the route; reverted
+     - 0.822
+     - not run
+     - not run
+     - not run
+     - not recorded
    * - 87
      - ``make signoff`` from a clean checkout of commit af974d4, rev A
      - A, 26 / 28.5
@@ -873,7 +882,7 @@ Records of the tiles runs:
 
 - tiles_study.rst: the study of the tiles' floorplan, at the specification's outlines and down to the one that routes (runs 42 to 74)
 - signoff_tiles.rst: the first whole sign-off run of the tiles layout (run 71), the fixes that followed and rev A's SIGNOFF PASS (runs 75 to 77, 79, 80)
-- signoff_revb.rst: rev B from rev A's netlist, its sign-off runs, the pin comparison, the two ECO rounds and the attempts at rev B's setup miss (runs 78, 81 to 86)
+- signoff_revb.rst: rev B from rev A's netlist, its sign-off runs, the pin comparison, the two ECO rounds, the attempts at rev B's setup miss and the clean-checkout sign-off and release (runs 78, 81 to 89)
 - mutants.rst: the mutation runs, the simulator's part-select fault and the tests that answered the survivors
 
 The pictures tiles_a_place.png (run 71) and tiles_b_place.png (run 72) are the place.png that ``make pictures`` draws. Run 71 is rebuilt with ``make route`` at commit c51ab28, and run 72 with ``make route REV=B``. The pictures tiles_a_final.png and tiles_b_final.png are the final layouts of runs 87 and 88, drawn by flow/draw.tcl from eco.def, as ``make build/ftdmx/tiles_A/eco.png`` (and ``REV=B`` with tiles_B) draws them.

@@ -115,8 +115,11 @@ Each attempt was judged on sign-off's parasitics of the ECO's result, or earlier
    * - 86
      - as 85, with the ECO's setup repair allowed to spend 20% of area on 1% of period (a setting of the router's), since the core has room
      - the first round ended at -0.152 ns against -0.138 ns without it, on the same clock-gate paths; stopped after that round
+   * - 89
+     - as 83, with a buffer in the passage, halfway along, on each net whose wire is over 2.5 times its pins' span and 1 mm long and whose pins lie on one side of the passage (18 nets), ahead of the second round's repairs
+     - the repair then read -1.981 ns on the channel OR paths and ended at -0.157 ns after 951 buffers and 3,538 resized cells, so 9,869 nets would have been routed again; stopped before the route and not kept
 
-The output FIFO's clock gates sit high in the tree, 1.76 ns ahead of the registers that launch ``bin_ready``'s budget, so that path is short of room in any placement that moves the FIFO away from the east edge. None of the attempts both closes rev B's setup and leaves the route clean, so the layout stays as in run 83, and setup and the electrical misses stay in signoff/pending with run 83's figures. The two settings remain in flow/floorplan.mk, off, and run 86's setting was not kept.
+The output FIFO's clock gates sit high in the tree, 1.76 ns ahead of the registers that launch ``bin_ready``'s budget, so that path is short of room in any placement that moves the FIFO away from the east edge. None of the attempts both closes rev B's setup and leaves the route clean, so the layout stays as in run 83, and setup and the electrical misses stay in signoff/pending with run 83's figures. The two settings remain in flow/floorplan.mk, off, and the changes of runs 86 and 89 were not kept.
 
 Clean checkout and release
 --------------------------

@@ -40,7 +40,7 @@ The RTL is frozen at commit 6fc4398 (the bank-pair tiles): 44,285 cells, of them
 
 Closed: the second revision of the plan in the RTL (bank-pair tiles, one sequencer stream, the parity bank map) with its specification, reference model and conflict test, and the review rows D1 to D4 with their tests; the testbench with the D1 cases, mutants and coverage over their bars, and every RTL assertion seen to fail on a bad input; the floorplan study of the tiles; a flow through floorplan, scan, placement, clock tree, routing, two scripted ECO rounds on the routed database, GDS and hand-off views (`make views`); rev A's sign-off (SIGNOFF PASS from a clean checkout); rev B laid out from rev A's netlist with its chains, routed clean, frozen logic proved by sign-off, and every pin in rev A's place; static IR drop within 1% at both revisions with the plan's edge feed points; CI at full size through detailed routing and both ECO rounds; release 1.0 from a clean checkout, with hand-off views of both revisions.
 
-Open: utilization is half the specification's (26% against 52%), because at 52% the macros cover 74% of the core and met1 to met4 cannot carry what passes between them; it stands in signoff/pending with its cause. Rev B is not signed off. Its setup misses by 0.21 ns at ss on nine paths inside tile 3's accumulator slice, whose nets the router leads around a bank (up to 3.2 mm of wire for 0.5 mm of distance), and nine repair and antenna buffers on such nets miss the slew limit; four attempts (a second ECO round, a channel above the upper banks, a keepout at the channels' north ends, a higher price of area in the ECO's repair) did not close it without breaking the route, so both misses stand in signoff/pending (runs/signoff_revb.rst). The design as a whole is therefore not signed off.
+Open: utilization is half the specification's (26% against 52%), because at 52% the macros cover 74% of the core and met1 to met4 cannot carry what passes between them; it stands in signoff/pending with its cause. Rev B is not signed off. Its setup misses by 0.21 ns at ss on nine paths inside tile 3's accumulator slice, whose nets the router leads around a bank (up to 3.2 mm of wire for 0.5 mm of distance), and nine repair and antenna buffers on such nets miss the slew limit; five attempts (a second ECO round, a channel above the upper banks, a keepout at the channels' north ends, a higher price of area in the ECO's repair, buffers in the passage on the detoured nets) did not close it without breaking the route, so both misses stand in signoff/pending (runs/signoff_revb.rst). The design as a whole is therefore not signed off.
 
 Noticed and not changed: the frame time at four lanes is 4,666 cycles, 31 above the plan, because the drift pass's credit loop is 17 cycles against 16 FIFO entries (doc/integration.rst gives the host's stall allowance that follows); a 17th entry would change the frozen RTL. The flow's own extraction reads up to 1.2 ns more setup slack than sign-off's, so the layout stages keep a 0.6 ns margin and the ECO rounds and the route gate time sign-off's parasitics. Four RTL assertions hold by construction and only guard later changes (tb/README.rst).
 

@@ -8,7 +8,7 @@ The pictures are the final layouts of rev A (left) and rev B (right), drawn by f
 
 ## Targets and results
 
-Rev A's and rev B's figures come from the whole sign-off runs 87 and 88, which one `make signoff` made from a clean checkout of commit af974d4 (runs/signoff_revb.rst). They equal those of runs 82 and 83, the same flow in the working build. Every figure of a path through an SRAM rests on the macros' typical-only Liberty with a 10% derate and is an estimate.
+Rev A's and rev B's figures come from the whole sign-off runs 87 and 88, which `make signoff` made from a clean checkout of commit af974d4 (runs/signoff_revb.rst). They equal those of runs 82 and 83, the same flow in the working build. Every figure of a path through an SRAM rests on the macros' typical-only Liberty with a 10% derate and is an estimate.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |

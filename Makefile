@@ -116,12 +116,18 @@ $(STAGE_DIR)/floorplan.odb: $(STAGE_DIR)/floorplan.sha
 
 floorplan: $(STAGE_DIR)/floorplan.odb
 
-PLACE_TCL = flow/place.tcl flow/scan_stitch.tcl flow/pin_registers.tcl
-$(STAGE_DIR)/place.sha: FORCE $(STAGE_DIR)/floorplan.odb
-	$(call stamp,$(STAGE_DIR)/floorplan.odb $(FLOW_TCL) $(PLACE_TCL) flow/place.mk flow/scan.mk $(LAYOUT_SDC),$(foreach v,$(PLACE_SETTINGS) $(SCAN_SETTINGS),$(v)=$($(v))))
+# Rev B starts from rev A's placement when PLACE_SEED_B is 1 (flow/seed_place.tcl).
+SEED_DEF = $(if $(and $(filter B,$(REV)),$(filter 1,$(PLACE_SEED_B))),$(BUILD)/$(CANDIDATE)_A/global_place.def)
+ifneq ($(SEED_DEF),)
+$(SEED_DEF): $(SCAN_NETLIST_A)
+endif
+
+PLACE_TCL = flow/place.tcl flow/scan_stitch.tcl flow/pin_registers.tcl flow/seed_place.tcl
+$(STAGE_DIR)/place.sha: FORCE $(STAGE_DIR)/floorplan.odb $(SEED_DEF)
+	$(call stamp,$(STAGE_DIR)/floorplan.odb $(SEED_DEF) $(FLOW_TCL) $(PLACE_TCL) flow/place.mk flow/scan.mk $(LAYOUT_SDC),$(foreach v,$(PLACE_SETTINGS) $(SCAN_SETTINGS),$(v)=$($(v))) SEED_DEF=$(SEED_DEF))
 
 $(STAGE_DIR)/place.odb: $(STAGE_DIR)/place.sha
-	$(call run_stage,place,DB_IN=$(STAGE_DIR)/floorplan.odb)
+	$(call run_stage,place,DB_IN=$(STAGE_DIR)/floorplan.odb SEED_DEF=$(SEED_DEF))
 
 place: $(STAGE_DIR)/place.odb
 

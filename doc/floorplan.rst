@@ -42,6 +42,34 @@ The specification defines utilization as the standard-cell area of the synthesiz
 
 The die adds 5.52 um at the west and east and 5.44 um at the south and north. The measured utilization is 25.9% in rev A and 28.5% in rev B.
 
+The limits set a goal on the die area of each revision, from the outline that the specification's starting utilization gives with the same frozen cell area. Both outlines are given here, the specification's and the one that routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Core (um)
+     - Die (um2)
+     - Utilization
+   * - rev A at the specification's 52%
+     - 2,400.6 x 1,600.4
+     - about 3,885,800 (goal at most 3,890,000)
+     - 52%
+   * - rev B at the specification's 57%
+     - 2,400.6 x 1,564.1
+     - about 3,798,300 (goal at most 3,800,000)
+     - 57%
+   * - rev A as laid out
+     - 2,692.84 x 1,797.92
+     - 4,890,778 (2,703.88 x 1,808.80 um)
+     - 25.9%
+   * - rev B as laid out
+     - 2,692.84 x 1,732.64
+     - 4,714,269 (2,703.88 x 1,743.52 um)
+     - 28.5%
+
+The laid-out dies are 26% (rev A) and 24% (rev B) over their goals. Both goals stand in signoff/pending beside the utilization row, for the cause given below.
+
 The specification asks for 52% and 57%. At 52% the macros cover 74% of the core, the channels between the columns are 48 um wide, and the global router's demand equals the whole capacity of met1 to met4, so none of three arrangements routed there (runs/tiles_study.rst). Rev B, 65 um shorter, was the harder of the two at every outline, and 26% (rev B 28.5%) is the smallest outline tried at which both revisions route with no router violation. The utilization target is therefore missed, and signoff/pending lists it.
 
 Macros

@@ -16,6 +16,11 @@ ROUTE_ADJUSTMENT = 0.45 0.35 0.1 0.1
 # neighbours (conb_1 by the kit's notes, and2_0 in the first sign-off run).
 PADDED_CELLS = sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
 
+# Rev B starts from rev A's placement: each cell at its rev A location, moved with the upper
+# row where it lies north of the passage, then incremental placement (flow/seed_place.tcl).
+# Not a member of PLACE_SETTINGS, so that it reaches only rev B's stamp (by SEED_DEF).
+PLACE_SEED_B = 1
+
 PLACE_SETTINGS = PLACE_DENSITY PLACE_ROUTABILITY SETUP_MARGIN REGION_DENSITY_MAX REGION_AREA_MIN ROUTE_ADJUSTMENT PADDED_CELLS
 export $(PLACE_SETTINGS)
 

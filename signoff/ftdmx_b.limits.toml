@@ -106,3 +106,10 @@ top_supply_layer = "met5"
 figure = "frame_lane_cycles"
 value = "bench_frame_cycles * bench_lanes"
 max = 18800
+
+# outline at the starting utilization of 57%, from the frozen netlist: 2,848,446 um2 of macros and
+# 516,553 um2 of cells with scan flops give a core of 3,754,679 um2, rev A's width less a north strip
+# of 36.3 um (2,400.6 x 1,564.1 um), and a die of about 3,798,300 um2 with its 5.5 um edge
+[[goal]]
+figure = "die_area_um2"
+max = 3800000

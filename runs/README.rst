@@ -501,7 +501,7 @@ The pictures columns_a_place.png (run 19), ring_a_place.png (run 06) and bands_a
 Bank-pair tiles
 ---------------
 
-Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netlist synthesized from the tile RTL just before it was committed (43,966 cells, 514,948 um2 with scan flops), while the scripts were being written. Runs 71 on use the committed RTL (44,285 cells, 516,553 um2 with scan flops) and the committed scripts, and runs 73 and 74 are the chosen arrangement at the specification's outlines. Slack is setup slack at ss_100C_1v60 at placement, as above. From run 54 on, "check" is the router's routability check of the placement (``make routability``), with the violations of its first detailed pass. Hold of runs 71 and 72 is from the flow's own extraction in the route report stage, which reads 0.5 to 1.2 ns more setup slack than sign-off's extraction does (signoff_tiles.rst); from run 75 on it is sign-off's, at ss, tt and ff. Cell area is every standard cell and tap at placement.
+Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netlist synthesized from the tile RTL just before it was committed (43,966 cells, 514,948 um2 with scan flops), while the scripts were being written. Runs 71 on use the committed RTL (44,285 cells, 516,553 um2 with scan flops) and the committed scripts, and runs 73 and 74 are the chosen arrangement at the specification's outlines. Slack is setup slack at ss_100C_1v60 at placement, as above. TNS is taken from the placement logs of runs 87 and 88, is 0.000 wherever the placement slack is positive, and was not recorded for runs 45, 51, 53, 73 and 78. From run 54 on, "check" is the router's routability check of the placement (``make routability``), with the violations of its first detailed pass. Hold of runs 71 and 72 is from the flow's own extraction in the route report stage, which reads 0.5 to 1.2 ns more setup slack than sign-off's extraction does (signoff_tiles.rst); from run 75 on it is sign-off's, at ss, tt and ff. Cell area is every standard cell and tap at placement.
 
 .. list-table::
    :header-rows: 1
@@ -511,6 +511,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - Rev, UTIL_A / UTIL_B (%)
      - Stage reached
      - WNS (ns)
+     - TNS (ns)
      - Hold (ns)
      - Overflow
      - DRC
@@ -519,6 +520,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - columns, tile regions
      - A, 52 / 57
      - failed in placement: the tile regions need 105% of their rows
+     - 
      - 
      - not run
      - 
@@ -529,6 +531,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - A, 52 / 57
      - global route
      - 0.553
+     - 0.000
      - not run
      - 158,946
      - not run
@@ -538,6 +541,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - A, 52 / 57
      - global route
      - 0.640
+     - 0.000
      - not run
      - 130,883
      - not run
@@ -547,6 +551,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - B, 52 / 57
      - global route
      - -0.990
+     - not recorded
      - not run
      - 241,993
      - not run
@@ -556,6 +561,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - A, 40 / 43.85
      - global route
      - 0.440
+     - 0.000
      - not run
      - 132,591
      - not run
@@ -565,6 +571,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - A, 34 / 37.27
      - global route
      - 0.384
+     - 0.000
      - not run
      - 70,664
      - not run
@@ -574,6 +581,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - A, 30 / 32.88
      - global route
      - 0.847
+     - 0.000
      - not run
      - 46,533
      - not run
@@ -583,6 +591,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - A, 30 / 32.88
      - detailed route, rested after three rounds
      - 0.425
+     - 0.000
      - not run
      - 39,637
      - 18,863
@@ -592,6 +601,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - A, 30 / 32.88
      - global route
      - 0.416
+     - 0.000
      - not run
      - 60,272
      - not run
@@ -601,6 +611,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - A, 30 / 32.88
      - global route
      - -20.689
+     - not recorded
      - not run
      - 835,193
      - not run
@@ -610,6 +621,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - A, 30 / 32.88
      - global route
      - 0.321
+     - 0.000
      - not run
      - 54,801
      - not run
@@ -619,6 +631,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - A, 30 / 32.88
      - check: too full to try
      - -3.030
+     - not recorded
      - not run
      - 289,881
      - not run
@@ -628,6 +641,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - A, 30 / 32.88
      - detailed route, stopped after six rounds
      - 0.527
+     - 0.000
      - not run
      - 29,334
      - 931 (check 4,288)
@@ -637,6 +651,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - B, 30 / 32.88
      - check
      - 0.628
+     - 0.000
      - not run
      - 47,755
      - check 106,977
@@ -646,6 +661,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - A, 30 / 32.88
      - detailed route, stopped after ten rounds
      - 0.496
+     - 0.000
      - not run
      - 28,622
      - 670 (check 14,808)
@@ -655,6 +671,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - B, 30 / 32.88
      - check
      - 0.515
+     - 0.000
      - not run
      - 53,300
      - check 61,368
@@ -664,6 +681,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - B, 30 / 32.88
      - check
      - 0.342
+     - 0.000
      - not run
      - 49,002
      - check 102,284
@@ -673,6 +691,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - B, 30 / 32.88
      - check
      - 0.556
+     - 0.000
      - not run
      - 48,088
      - check 62,963
@@ -682,6 +701,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - B, 28 / 30.69
      - check
      - 0.480
+     - 0.000
      - not run
      - 46,020
      - check 28,479
@@ -691,6 +711,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - B, 28 / 30.69
      - check
      - 0.557
+     - 0.000
      - not run
      - 39,829
      - check 26,974
@@ -700,6 +721,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - B, 26 / 28.5
      - check
      - 0.528
+     - 0.000
      - not run
      - 25,221
      - check passes
@@ -709,6 +731,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - A, 26 / 28.5
      - routed, whole sign-off run (signoff_tiles.rst)
      - 0.646
+     - 0.000
      - -0.277
      - 5,403
      - 0
@@ -718,6 +741,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - B, 26 / 28.5
      - routed
      - 0.702
+     - 0.000
      - -0.741
      - 19,399
      - 0
@@ -727,6 +751,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - A, 52 / 57
      - check
      - -1.745
+     - not recorded
      - not run
      - 160,484
      - check 318,696
@@ -736,6 +761,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - B, 52 / 57
      - check: too full to try
      - 0.294
+     - 0.000
      - not run
      - 310,073
      - not run
@@ -745,6 +771,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - A, 26 / 28.5
      - routed, sign-off subset
      - 0.369
+     - 0.000
      - -0.024
      - not run
      - 0
@@ -754,6 +781,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - A, 26 / 28.5
      - routed, sign-off subset passes
      - 0.884
+     - 0.000
      - +0.025
      - not run
      - 0
@@ -763,6 +791,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - A, 26 / 28.5
      - SIGNOFF PASS
      - 0.884
+     - 0.000
      - +0.025
      - not run
      - 0
@@ -771,6 +800,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - as 77, from rev A's netlist with its chains (commit a899fb7)
      - B, 26 / 28.5
      - whole sign-off: frozen, electrical and clocks fail
+     - not recorded
      - not recorded
      - +0.052
      - not run
@@ -781,6 +811,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - A, 26 / 28.5
      - routed; reverted
      - 0.884
+     - 0.000
      - -0.053
      - not run
      - 0
@@ -790,6 +821,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - A, 26 / 28.5
      - sign-off electrical fails; reverted
      - 0.884
+     - 0.000
      - +0.024
      - not run
      - 0
@@ -799,6 +831,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - B, 26 / 28.5
      - SIGNOFF OPEN: setup -0.208 ns, slew and load at repair buffers (signoff_revb.rst)
      - 0.822
+     - 0.000
      - +0.015
      - not run
      - 0
@@ -808,6 +841,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - A, 26 / 28.5
      - SIGNOFF PASS, 30 checks (signoff_revb.rst)
      - 0.884
+     - 0.000
      - +0.066
      - not run
      - 0
@@ -817,6 +851,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - B, 26 / 28.5
      - SIGNOFF OPEN: setup -0.210 ns, 9 slew and 2 load misses (signoff_revb.rst)
      - 0.822
+     - 0.000
      - +0.048
      - not run
      - 0
@@ -826,6 +861,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - B, 26 / 28.5
      - detailed route held near 600 violations; stopped
      - 0.766
+     - 0.000
      - not run
      - not run
      - not run
@@ -835,6 +871,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - B, 26 / 28.5
      - ECO: setup -0.114 ns, 4 router and 88 antenna violations; reverted
      - 0.634
+     - 0.000
      - +0.053
      - not run
      - 4
@@ -844,6 +881,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - B, 26 / 28.5
      - first ECO round no better (-0.152 ns); stopped; reverted
      - 0.634
+     - 0.000
      - not run
      - not run
      - not run
@@ -853,6 +891,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - B, 26 / 28.5
      - second round's repair ended at -0.157 ns with 951 buffers; stopped before the route; reverted
      - 0.822
+     - 0.000
      - not run
      - not run
      - not run
@@ -862,6 +901,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - A, 26 / 28.5
      - SIGNOFF PASS, 30 checks; final DEF equal to run 82's
      - 0.884
+     - 0.000
      - +0.066
      - not run
      - 0
@@ -871,6 +911,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - B, 26 / 28.5
      - SIGNOFF OPEN, 29 checks (setup -0.210 ns, 9 slew and 2 load misses); final DEF equal to run 83's; pins 0 differences
      - 0.822
+     - 0.000
      - +0.048
      - not run
      - 0

@@ -1,13 +1,8 @@
-# Rev B's placement from rev A's: the same netlist, each cell at its rev A location, moved
-# with the upper row where it lies north of the passage.
+# Rev B's placement from rev A's global placement
 #
-# Rev A's global placement (SEED_DEF), before repair, gives the location of every cell of
-# the netlist. The two
-# outlines differ only in height: the lower banks, the south pins and everything below the
-# passage stay where they are, everything from rev A's upper bank row up moves down with
-# that row, and the passage between them is pressed together in proportion. Cells keep
-# their x. Rev A's repair buffers have no twin in rev B and are left out; rev B's own
-# repair follows.
+# The two outlines differ only in height. Everything below the passage stays where rev A
+# has it, everything from rev A's upper bank row up moves down with that row, and the
+# passage between them is pressed together in proportion. Cells keep their x.
 
 proc seed_read_def {path} {
     set fh [open $path]

@@ -19,7 +19,8 @@ foreach inst [all_macros] {
 
 # Clock nets get no non-default rules, which have stopped repair and global routing of
 # clock nets after the tree on sky130.
-clock_tree_synthesis -apply_ndr none
+set tree_cells [expr {$::env(CLOCK_TREE_CELLS) ne "" ? [list -buf_list $::env(CLOCK_TREE_CELLS)] : {}}]
+clock_tree_synthesis -apply_ndr none {*}$tree_cells
 
 # the clock gate of the SRAM's own wrapper nearest to the pin, as its input net and place
 proc nearest_gate {iterm} {

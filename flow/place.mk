@@ -31,7 +31,13 @@ HOLD_MARGIN = 0.05
 # delay cell for the cfg_clk root, and the buffer that drives each SRAM clock pin
 CLOCK_BALANCE_CELL = sky130_fd_sc_hd__clkdlybuf4s25_1
 SRAM_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_4
-CTS_SETTINGS = CORNERS HOLD_MARGIN CLOCK_BALANCE_CELL SRAM_CLOCK_BUFFER
+# Rev B's clock tree takes the buffer and inverter families that the tree builder picks for
+# rev A. Left to itself on rev B's seeded placement, it kept to the clkbuf family alone,
+# which made the tree 1 ns later with 0.8 ns of skew (runs/signoff_revb.rst).
+CLOCK_TREE_CELLS_B = $(foreach cell,clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 clkinv_1 clkinv_2 clkinv_4 clkinv_8 clkinv_16 \
+	inv_1 inv_2 inv_4 inv_6 inv_8 inv_12 inv_16 buf_1 buf_2 buf_4 buf_6 buf_8 buf_12 buf_16 bufinv_8 bufinv_16 bufbuf_8,sky130_fd_sc_hd__$(cell))
+CLOCK_TREE_CELLS = $(if $(filter B,$(REV)),$(CLOCK_TREE_CELLS_B))
+CTS_SETTINGS = CORNERS HOLD_MARGIN CLOCK_BALANCE_CELL SRAM_CLOCK_BUFFER CLOCK_TREE_CELLS
 
 # routing: antenna diodes with a margin below the allowed ratios
 DIODE_CELL = sky130_fd_sc_hd__diode_2

@@ -84,6 +84,28 @@ if {[violations_left $::env(STAGE_DIR)/$::env(ECO_OUT)_drc.rpt]} {
     detailed_route -output_drc $::env(STAGE_DIR)/$::env(ECO_OUT)_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 }
 
+# Shorts that outlast both calls sit where a few nets fight for one pin's access. Their
+# wires are taken off and the nets routed again from their guides.
+proc violation_nets {report} {
+    set file [open $report]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
+    close $file
+    return [lmap name $names { string range $name 4 end }]
+}
+set names [violation_nets $::env(STAGE_DIR)/$::env(ECO_OUT)_drc.rpt]
+if {[llength $names]} {
+    global_route -start_incremental
+    foreach name $names {
+        set net [[block] findNet $name]
+        if {$net ne "NULL" && [is_signal_net $net] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    puts "eco: [llength $names] nets in violation routed again"
+    detailed_route -output_drc $::env(STAGE_DIR)/$::env(ECO_OUT)_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+}
+
 # fill and supplies
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -38,7 +38,7 @@ SIGNOFF_CONFIG ?= signoff/$(SIGNOFF_NAME).toml
 export THREADS TOP LANES TECH_LEF SC_LEF SLOW_LIB FAST_LIB SRAM_MACROS
 export DONT_USE_CELLS := $(strip $(DONT_USE_CELLS))
 
-.PHONY: all views sram-views synth floorplan place groute early check-floorplan check-floorplan-bad pictures cts route eco1 eco route-report route-check route-check-bad gds signoff signoff-revision clean FORCE
+.PHONY: all views sram-views synth floorplan place groute early check-floorplan check-floorplan-bad pictures cts route eco1 eco2 eco route-report route-check route-check-bad gds signoff signoff-revision clean FORCE
 all: place
 
 # content stamps: a stamp is rewritten only when the hash of its inputs changes, so stages
@@ -180,8 +180,9 @@ $(STAGE_DIR)/route.odb: $(STAGE_DIR)/route.sha
 
 route: $(STAGE_DIR)/route.odb
 
-# ECO on the routed database in two rounds, each on sign-off's parasitics of the wires it
-# starts from, then an incremental route: eco1 from the routed stage, eco from eco1
+# ECO on the routed database in three rounds, each on sign-off's parasitics of the wires it
+# starts from, then an incremental route: eco1 from the routed stage, eco2 from eco1, and
+# the final eco from eco2
 ECO_SPEF_DIR = $(STAGE_DIR)/eco_signoff/parasitics
 $(ECO_SPEF_DIR)/$(SLOW_CORNER).spef: $(STAGE_DIR)/route.odb $(NETLIST) $(SRAM_LEFS)
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) -D layout=$(STAGE_DIR) -D final=route --only parasitics \
@@ -200,13 +201,26 @@ $(ECO1_SPEF_DIR)/$(SLOW_CORNER).spef: $(STAGE_DIR)/eco1.odb $(NETLIST) $(SRAM_LE
 	  --out $(STAGE_DIR)/eco1_signoff > $(STAGE_DIR)/eco1_signoff.log 2>&1 || { tail -5 $(STAGE_DIR)/eco1_signoff.log; exit 1; }
 	test -s $@
 
-$(STAGE_DIR)/eco.sha: FORCE $(STAGE_DIR)/eco1.odb $(ECO1_SPEF_DIR)/$(SLOW_CORNER).spef
+$(STAGE_DIR)/eco2.sha: FORCE $(STAGE_DIR)/eco1.odb $(ECO1_SPEF_DIR)/$(SLOW_CORNER).spef
 	$(call stamp,$(STAGE_DIR)/eco1.odb $(ECO1_SPEF_DIR)/$(SLOW_CORNER).spef $(FLOW_TCL) flow/eco.tcl flow/place.mk flow/eco.mk $(LAYOUT_SDC),$(foreach v,$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) ECO2_SETUP_MARGIN,$(v)=$($(v))))
 
+$(STAGE_DIR)/eco2.odb: $(STAGE_DIR)/eco2.sha
+	$(call run_stage,eco2,DB_IN=$(STAGE_DIR)/eco1.odb $(CORNER_ENV) ECO_SPEF_DIR=$(ECO1_SPEF_DIR) SLOW_CORNER=$(SLOW_CORNER) FAST_CORNER=$(FAST_CORNER) ECO_OUT=eco2 ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN),eco)
+
+ECO2_SPEF_DIR = $(STAGE_DIR)/eco2_signoff/parasitics
+$(ECO2_SPEF_DIR)/$(SLOW_CORNER).spef: $(STAGE_DIR)/eco2.odb $(NETLIST) $(SRAM_LEFS)
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) -D layout=$(STAGE_DIR) -D final=eco2 --only parasitics \
+	  --out $(STAGE_DIR)/eco2_signoff > $(STAGE_DIR)/eco2_signoff.log 2>&1 || { tail -5 $(STAGE_DIR)/eco2_signoff.log; exit 1; }
+	test -s $@
+
+$(STAGE_DIR)/eco.sha: FORCE $(STAGE_DIR)/eco2.odb $(ECO2_SPEF_DIR)/$(SLOW_CORNER).spef
+	$(call stamp,$(STAGE_DIR)/eco2.odb $(ECO2_SPEF_DIR)/$(SLOW_CORNER).spef $(FLOW_TCL) flow/eco.tcl flow/place.mk flow/eco.mk $(LAYOUT_SDC),$(foreach v,$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) ECO3_SETUP_MARGIN,$(v)=$($(v))))
+
 $(STAGE_DIR)/eco.odb: $(STAGE_DIR)/eco.sha
-	$(call run_stage,eco,DB_IN=$(STAGE_DIR)/eco1.odb $(CORNER_ENV) ECO_SPEF_DIR=$(ECO1_SPEF_DIR) SLOW_CORNER=$(SLOW_CORNER) FAST_CORNER=$(FAST_CORNER) ECO_OUT=eco ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN))
+	$(call run_stage,eco,DB_IN=$(STAGE_DIR)/eco2.odb $(CORNER_ENV) ECO_SPEF_DIR=$(ECO2_SPEF_DIR) SLOW_CORNER=$(SLOW_CORNER) FAST_CORNER=$(FAST_CORNER) ECO_OUT=eco ECO_SETUP_MARGIN=$(ECO3_SETUP_MARGIN))
 
 eco1: $(STAGE_DIR)/eco1.odb
+eco2: $(STAGE_DIR)/eco2.odb
 eco: $(STAGE_DIR)/eco.odb
 
 # Antennas and timing of the final database on sign-off's parasitics. Extraction stops on

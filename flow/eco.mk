@@ -7,9 +7,17 @@ ECO_HOLD_MARGIN = 0.02
 # The first round repairs setup to the layout stages' margin. The second reads the first
 # round's routed wires; its margin covers the largest shift seen between the first round's
 # repair and sign-off on one path (0.38 ns, rev B, run 81: +0.17 ns in the repair, -0.21 ns
-# at sign-off).
+# at sign-off). The third reads the second round's wires, so that the nets which the second
+# round made and the router then led round a bank are repaired on their real length; its
+# margin covers only the nets that it makes itself.
 ECO1_SETUP_MARGIN = $(SETUP_MARGIN)
 ECO2_SETUP_MARGIN = 0.4
+ECO3_SETUP_MARGIN = 0.2
 
-ECO_SETTINGS = ECO_HOLD_MARGIN
+# The ECO's incremental global route keeps less capacity in hand than the first route. With
+# the first route's adjustments it led new nets round the crowded passage of rev B (4.8 mm of
+# wire for a span of 0.37 mm, run 91), and the repairs had timed them short.
+ECO_ROUTE_ADJUSTMENT = 0.2 0.15 0 0
+
+ECO_SETTINGS = ECO_HOLD_MARGIN ECO_ROUTE_ADJUSTMENT
 export $(ECO_SETTINGS)

@@ -1,8 +1,6 @@
-# ECO round on a routed database: slew, capacitance, setup and hold repaired on sign-off's
-# parasitics of the routed wires. The first round starts from the routed stage; the second
-# starts from the first round's result and reads its parasitics, so that the nets and
-# buffers that the first round made are repaired on their routed wires too. ECO_OUT names the
-# database that a round writes.
+# ECO round on a routed database: slew, capacitance, setup and hold repaired on sign-off's parasitics of the routed wires. Each round starts from the one
+# before and reads its parasitics, so that the nets and buffers that a round made are
+# repaired on their routed wires in the next. ECO_OUT names the database that a round writes.
 
 source flow/setup.tcl
 set ::clock_tree_built 1
@@ -27,7 +25,7 @@ foreach inst [[block] getInsts] {
 }
 
 remove_fillers
-foreach layer {met1 met2 met3 met4} adjustment $::env(ROUTE_ADJUSTMENT) {
+foreach layer {met1 met2 met3 met4} adjustment $::env(ECO_ROUTE_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental

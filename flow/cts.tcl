@@ -19,8 +19,14 @@ foreach inst [all_macros] {
 
 # Clock nets get no non-default rules, which have stopped repair and global routing of
 # clock nets after the tree on sky130.
-set tree_cells [expr {$::env(CLOCK_TREE_CELLS) ne "" ? [list -buf_list $::env(CLOCK_TREE_CELLS)] : {}}]
-clock_tree_synthesis -apply_ndr none {*}$tree_cells
+set tree_options {}
+if {$::env(CLOCK_TREE_CELLS) ne ""} {
+    lappend tree_options -buf_list $::env(CLOCK_TREE_CELLS)
+}
+if {$::env(CLOCK_LEAF_SPAN) ne ""} {
+    lappend tree_options -sink_clustering_max_diameter $::env(CLOCK_LEAF_SPAN)
+}
+clock_tree_synthesis -apply_ndr none {*}$tree_options
 
 # the clock gate of the SRAM's own wrapper nearest to the pin, as its input net and place
 proc nearest_gate {iterm} {

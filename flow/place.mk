@@ -37,7 +37,13 @@ SRAM_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_4
 CLOCK_TREE_CELLS_B = $(foreach cell,clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 clkinv_1 clkinv_2 clkinv_4 clkinv_8 clkinv_16 \
 	inv_1 inv_2 inv_4 inv_6 inv_8 inv_12 inv_16 buf_1 buf_2 buf_4 buf_6 buf_8 buf_12 buf_16 bufinv_8 bufinv_16 bufbuf_8,sky130_fd_sc_hd__$(cell))
 CLOCK_TREE_CELLS = $(if $(filter B,$(REV)),$(CLOCK_TREE_CELLS_B))
-CTS_SETTINGS = CORNERS HOLD_MARGIN CLOCK_BALANCE_CELL SRAM_CLOCK_BUFFER CLOCK_TREE_CELLS
+
+# Rev B's leaves span at most CLOCK_LEAF_SPAN_B um. On the seeded placement the output
+# FIFO's widest leaves (8 registers over 340 um) came to 161 ps at tt, over sign-off's
+# 150 ps (run 91); at 300 um the tree also comes earlier, with less skew.
+CLOCK_LEAF_SPAN_B = 300
+CLOCK_LEAF_SPAN = $(if $(filter B,$(REV)),$(CLOCK_LEAF_SPAN_B))
+CTS_SETTINGS = CORNERS HOLD_MARGIN CLOCK_BALANCE_CELL SRAM_CLOCK_BUFFER CLOCK_TREE_CELLS CLOCK_LEAF_SPAN
 
 # routing: antenna diodes with a margin below the allowed ratios
 DIODE_CELL = sky130_fd_sc_hd__diode_2

@@ -30,6 +30,27 @@ foreach layer {met1 met2 met3 met4} adjustment $::env(ECO_ROUTE_ADJUSTMENT) {
 }
 global_route -start_incremental
 
+# A clock net that the first global route led far round a macro is routed again from its
+# pins with the ECO's capacity: repair leaves clock nets alone, and one such net on rev B
+# came to 6.5 mm for a span of 0.8 mm, over its slew and load limits.
+set rerouted_clocks 0
+foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {[um [[$net getWire] getLength]] > 3 * $span + 200} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted_clocks
+    }
+}
+puts "eco: $rerouted_clocks clock nets routed again"
+
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

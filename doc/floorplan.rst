@@ -172,4 +172,6 @@ An SRAM's supply pins form a ring just inside its outline: met4 bars along two o
 Placement, clock tree and routing
 ---------------------------------
 
-Placement spreads the cells, moves the read registers to their pins, stitches the 16 scan chains by location and places again, with timing and routability. A buffer goes on every port, and repair and legalization run twice. The clock tree stage builds both trees, hangs each SRAM clock pin on the leaf of its own wrapper's nearest clock gate, balances cfg_clk to core_clk at the crossing registers with delay cells at the cfg_clk root, and repairs setup and hold at ss_100C_1v60 and ff_n40C_1v95. Routing uses met1 to met4 with antenna repair on the global routes, and the ECO stage then repairs slew, load and hold on the extracted wires of the routed database and routes the changed nets again. The figures of each layout are in runs/README.rst and the sign-off records.
+Placement spreads the cells, moves the read registers to their pins, stitches the 16 scan chains by location and places again, with timing and routability. A buffer goes on every port, and repair and legalization run twice. The clock tree stage builds both trees, hangs each SRAM clock pin on the leaf of its own wrapper's nearest clock gate, balances cfg_clk to core_clk at the crossing registers with delay cells at the cfg_clk root, and repairs setup and hold at ss_100C_1v60 and ff_n40C_1v95. Routing uses met1 to met4 with antenna repair on the global routes. Three ECO rounds then repair slew, load, setup and hold on sign-off's extraction of the wires that the round before left, and route the changed nets again.
+
+Rev B is not placed afresh. Its cells start at rev A's global placement, with the lower half of the block unchanged, everything from the upper bank row up moved down with that row, and the passage between pressed together in proportion, and only legalization moves them (flow/seed_place.tcl). A fresh placement of the shorter outline put tile 3's accumulator slice at the north ends of the channels beside bank 6, whose two halves could then meet only over the bank's north end, and that cost release 1.0 its rev B setup (runs/signoff_revb.rst). Rev B's clock tree takes the cell families that the tree builder picks for rev A, and its leaves span at most 300 um. The figures of each layout are in runs/README.rst and the sign-off records.

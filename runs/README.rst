@@ -916,6 +916,86 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - not run
      - 0
      - 607,020
+   * - 90
+     - as 88, rev B's placement from rev A's global placement, then incremental global placement
+     - B, 26 / 28.5
+     - placed; tile 3's accumulator slice back at the channels' north ends (median 1,651 um); not kept
+     - 0.674
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - 91
+     - as 88, rev B's placement from rev A's global placement, legalized only (commit a583f04)
+     - B, 26 / 28.5
+     - first ECO round ended at -0.119 ns on the output FIFO's clock gates, with a tree of clkbuf cells alone; stopped
+     - 0.850
+     - 0.000
+     - not run
+     - 11,599
+     - not run
+     - not recorded
+   * - 92
+     - as 91, rev B's tree with rev A's cell families (commit 57bbabc)
+     - B, 26 / 28.5
+     - sign-off subset: setup -0.434 ns (1 endpoint), slew up to 2.38 ns on 4 pins, clock slew 159 ps at tt on 6 pins; 2 router shorts
+     - 0.850
+     - 0.000
+     - +0.079
+     - 11,599
+     - 2
+     - not recorded
+   * - 93
+     - as 92, nets in violation routed again at the end of each ECO route (commit a847fbe)
+     - B, 26 / 28.5
+     - sign-off subset: setup -2.236 ns, slew up to 10.1 ns on 12 pins, clock slew 161 ps on 8 pins
+     - 0.850
+     - 0.000
+     - +0.079
+     - 11,599
+     - 0
+     - not recorded
+   * - 94
+     - as 93, a third ECO round
+     - B, 26 / 28.5
+     - sign-off subset: setup -3.290 ns at an output, slew up to 5.17 ns on 8 pins, clock slew 161 ps on 8 pins
+     - 0.850
+     - 0.000
+     - +0.079
+     - 11,599
+     - 0
+     - not recorded
+   * - 95
+     - as 94, a clock buffer in each ECO round for register clock pins over 0.21 ns at ss, and the ECO's route adjustment
+     - A, 26 / 28.5
+     - sign-off subset: port skew 0.87 ns on 20 port registers, clock slew 460 ps on 55 pins; reverted
+     - 0.884
+     - 0.000
+     - +0.065
+     - not run
+     - 0
+     - not recorded
+   * - 96
+     - as 94, rev B's clock leaves at most 300 um, the ECO's route adjustment 0.2 0.15 0 0 (commits 73c438e, 375e6f7)
+     - B, 26 / 28.5
+     - whole sign-off: setup and clocks met; slew 2.76 ns on 2 pins and 1,207 fF on 1, all on one clock net led round bank 6
+     - 0.850
+     - 0.000
+     - +0.068
+     - 11,599
+     - 0
+     - 589,370
+   * - 97
+     - as 96, rev A
+     - A, 26 / 28.5
+     - whole sign-off: SIGNOFF OPEN, only the die-area goal open
+     - 0.884
+     - 0.000
+     - +0.060
+     - 5,033
+     - 0
+     - 589,210
 
 Each run of the tiles took 1 to 2 s of floorplan, 20 to 45 s of placement, 5 to 10 s of global routing, 30 to 75 s of the routability check, about 40 s of clock tree and 70 s of routing when the layout routes (up to 10 minutes when it does not), on two to eight threads with up to three runs side by side.
 

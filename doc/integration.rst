@@ -74,7 +74,7 @@ Each budget is the time that the chip takes outside the block, counted from the 
 Power and pins
 --------------
 
-The block's grid is fed where its met5 straps cross the west and east edges, and the chip's met5 grid continues over it. With ideal supplies at those points the static drop inside the block is 0.70% (12.6 mV) in rev A and 0.73% (13.2 mV) in rev B, so the chip's grid may drop up to about 2.3% of the supply before the feed points and keep the block within its 3% share. Power at the workload (the testbench's workload run at ``tt_025C_1v80``) is 168.4 mW in rev A and 174.7 mW in rev B, from sign-off runs 82 and 83.
+The block's grid is fed where its met5 straps cross the west and east edges, and the chip's met5 grid continues over it. With ideal supplies at those points the static drop inside the block is 0.70% (12.6 mV) in rev A and 0.72% (13.0 mV) in rev B, so the chip's grid may drop up to about 2.3% of the supply before the feed points and keep the block within its 3% share. Power at the workload (the testbench's workload run at ``tt_025C_1v80``) is 168.4 mW in rev A and 168.8 mW in rev B, from sign-off runs 98 and 99 (release 1.1).
 
 Revisions
 ---------
@@ -96,11 +96,17 @@ Rev B is rev A's netlist, scan chains included, laid out again in a core 65.28 u
    * - north pins
      - ``gate_sweep_start`` at 1300.19 um, ``gate_step`` at 1340.21 um
      - same order and offsets, on the lower north edge
+   * - placement
+     - placed afresh
+     - rev A's, moved with the upper row and legalized
    * - sign-off
-     - SIGNOFF PASS
-     - not signed off: setup misses by 0.21 ns at ``ss_100C_1v60`` inside the block, and 9 pins miss the slew limit
+     - every check met; the die-area goal open
+     - every check met; the die-area goal open
+   * - setup at ``ss_100C_1v60``
+     - +0.488 ns
+     - +0.474 ns
    * - power at the workload
      - 168.4 mW
-     - 174.7 mW
+     - 168.8 mW
 
-Rev B's setup miss is inside the block, on the accumulator paths of one tile, so its timing views at the slow corner are optimistic by that much on those paths only, none of which reaches a port.
+Both revisions' timing views carry no known miss inside the block. The die-area goal of each is a size target, not a timing or electrical limit, and it stands open in signoff/pending.

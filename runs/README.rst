@@ -996,14 +996,35 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - 5,033
      - 0
      - 589,210
+   * - 98
+     - ``make REV=A signoff-revision`` from a clean checkout of commit 91be552
+     - A, 26 / 28.5
+     - SIGNOFF OPEN, 29 checks; only the die-area goal open; final DEF equal to run 97's
+     - 0.884
+     - 0.000
+     - +0.060
+     - 5,033
+     - 0
+     - 589,210
+   * - 99
+     - ``make REV=B signoff-revision`` beside it, then ``make pin-compare``
+     - B, 26 / 28.5
+     - every check met but the die-area goal, after its two pending rows went (runs/signoff_revb.rst); setup +0.474 ns; pins 0 differences
+     - 0.850
+     - 0.000
+     - +0.068
+     - 11,599
+     - 0
+     - 589,513
 
-Each run of the tiles took 1 to 2 s of floorplan, 20 to 45 s of placement, 5 to 10 s of global routing, 30 to 75 s of the routability check, about 40 s of clock tree and 70 s of routing when the layout routes (up to 10 minutes when it does not), on two to eight threads with up to three runs side by side.
+Each run of the tiles took 1 to 2 s of floorplan, 20 to 45 s of placement, 5 to 10 s of global routing, 30 to 75 s of the routability check, about 40 s of clock tree and 70 s of routing when the layout routes (up to 10 minutes when it does not), on two to eight threads with up to three runs side by side. Rev B's seeded runs 91 to 99 took 6 to 7 minutes of routing and 11 to 13 minutes for the first ECO round, whose detailed route is most of it. Runs 98 and 99 took 58 minutes together on eight threads each: rev A's layout 10 minutes, its sign-off 21, and rev B's layout and sign-off 48, beside it.
 
 Records of the tiles runs:
 
 - tiles_study.rst: the study of the tiles' floorplan, at the specification's outlines and down to the one that routes (runs 42 to 74)
 - signoff_tiles.rst: the first whole sign-off run of the tiles layout (run 71), the fixes that followed and rev A's SIGNOFF PASS (runs 75 to 77, 79, 80)
-- signoff_revb.rst: rev B from rev A's netlist, its sign-off runs, the pin comparison, the two ECO rounds, the attempts at rev B's setup miss and the clean-checkout sign-off and release (runs 78, 81 to 89)
+- signoff_revb.rst: rev B from rev A's netlist, its sign-off runs, the pin comparison, the ECO rounds, the attempts at rev B's setup miss, the clean-checkout sign-off and release 1.0 (runs 78, 81 to 89), and rev B from rev A's placement with release 1.1 (runs 90 to 99)
+- rc_correlation.rst: the flow's parasitic estimates against sign-off's extraction on the routed databases of commit af974d4
 - mutants.rst: the mutation runs, the simulator's part-select fault and the tests that answered the survivors
 
-The pictures tiles_a_place.png (run 71) and tiles_b_place.png (run 72) are the place.png that ``make pictures`` draws. Run 71 is rebuilt with ``make route`` at commit c51ab28, and run 72 with ``make route REV=B``. The pictures tiles_a_final.png and tiles_b_final.png are the final layouts of runs 87 and 88, drawn by flow/draw.tcl from eco.def, as ``make build/ftdmx/tiles_A/eco.png`` (and ``REV=B`` with tiles_B) draws them.
+The pictures tiles_a_place.png (run 71) and tiles_b_place.png (run 72) are the place.png that ``make pictures`` draws. Run 71 is rebuilt with ``make route`` at commit c51ab28, and run 72 with ``make route REV=B``. The pictures tiles_a_final.png and tiles_b_final.png are the final layouts of runs 98 and 99, drawn by flow/draw.tcl from eco.def, as ``make build/ftdmx/tiles_A/eco.png`` (and ``REV=B`` with tiles_B) draws them.

@@ -144,3 +144,99 @@ Runs 87 and 88 are one ``make signoff`` from a clean checkout of commit af974d4,
 At a release nothing may stand open, so rev B's pending rows count as failures there. Release 1.0 goes out from these databases with rev B not signed off.
 
 ``make views REV=A`` and ``make views REV=B`` wrote each revision's GDS, LEF, Liberty at the three corners (one corner a session, from an SDC without the driving cells), netlist, SPEF and SDC in the same checkout. Clock to ``bin_valid`` in rev B's views reads 6.26, 3.34 and 2.11 ns at ss, tt and ff, so each view carries its own corner's delays.
+
+Rev B from rev A's placement
+----------------------------
+
+Release 1.0 left rev B open on setup (-0.210 ns at ss on 9 endpoints, ``add_take[0]`` of tile 3's pair 0 to ``channel_or[13]``) and on slew and load at repair and antenna buffers of the same nets (3.149 ns on 9 pins, 611 fF on 2). The cause is where the placer put tile 3's accumulator slice, not the logic: the netlist is rev A's, yet rev B's global placement put the slice's registers at the channels' north ends (median 1,616 um up), where its two halves, west and east of bank 6, meet only over the bank's north end. Rev A has the same registers beside the passage (median 1,393 um). The runs below took the cause first and then, one at a time, what each run's report showed next.
+
+**Placement from rev A's.** With ``PLACE_SEED_B = 1`` rev B's place stage reads rev A's global placement (build/ftdmx/tiles_A/global_place.def) instead of placing afresh (flow/seed_place.tcl). Each cell keeps its x. Below the passage it keeps its y, from rev A's upper bank row up it moves down with that row (65.39 um), and in the passage between them it is pressed together in proportion (415.7 um to 350.3 um). The read registers then go to their pins as before, and only legalization moves cells: 2.3 um on average, 24.7 um at the 99th percentile. Incremental global placement from the same seeds (run 90) moved cells 117 um on average and took the slice back to the north ends (median 1,651 um), so it is not used. The 180 buffers of rev B's netlist that rev A's timing-driven placement had removed go to the middle of their neighbours. Tile 3's slice now sits at 1,232 to 1,433 um (median 1,327 um), beside the passage, and no region was needed to hold it there.
+
+At the first global route of the placed design (``make groute``, placement estimates, ss)::
+
+                       overflow   wire       setup     TNS
+    run 88 (af974d4)     21,640   6.15 m   -2.660   -79.781
+    runs 91 to 99        11,599   5.25 m   -0.496    -0.496
+    rev A (run 87)        5,033   5.35 m   -0.400    -2.171
+
+**Clock tree.** On the seeded placement the tree builder kept to the clkbuf family alone, which it says costs 32% of latency: mean latency 4.20 ns and 0.80 ns of skew, against 3.24 ns and 0.57 ns in rev A. The output FIFO's clock gates stand early in the tree, so ``bin_ready`` into their enables, which has the port budget from the mean arrival, lost 0.7 ns, and the first ECO round ended at -0.119 ns there (run 91). Rev B's tree now gets the buffer and inverter families that rev A's takes (``CLOCK_TREE_CELLS_B``): 3.14 ns and 0.39 ns, and the gate paths came back to +0.46 ns in the first round's repair. The clock gates keep their place in the tree. In runs 92 to 94 the output FIFO's widest leaves (8 registers over 340 um) came to 159 to 161 ps at tt, over sign-off's 150 ps, so rev B's leaves now span at most 300 um (``CLOCK_LEAF_SPAN_B``): mean latency 2.94 ns, skew 0.34 ns. Two other ways were tried on the clock tree stage alone and not kept: a clock slew aim of 0.12 ns (4,695 buffers, 5.2 ns of latency) and 0.17 ns (0.87 ns of skew).
+
+**ECO.** Setup on the seeded layout came close after the repairs, but nets made in the last ECO round were led round the crowded passage by the incremental global route and then missed on their routed length, for example a 16x buffer's net of 4.76 mm for a span of 0.37 mm (run 92), and the repairs had timed them short. Three changes followed, each seen in the logs:
+
+- a third ECO round, on sign-off's parasitics of the second round's wires (``make eco2`` is the second round now);
+- the ECO's incremental global route keeps less capacity in hand than the first route (``ECO_ROUTE_ADJUSTMENT = 0.2 0.15 0 0`` against 0.45 0.35 0.1 0.1), so that a handful of new nets take the direct way and the detailed router fits them;
+- nets still in violation after the ECO route's second call lose their wires and are routed again (in run 93's first round, 7 shorts at twiddle copy 0's north-east corner went to none).
+
+A fourth change was tried and taken back (run 95): a clock buffer in the ECO for register clock pins over 0.21 ns at ss. It split 17 to 22 leaves in each round without end, and rev A's sign-off then failed port skew (0.87 ns on 20 port registers) and clock slew (460 ps on 55 pins).
+
+**The last miss.** Run 96 met setup (+0.403 ns at sign-off) and clock slew, and its only misses were on one clock net, ``clknet_2_0_0__000759_`` in tile 3's lane, which the first global route led round bank 6 and the whole east half of the die: 7.2 mm of wire for a span of 0.77 mm, 1,207 fF against 1,126 fF and 2.758 ns of slew at its two loads. Repair leaves clock nets alone, so the first ECO round now routes again any clock net whose wire is over three times its span plus 200 um, with the ECO's capacity. In rev A no net qualifies.
+
+**Release 1.1.** Runs 98 and 99 are ``make REV=A signoff-revision`` and ``make REV=B signoff-revision`` from a clean checkout of commit 91be552, run side by side once rev A's placement, which rev B's reads, was written, and then ``make pin-compare``. Together they are what ``make signoff`` does. Rev A's final DEF equals that of run 97 byte for byte. Rev B's sign-off listed its setup and electrical rows as pending with nothing failing under them, and its recorded figures as moved, so both rows were taken out of signoff/pending and the figures written again (``signoff run signoff/ftdmx_b.toml --only slack,power,placement,routing --record``, commit e3db4ee)::
+
+    SIGNOFF OPEN ftdmx (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL ftdmx_b (not signed off): 27 passed; failed: slack, electrical, record; open: goals
+            fail pending/*: nothing fails under the pending row ftdmx_b:electrical: remove the row
+            fail pending/*: nothing fails under the pending row ftdmx_b:slack: remove the row
+    PASS  west     0 of 195 pins differ from rev A in edge, layer, shape or location
+    PASS  east     0 of 260 pins differ from rev A in edge, layer, shape or location
+    PASS  south    0 of 145 pins differ from rev A in edge, layer, shape or location
+    PASS  north    0 of 2 pins differ from rev A in edge, layer, shape, order or offset
+    PASS  names    604 pins in rev A, 604 in rev B, 0 in rev A only, 0 in rev B only
+
+.. list-table:: Before and after, whole sign-off at ss_100C_1v60 unless named
+   :header-rows: 1
+
+   * - Figure
+     - Rev A, run 87
+     - Rev A, run 98
+     - Rev B, run 88
+     - Rev B, run 99
+   * - setup
+     - +0.492 ns
+     - +0.488 ns
+     - -0.210 ns, 9 endpoints
+     - +0.474 ns
+   * - hold (ff_n40C_1v95)
+     - +0.066 ns
+     - +0.060 ns
+     - +0.048 ns
+     - +0.068 ns
+   * - worst slew against 1.5 ns
+     - under the limit
+     - 1.301 ns
+     - 3.149 ns, 9 pins over
+     - 1.411 ns
+   * - load over the limit
+     - none
+     - none
+     - 2 pins, up to 611 fF
+     - none
+   * - clock slew at tt against 150 ps
+     - 140.8 ps
+     - 140.6 ps
+     - under the limit
+     - 147.2 ps
+   * - power at the workload (tt)
+     - 168.4 mW
+     - 168.4 mW
+     - 174.7 mW
+     - 168.8 mW
+   * - static IR drop
+     - 0.70%
+     - 0.70% (12.6 mV)
+     - 0.73%
+     - 0.72% (13.0 mV)
+   * - cell area
+     - 588,990 um2
+     - 589,210 um2
+     - 607,020 um2
+     - 589,513 um2
+   * - die area against the goal
+     - not a limit then
+     - 4,890,778 against 3,890,000 um2
+     - not a limit then
+     - 4,714,269 against 3,800,000 um2
+
+Rev B now meets every limit that rev A meets. Both revisions miss only the die-area goal that the limits now hold, with the utilization target behind it, which signoff/pending lists with its cause (runs/tiles_study.rst). Clock slew at rev B's output FIFO leaves is 2.8 ps under its limit, the least margin of any check.
+
+Not done: the flow's RC was not changed to the fitted values of runs/rc_correlation.rst. On this layout the placement estimate's error came mostly from nets routed round a bank, which the seeded placement removed, and the fitted layer values made the global-route estimate worse on both revisions. A region for the accumulator slices was not needed, since the seeded placement keeps them beside the passage.

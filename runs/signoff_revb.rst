@@ -237,6 +237,13 @@ A fourth change was tried and taken back (run 95): a clock buffer in the ECO for
      - not a limit then
      - 4,714,269 against 3,800,000 um2
 
-Rev B now meets every limit that rev A meets. Both revisions miss only the die-area goal that the limits now hold, with the utilization target behind it, which signoff/pending lists with its cause (runs/tiles_study.rst). Clock slew at rev B's output FIFO leaves is 2.8 ps under its limit, the least margin of any check.
+``signoff run --release`` on the same build at commit e3db4ee took 16 minutes for each revision::
+
+    FAIL  goals        1 of 2 items passed
+    SIGNOFF FAIL ftdmx (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
+    FAIL  goals        1 of 2 items passed
+    SIGNOFF FAIL ftdmx_b (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+
+At a release the pending die-area goals count as failures. Rev B now meets every limit that rev A meets. Both revisions miss only the die-area goal that the limits now hold, with the utilization target behind it, which signoff/pending lists with its cause (runs/tiles_study.rst). Clock slew at rev B's output FIFO leaves is 2.8 ps under its limit, the least margin of any check.
 
 Not done: the flow's RC was not changed to the fitted values of runs/rc_correlation.rst. On this layout the placement estimate's error came mostly from nets routed round a bank, which the seeded placement removed, and the fitted layer values made the global-route estimate worse on both revisions. A region for the accumulator slices was not needed, since the seeded placement keeps them beside the passage.

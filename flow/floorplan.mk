@@ -2,12 +2,11 @@
 
 # Utilization by the specification: scan-netlist cell area over the core outside the macros.
 # The specification's 52% and 57% outlines do not route with the tiles. 26% is the smallest
-# outline found at which rev B routes too (runs/tiles_study.rst). Rev B keeps the
-# proportion, UTIL_B = UTIL_A * 57 / 52.
+# outline found at which rev B routes too (runs/tiles_study.rst). Rev B is rev A less the
+# strip between the specification's two outlines (38.08 um, 14 rows).
 SPEC_UTIL_A = 52
 SPEC_UTIL_B = 57
 UTIL_A = 26
-UTIL_B = 28.5
 ASPECT = 1.5
 ASPECT_MIN = 1.5
 ASPECT_MAX = 1.6
@@ -31,6 +30,7 @@ COLUMN_GAP_WEIGHTS = 1 1 1 1
 # channels (the channels and passage beside their banks) or passage (their part of the
 # passage); none routed best (runs/tiles_study.rst).
 TILE_SHAPE = quadrants
+PORT0_FACING = pair
 TILE_REGIONS = none
 
 # table column in the middle or at the west edge; the rescale table at the bottom of it
@@ -72,6 +72,8 @@ LABEL_FANOUT_MAX = 24
 # pins: west and east pitch (every met3 track), south pitch and the channel mouths that
 # hold the south pins, north pins at fixed offsets from the west edge
 PIN_PITCH = 0.68
+PIN_BAND_ALIGN = centre
+PIN_BAND_MARGIN = 10
 SOUTH_PIN_PITCH = 0.92
 SOUTH_MOUTHS = 2
 NORTH_PINS = gate_sweep_start gate_step
@@ -91,10 +93,10 @@ STRAP5_PAIR_GAP = 1.8
 SIGNAL_LAYERS = met1-met4
 CLOCK_LAYERS = met3-met4
 
-FLOORPLAN_SETTINGS = SPEC_UTIL_A SPEC_UTIL_B UTIL_A UTIL_B ASPECT ASPECT_MIN ASPECT_MAX CORE_MARGIN_X CORE_MARGIN_Y HALO_PIN HALO \
-	EDGE_CHANNEL STRIP_END NORTH_CHANNEL_B NORTH_KEEPOUT_B COLUMN_GAP_WEIGHTS TILE_SHAPE TILE_REGIONS TABLE_COLUMN RESCALE_PLACE RESCALE_SOUTH \
+FLOORPLAN_SETTINGS = SPEC_UTIL_A SPEC_UTIL_B UTIL_A ASPECT ASPECT_MIN ASPECT_MAX CORE_MARGIN_X CORE_MARGIN_Y HALO_PIN HALO \
+	EDGE_CHANNEL STRIP_END NORTH_CHANNEL_B NORTH_KEEPOUT_B COLUMN_GAP_WEIGHTS TILE_SHAPE PORT0_FACING TILE_REGIONS TABLE_COLUMN RESCALE_PLACE RESCALE_SOUTH \
 	RESCALE_GAP MACRO_GRID MACRO_GRID_OFFSET FEEDTHROUGH_REGION_WIDTH CSR_HEIGHT OUTPUT_REGION_WIDTH \
-	MOUTH_KEEPOUT CROSSING_KEEPOUT PIN_REGISTER_CLEARANCE LABEL_FANOUT_MAX PIN_PITCH SOUTH_PIN_PITCH SOUTH_MOUTHS NORTH_PINS \
+	MOUTH_KEEPOUT CROSSING_KEEPOUT PIN_REGISTER_CLEARANCE LABEL_FANOUT_MAX PIN_PITCH PIN_BAND_ALIGN PIN_BAND_MARGIN SOUTH_PIN_PITCH SOUTH_MOUTHS NORTH_PINS \
 	NORTH_PIN_OFFSETS RAIL_WIDTH STRAP4_WIDTH STRAP4_PITCH STRAP5_WIDTH STRAP5_PERIOD STRAP5_PAIR_GAP \
 	SIGNAL_LAYERS CLOCK_LAYERS
 export $(FLOORPLAN_SETTINGS)

@@ -7,11 +7,16 @@ source flow/macros_$::env(CANDIDATE).tcl
 set cell_area [scan_cell_area]
 set macro_area [tcl::mathop::+ {*}[lmap inst [all_macros] { master_area $inst }]]
 set core_area_a [expr {$macro_area + $cell_area * 100.0 / $::env(UTIL_A)}]
-set core_area_b [expr {$macro_area + $cell_area * 100.0 / $::env(UTIL_B)}]
-
 set width [expr {floor(sqrt($core_area_a * $::env(ASPECT)) / 0.46) * 0.46}]
 set height_a [expr {ceil($core_area_a / $width / 2.72) * 2.72}]
-set strip [expr {round(($core_area_a - $core_area_b) / $width / 2.72) * 2.72}]
+
+# Rev B gives up the strip between the specification's two outlines, whatever rev A's
+# outline is, in whole rows and never less than the strip.
+set spec_core_a [expr {$macro_area + $cell_area * 100.0 / $::env(SPEC_UTIL_A)}]
+set spec_core_b [expr {$macro_area + $cell_area * 100.0 / $::env(SPEC_UTIL_B)}]
+set spec_width [expr {sqrt($spec_core_a * $::env(ASPECT))}]
+set spec_strip [expr {($spec_core_a - $spec_core_b) / $spec_width}]
+set strip [expr {ceil($spec_strip / 2.72 - 1e-6) * 2.72}]
 set height_b [expr {$height_a - $strip}]
 set aspect [expr {$width / $height_a}]
 if {$aspect < $::env(ASPECT_MIN) - 0.005 || $aspect > $::env(ASPECT_MAX) + 0.005} {
@@ -19,8 +24,8 @@ if {$aspect < $::env(ASPECT_MIN) - 0.005 || $aspect > $::env(ASPECT_MAX) + 0.005
 }
 set height [expr {$::env(REV) eq "B" ? $height_b : $height_a}]
 puts [format "floorplan: cells %.0f um2 with scan flops, macros %.0f um2" $cell_area $macro_area]
-puts [format "floorplan: core %.2f x %.2f um (rev A %.2f, rev B %.2f, strip %.2f), aspect %.3f" \
-    $width $height $height_a $height_b $strip $aspect]
+puts [format "floorplan: core %.2f x %.2f um (rev A %.2f, rev B %.2f, strip %.2f for the specification's %.2f), aspect %.3f" \
+    $width $height $height_a $height_b $strip $spec_strip $aspect]
 
 set cx0 $::env(CORE_MARGIN_X)
 set cy0 $::env(CORE_MARGIN_Y)

@@ -77,6 +77,11 @@ proc place_candidate {cx0 cy0 cx1 cy1 top_b} {
     if {$::env(TILE_SHAPE) eq "columns"} {
         set column_banks {{0 1} {2 3} {4 5} {6 7}}
         set port0_east [expr {$::env(TABLE_COLUMN) eq "west" ? {0 0 0 0} : {1 1 0 0}}]
+    } elseif {$::env(PORT0_FACING) eq "edge"} {
+        # Each bank's port 0 faces the nearer core edge instead, so that the channel inside a
+        # pair carries one port 0 and one port 1 side, and the edge channels the rest.
+        set column_banks {{0 2} {1 3} {4 6} {5 7}}
+        set port0_east {0 0 1 1}
     } else {
         set column_banks {{0 2} {1 3} {4 6} {5 7}}
         set port0_east {1 0 1 0}

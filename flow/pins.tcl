@@ -14,6 +14,12 @@ set bin_stream [concat [bus_bits bin_data*] bin_valid bin_last bin_ready]
 set pitch $::env(PIN_PITCH)
 set rows [expr {[llength $raw_in] + 4 + max([llength $bin_stream], [llength $count_stream])}]
 set top [expr {$band_centre + ($rows - 1) * $pitch / 2}]
+
+# The feedthrough can instead run at the top of rev B's passage, where it passes the table
+# column above the lower stack without a turn.
+if {$::env(PIN_BAND_ALIGN) eq "top"} {
+    set top [expr {$band_high - $::env(PIN_BAND_MARGIN)}]
+}
 place_pin_row $raw_in met3 W 0.6 $top -$pitch
 place_pin_row $raw_out met3 E [expr {$die_width - 0.6}] $top -$pitch
 

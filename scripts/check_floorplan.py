@@ -2,6 +2,7 @@
 """Hold a placed ftdmx layout (DEF) and the flow's settings to the floorplan and scan targets."""
 
 import argparse
+import math
 import re
 import sys
 from collections import defaultdict
@@ -246,6 +247,22 @@ def netlist_area(path, lef):
     return area
 
 
+def rev_b_strip(macro_area, cell_area, util_a, util_b, aspect):
+    """North strip that rev B gives up: the specification's, in whole rows at least as tall."""
+    core_a = macro_area + cell_area * 100.0 / util_a
+    core_b = macro_area + cell_area * 100.0 / util_b
+    strip = (core_a - core_b) / math.sqrt(core_a * aspect)
+    return math.ceil(strip / 2.72 - 1e-6) * 2.72
+
+
+def rev_b_utilization(macro_area, cell_area, util_a, aspect, strip):
+    """Utilization of rev A's outline at the flow's setting, less the strip."""
+    core_a = macro_area + cell_area * 100.0 / util_a
+    width = math.floor(math.sqrt(core_a * aspect) / 0.46) * 0.46
+    height = math.ceil(core_a / width / 2.72) * 2.72 - strip
+    return 100.0 * cell_area / (width * height - macro_area)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -278,15 +295,18 @@ def main():
     # utilization by the specification, and the rev B outline
     cell_area = netlist_area(args.netlist, lef)
     utilization = 100.0 * cell_area / (width * height - macro_area)
-    target = number("UTIL_A" if args.rev == "A" else "UTIL_B")
-    report.item("utilization", abs(utilization - target) <= 0.5,
-                f"{utilization:.1f}% of the core outside the macros, the flow's {target:g}% (cells {cell_area:.0f} um2)")
     specified = number("SPEC_UTIL_A" if args.rev == "A" else "SPEC_UTIL_B")
+    strip = rev_b_strip(macro_area, cell_area, number("SPEC_UTIL_A"), number("SPEC_UTIL_B"), number("ASPECT"))
+    if args.rev == "A":
+        target = number("UTIL_A")
+        height_b = height - strip
+    else:
+        target = rev_b_utilization(macro_area, cell_area, number("UTIL_A"), number("ASPECT"), strip)
+        height_b = height
+    report.item("utilization", abs(utilization - target) <= 0.5,
+                f"{utilization:.1f}% of the core outside the macros, the flow's {target:.3g}% (cells {cell_area:.0f} um2)")
     report.item("specified_utilization", abs(utilization - specified) <= 0.5,
                 f"{utilization:.1f}% against the specification's {specified:g}%")
-    core_area_b = macro_area + cell_area * 100.0 / number("UTIL_B")
-    height_b = height if args.rev == "B" else height - round(
-        (width * height - core_area_b) / width / 2.72) * 2.72
     top_b = core[1] + height_b
     if args.rev == "A":
         aspect = width / height

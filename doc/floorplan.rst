@@ -1,7 +1,7 @@
 ftdmx floorplan
 ===============
 
-The eight frame banks stand turned by 90 degrees in four columns of two, with a passage between the lower and the upper row that runs from the west edge to the east edge. The three tables stand in a column of their own between the second and the third bank column. Each tile is a quadrant: tile 0 owns the lower banks of the two western columns, tile 1 their upper banks, and tiles 2 and 3 the same in the east. A tile's lane, post slice and accumulator slice settle in the passage between its banks, and its bank registers along the channels beside them. Rev A's core is 2692.84 by 1797.92 um, and rev B's is 65.28 um shorter.
+The eight frame banks stand turned by 90 degrees in four columns of two, with a passage between the lower and the upper row that runs from the west edge to the east edge. The three tables stand in a column of their own between the second and the third bank column. Each tile is a quadrant: tile 0 owns the lower banks of the two western columns, tile 1 their upper banks, and tiles 2 and 3 the same in the east. A tile's lane, post slice and accumulator slice settle in the passage between its banks, and its bank registers along the channels beside them. Every bank turns its write port (port 0) towards the nearer west or east edge. Rev A's core is 2653.28 by 1770.72 um, and rev B's is 38.08 um shorter.
 
 .. image:: ../runs/tiles_a_place.png
 
@@ -25,22 +25,19 @@ The specification defines utilization as the standard-cell area of the synthesiz
      - 2,848,445 um2
      - 8 banks of 683.10 x 416.54 um and 3 tables of 479.78 x 397.50 um
    * - area outside the macros, rev A
-     - 1,986,742 um2
-     - 516,553 / 0.26
+     - 1,844,832 um2
+     - 516,553 / 0.28
    * - core, rev A
-     - 2692.84 x 1797.92 um
+     - 2653.28 x 1770.72 um
      - the square root of 1.5 times the core area on the 0.46 um site grid, and the height in whole 2.72 um rows
-   * - area outside the macros, rev B
-     - 1,812,467 um2
-     - 516,553 / 0.285
    * - north strip given up in rev B
-     - 65.28 um
-     - the difference of the two cores over the width, to the nearest row
+     - 38.08 um
+     - the specification's strip, 36.30 um (the 52% and 57% cores over the 52% core's width), rounded up to whole rows
    * - core, rev B
-     - 2692.84 x 1732.64 um
+     - 2653.28 x 1732.64 um
      - rev A less the strip
 
-The die adds 5.52 um at the west and east and 5.44 um at the south and north. The measured utilization is 25.9% in rev A and 28.5% in rev B.
+The die adds 5.52 um at the west and east and 5.44 um at the south and north. The measured utilization is 27.9% in rev A and 29.5% in rev B. Rev B gives up the specification's strip below whatever outline rev A takes, so its outline follows from rev A's and has no setting of its own.
 
 The limits set a goal on the die area of each revision, from the outline that the specification's starting utilization gives with the same frozen cell area. Both outlines are given here, the specification's and the one that routes:
 
@@ -61,16 +58,16 @@ The limits set a goal on the die area of each revision, from the outline that th
      - 57%
    * - rev A as laid out
      - 2,692.84 x 1,797.92
-     - 4,890,778 (2,703.88 x 1,808.80 um)
-     - 25.9%
+     - 4,746,753 (2,664.32 x 1,781.60 um)
+     - 27.9%
    * - rev B as laid out
      - 2,692.84 x 1,732.64
-     - 4,714,269 (2,703.88 x 1,743.52 um)
-     - 28.5%
+     - 4,645,295 (2,664.32 x 1,743.52 um)
+     - 29.5%
 
-The laid-out dies are 26% (rev A) and 24% (rev B) over their goals. Both goals stand in signoff/pending beside the utilization row, for the cause given below.
+The laid-out dies are 22% over their goals in both revisions. Both goals stand in signoff/pending beside the utilization row, for the cause given below.
 
-The specification asks for 52% and 57%. At 52% the macros cover 74% of the core, the channels between the columns are 48 um wide, and the global router's demand equals the whole capacity of met1 to met4, so none of three arrangements routed there (runs/tiles_study.rst). Rev B, 65 um shorter, was the harder of the two at every outline, and 26% (rev B 28.5%) is the smallest outline tried at which both revisions route with no router violation. The utilization target is therefore missed, and signoff/pending lists it.
+The specification asks for 52% and 57%. At 52% the macros cover 74% of the core, the channels between the columns are 48.6 um wide and the passage 220 um tall, and the table column leaves the passage open over only its upper 25 um. Three arrangements overflowed there (runs/tiles_study.rst), and three further attempts from 30% down (runs/area_recovery.rst) found 28% to be the smallest outline at which both revisions route clean. The utilization target is therefore missed, and signoff/pending lists it.
 
 Macros
 ------
@@ -82,29 +79,31 @@ Macros
      - Orientation
      - Lower left (um)
    * - banks 0 and 2 (tiles 0 and 1), west column
-     - MYR90, R90
-     - (35.52, 13.44), (35.52, 1112.24)
+     - R270, MXR90
+     - (65.52, 13.44), (65.52, 1085.04)
    * - banks 1 and 3 (tiles 0 and 1)
      - R270, MXR90
-     - (573.78, 13.44), (573.78, 1112.24)
+     - (592.73, 13.44), (592.73, 1085.04)
    * - rescale table, twiddle copy 0, twiddle copy 1
      - R0, R0, R270
-     - (1112.05, 51.80), (1112.05, 493.40), (1153.19, 1277.06)
+     - (1092.27, 51.80), (1092.27, 493.40), (1133.41, 1245.78)
    * - banks 4 and 6 (tiles 2 and 3)
      - MYR90, R90
-     - (1713.56, 13.44), (1713.56, 1112.24)
+     - (1655.05, 13.44), (1655.05, 1085.04)
    * - banks 5 and 7 (tiles 2 and 3), east column
-     - R270, MXR90
-     - (2251.82, 13.44), (2251.82, 1112.24)
+     - MYR90, R90
+     - (2182.26, 13.44), (2182.26, 1085.04)
 
-A turned bank has its read data (port 1) on one long side, its write data and second read port (port 0) on the other, and its address and select pins at the short ends, mostly at the port 0 end. Every bank turns its port 0 end towards the passage, so the address registers and the shorter wires sit there. The two columns of a tile face their port 0 sides across the channel between them, where the write and second-read registers of both banks stand, and their port 1 sides face the channels outside the pair. The columns stand 30 um from the west and east core edges with four gaps of 121.7 um between them and the table column. The lower row stands 8 um above the south edge, and the upper row as high as rev A allows, which leaves a passage from 696.54 to 1112.24 um (rev B: to 1046.96 um).
+A turned bank has its read data (port 1) on one long side, its write data and second read port (port 0) on the other, and its address and select pins at the short ends, mostly at the port 0 end. Every bank turns its port 0 end towards the passage, so the address registers and the shorter wires sit there. Every bank turns its port 0 side towards the nearer west or east edge. The channel inside each pair of columns therefore carries one bank's port 0 and the other's port 1, the edge channels a port 0 each, and the two channels beside the table column a port 1 each with the table pins and the register interface. The edge channels are 60 um wide, and the rest of the width goes to the four inner gaps in the proportion 4 : 3 : 3 : 4 (110.7, 83.0, 83.0 and 110.7 um). The lower row stands 8 um above the south edge, and the upper row as high as rev A allows, which leaves a passage from 696.54 to 1085.04 um (rev B: to 1046.85 um).
 
-Three tables do not fit in one column outside the passage, because a column of the core's height holds one table below and one above it. The rescale table therefore stands 40 um above the south edge with its write port facing the register interface, twiddle copy 0 stands 40 um above it with its read port facing the passage, and twiddle copy 1 stands turned at the north end with its read port facing the eastern tiles. The stack ends at 890.9 um, so the nets that cross the middle of the block pass the table column between 890.9 and 1277.1 um. The unturned tables keep their top edges 0.8 um above a multiple of 6.9 um, a rule that earlier routes of this kit's SRAMs needed.
+The banks first faced their port 0 sides across the channel inside the pair, as the plan drew them. That channel then carried two port 0 sides (136 data pins and two address ends per row) while the channels outside the pair carried 32 pins each, and at 28% to 34% its mouths and the table column's corners were where the router's check and the congestion map put the crowding (runs/area_recovery.rst). Facing port 0 outwards evens the channels to at most one port 0 and one port 1 side each.
+
+Three tables do not fit in one column outside the passage, because a column of the core's height holds one table below and one above it. The rescale table therefore stands 40 um above the south edge with its write port facing the register interface, twiddle copy 0 stands 40 um above it with its read port facing the passage, and twiddle copy 1 stands turned at the north end with its read port facing the eastern tiles. The stack ends at 890.9 um, so the nets that cross the middle of the block pass the table column between 890.9 and 1245.8 um (rev B: 1210.0 um). The unturned tables keep their top edges 0.8 um above a multiple of 6.9 um, a rule that earlier routes of this kit's SRAMs needed.
 
 Halos, regions and blockages
 ----------------------------
 
-Rows are cut and hard placement blockages drawn 10 um deep along every stretch of connected signal pins and 5 um deep along the rest of each macro (runs/halos.rst). They take 179,281 um2 and leave 1,813,785 um2 of rows in rev A.
+Rows are cut and hard placement blockages drawn 10 um deep along every stretch of connected signal pins and 5 um deep along the rest of each macro (runs/halos.rst). They take 179,317 um2 and leave 1,670,453 um2 of rows in rev A.
 
 Only a few units are held in regions, which are fences:
 

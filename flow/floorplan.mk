@@ -1,12 +1,12 @@
 # floorplan settings
 
 # Utilization by the specification: scan-netlist cell area over the core outside the macros.
-# The specification's 52% and 57% outlines do not route with the tiles. 26% is the smallest
-# outline found at which rev B routes too (runs/tiles_study.rst). Rev B is rev A less the
-# strip between the specification's two outlines (38.08 um, 14 rows).
+# The specification's 52% and 57% outlines do not route with the tiles. 28% is the smallest
+# outline found at which both revisions route (runs/area_recovery.rst, runs/floor_demand.rst).
+# Rev B is rev A less the strip between the specification's two outlines (38.08 um, 14 rows).
 SPEC_UTIL_A = 52
 SPEC_UTIL_B = 57
-UTIL_A = 26
+UTIL_A = 28
 ASPECT = 1.5
 ASPECT_MIN = 1.5
 ASPECT_MAX = 1.6
@@ -21,17 +21,21 @@ HALO = 5
 
 # macros: edge channels, bank rows STRIP_END from the south and north edges, the inner gaps
 # from west to east by weight
-EDGE_CHANNEL = 30
+EDGE_CHANNEL = 60
 STRIP_END = 8
-COLUMN_GAP_WEIGHTS = 1 1 1 1
+COLUMN_GAP_WEIGHTS = 4 3 3 4
 
 # Tiles: quadrants (tile 2q the lower banks of a pair of columns, 2q + 1 the upper ones) or
 # columns (tile l one column). Their cells are held in regions only if TILE_REGIONS names
 # channels (the channels and passage beside their banks) or passage (their part of the
 # passage); none routed best (runs/tiles_study.rst).
 TILE_SHAPE = quadrants
-PORT0_FACING = pair
 TILE_REGIONS = none
+
+# Bank port 0 (write data and second read) faces the nearer core edge, or across the channel
+# inside each pair of columns (pair). Facing the edges leaves no channel with two port 0 sides,
+# and at 28% it routed rev B where the pairs did not (runs/area_recovery.rst).
+PORT0_FACING = edge
 
 # table column in the middle or at the west edge; the rescale table at the bottom of it
 # under twiddle copy 0, just above a turned copy 0 (low), or in the middle

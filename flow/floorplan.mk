@@ -38,7 +38,8 @@ TILE_REGIONS = none
 PORT0_FACING = edge
 
 # table column in the middle or at the west edge; the rescale table at the bottom of it
-# under twiddle copy 0, just above a turned copy 0 (low), or in the middle
+# under twiddle copy 0, just above a turned copy 0 (low), in the middle, or at the north end
+# under an unturned copy 1 with copy 0 alone at the bottom (north)
 TABLE_COLUMN = middle
 RESCALE_PLACE = bottom
 RESCALE_SOUTH = 40

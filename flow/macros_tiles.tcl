@@ -107,8 +107,22 @@ proc place_candidate {cx0 cy0 cx1 cy1 top_b} {
     # Turned tables sit on the strap lattice too, so copy 1 steps down to it.
     set north_table_y [expr {$low_y + floor(($north_table_y - $low_y) / $strap_period) * $strap_period}]
     set south_orient [expr {$::env(TABLE_COLUMN) eq "west" ? "MXR90" : "R90"}]
-    lappend placed [place_at [lindex $twiddles 1] $turned_x $north_table_y R270]
-    set free_high $north_table_y
+    if {$::env(RESCALE_PLACE) eq "north"} {
+        # Copy 0 alone at the south end, and copy 1 and the rescale table unturned at the north
+        # end with their read ports facing down, so that the opening through the table column
+        # spans the lower part of the passage instead of its upper part.
+        set twiddle_y [expr {[grid_top [expr {$cy0 + $::env(RESCALE_SOUTH) + $table_height}] up] - $table_height}]
+        set copy1_y [expr {[grid_top [expr {$cy1 - $::env(STRIP_END)}] down] - $table_height}]
+        set rescale_y [expr {[grid_top [expr {$copy1_y - $::env(RESCALE_GAP)}] down] - $table_height}]
+        lappend placed [place_at [lindex $twiddles 0] $table_x $twiddle_y R0]
+        lappend placed [place_at [lindex $twiddles 1] $table_x $copy1_y MX]
+        lappend placed [place_at [lindex $rescale 0] $table_x $rescale_y MX]
+        set stack_top [expr {$twiddle_y + $table_height}]
+        set free_high $rescale_y
+    } else {
+        lappend placed [place_at [lindex $twiddles 1] $turned_x $north_table_y R270]
+        set free_high $north_table_y
+    }
     if {$::env(RESCALE_PLACE) eq "bottom"} {
         # Both lower tables unturned: the rescale table with its write port on a south strip
         # beside the register interface, and copy 0 above it with its read port facing the
@@ -119,7 +133,7 @@ proc place_candidate {cx0 cy0 cx1 cy1 top_b} {
         lappend placed [place_at [lindex $rescale 0] $table_x $rescale_y R0]
         lappend placed [place_at [lindex $twiddles 0] $table_x $twiddle_y R0]
         set stack_top [expr {$twiddle_y + $table_height}]
-    } else {
+    } elseif {$::env(RESCALE_PLACE) ne "north"} {
         lappend placed [place_at [lindex $twiddles 0] $turned_x $south_table_y $south_orient]
         set free_low [expr {$south_table_y + $turned_table_height}]
         if {$::env(RESCALE_PLACE) eq "low"} {

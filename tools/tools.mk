@@ -12,6 +12,11 @@ PNR = laypnr
 PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
 PNR_HOOKS = tools/pnr_hooks.tcl
 
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. At 28% rev A's
+# tree came to 0.76 ns of skew, and the port registers of core_clk to 0.57 to 1.13 ns at
+# ss against sign-off's 0.5 ns.
+CTS_TOOL_OPTIONS = -max_skew 0.3
+
 # simulation and equivalence
 SIM = poppy
 EQUIV = eqcheck
@@ -22,5 +27,5 @@ VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -threads $(THREADS) -no_splash 
 SIGNOFF = signoff
 SIGNOFF_RUN = $(SIGNOFF) run -j $(THREADS)
 
-export PNR_HOOKS
+export PNR_HOOKS CTS_TOOL_OPTIONS
 

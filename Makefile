@@ -165,7 +165,7 @@ pictures: $(PICTURES)
 CORNER_ENV = CORNERS="$(CORNERS)" SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB)
 
 $(STAGE_DIR)/cts.sha: FORCE $(STAGE_DIR)/place.odb
-	$(call stamp,$(STAGE_DIR)/place.odb $(FLOW_TCL) flow/cts.tcl flow/place.mk $(LAYOUT_SDC) $(FAST_LIB),$(foreach v,$(CTS_SETTINGS),$(v)=$($(v))))
+	$(call stamp,$(STAGE_DIR)/place.odb $(FLOW_TCL) flow/cts.tcl flow/place.mk $(LAYOUT_SDC) $(FAST_LIB),$(foreach v,$(CTS_SETTINGS) CTS_TOOL_OPTIONS,$(v)=$($(v))))
 
 $(STAGE_DIR)/cts.odb: $(STAGE_DIR)/cts.sha
 	$(call run_stage,cts,DB_IN=$(STAGE_DIR)/place.odb $(CORNER_ENV))

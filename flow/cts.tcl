@@ -26,6 +26,9 @@ if {$::env(CLOCK_TREE_CELLS) ne ""} {
 if {$::env(CLOCK_LEAF_SPAN) ne ""} {
     lappend tree_options -sink_clustering_max_diameter $::env(CLOCK_LEAF_SPAN)
 }
+if {[info exists ::env(CTS_TOOL_OPTIONS)]} {
+    lappend tree_options {*}$::env(CTS_TOOL_OPTIONS)
+}
 clock_tree_synthesis -apply_ndr none {*}$tree_options
 
 # the clock gate of the SRAM's own wrapper nearest to the pin, as its input net and place

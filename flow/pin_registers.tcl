@@ -1,4 +1,4 @@
-# SRAM read registers at their pins
+# SRAM read registers, and write registers where PIN_REGISTERS names them, at their pins
 #
 # The macros give read data after the falling edge, so each read register has half a cycle,
 # and the data pins may drive only a short wire. Global placement pulls these registers
@@ -13,12 +13,22 @@ foreach inst [all_macros] {
     set x2 [um [$box xMax]]
     set y2 [um [$box yMax]]
     foreach iterm [$inst getITerms] {
-        if {![string match dout* [[$iterm getMTerm] getName]]} continue
+        set pin [[$iterm getMTerm] getName]
         set net [$iterm getNet]
         if {![is_signal_net $net]} continue
-        set loads [lmap other [$net getITerms] { expr {[$other isInputSignal] ? $other : [continue]} }]
-        if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} continue
-        set register [[lindex $loads 0] getInst]
+        if {[string match dout* $pin]} {
+            set loads [lmap other [$net getITerms] { expr {[$other isInputSignal] ? $other : [continue]} }]
+            if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} continue
+            set register [[lindex $loads 0] getInst]
+        } elseif {"write" in $::env(PIN_REGISTERS) && ([string match din* $pin] || [string match wmask* $pin])} {
+            # A write register that drives the pin alone stands there too, so that the long
+            # wire from the lane is its input and not the SRAM pin's net.
+            set others [lmap other [$net getITerms] { expr {$other ne $iterm ? $other : [continue]} }]
+            if {[llength $others] != 1 || [[[lindex $others 0] getMTerm] getName] ne "Q"} continue
+            set register [[lindex $others 0] getInst]
+        } else {
+            continue
+        }
 
         lassign [$iterm getAvgXY] found px py
         set px [um $px]
@@ -39,4 +49,4 @@ foreach inst [all_macros] {
         lappend pin_registers $register
     }
 }
-puts "pin registers: [llength $pin_registers] SRAM read registers moved beside their pins"
+puts "pin registers: [llength $pin_registers] SRAM registers moved beside their pins"

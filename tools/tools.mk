@@ -14,8 +14,8 @@ PNR_HOOKS = tools/pnr_hooks.tcl
 
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. At 28% rev A's
 # tree came to 0.76 ns of skew, and the port registers of core_clk to 0.57 to 1.13 ns at
-# ss against sign-off's 0.5 ns.
-CTS_TOOL_OPTIONS = -max_skew 0.3
+# ss against sign-off's 0.5 ns, which -max_skew 0.3 cured. At 27% the trees pass without it.
+CTS_TOOL_OPTIONS =
 
 # simulation and equivalence
 SIM = poppy

@@ -1,12 +1,13 @@
 # floorplan settings
 
 # Utilization by the specification: scan-netlist cell area over the core outside the macros.
-# The specification's 52% and 57% outlines do not route with the tiles. 28% is the smallest
-# outline found at which both revisions route (runs/area_recovery.rst, runs/floor_demand.rst).
-# Rev B is rev A less the strip between the specification's two outlines (38.08 um, 14 rows).
+# The specification's 52% and 57% outlines do not route with the tiles. 27% is the smallest
+# outline at which both revisions sign off; at 28% both route, but rev B's setup does not
+# close (runs/area_recovery.rst, runs/floor_demand.rst). Rev B is rev A less the strip
+# between the specification's two outlines (38.08 um, 14 rows).
 SPEC_UTIL_A = 52
 SPEC_UTIL_B = 57
-UTIL_A = 28
+UTIL_A = 27
 ASPECT = 1.5
 ASPECT_MIN = 1.5
 ASPECT_MAX = 1.6
@@ -21,9 +22,9 @@ HALO = 5
 
 # macros: edge channels, bank rows STRIP_END from the south and north edges, the inner gaps
 # from west to east by weight
-EDGE_CHANNEL = 60
+EDGE_CHANNEL = 30
 STRIP_END = 8
-COLUMN_GAP_WEIGHTS = 4 3 3 4
+COLUMN_GAP_WEIGHTS = 1 1 1 1
 
 # Tiles: quadrants (tile 2q the lower banks of a pair of columns, 2q + 1 the upper ones) or
 # columns (tile l one column). Their cells are held in regions only if TILE_REGIONS names
@@ -32,10 +33,11 @@ COLUMN_GAP_WEIGHTS = 4 3 3 4
 TILE_SHAPE = quadrants
 TILE_REGIONS = none
 
-# Bank port 0 (write data and second read) faces the nearer core edge, or across the channel
-# inside each pair of columns (pair). Facing the edges leaves no channel with two port 0 sides,
-# and at 28% it routed rev B where the pairs did not (runs/area_recovery.rst).
-PORT0_FACING = edge
+# Bank port 0 (write data and second read) faces across the channel inside each pair of
+# columns (pair), or the nearer core edge (edge). Facing the edges leaves no channel with two
+# port 0 sides and routed rev B at 28% where the pairs did not, with EDGE_CHANNEL = 60 and
+# COLUMN_GAP_WEIGHTS = 4 3 3 4 (runs/area_recovery.rst).
+PORT0_FACING = pair
 
 # table column in the middle or at the west edge; the rescale table at the bottom of it
 # under twiddle copy 0, just above a turned copy 0 (low), in the middle, or at the north end

@@ -21,10 +21,11 @@ PADDED_CELLS = sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
 # Not a member of PLACE_SETTINGS, so that it reaches only rev B's stamp (by SEED_DEF).
 PLACE_SEED_B = 1
 
-# SRAM registers held beside their pins: read (the read registers) and write (the write-data
-# and mask registers too). With port 0 facing the core edges, write registers left to the
-# placer stood on the far side of their bank, and their nets ran round it (runs/area_recovery.rst).
-PIN_REGISTERS = read write
+# SRAM registers held beside their pins: read (the read registers), or read write (the
+# write-data and mask registers too). With port 0 facing the core edges, write registers left
+# to the placer stood on the far side of their bank, and their nets ran round it
+# (runs/area_recovery.rst).
+PIN_REGISTERS = read
 
 PLACE_SETTINGS = PIN_REGISTERS PLACE_DENSITY PLACE_ROUTABILITY SETUP_MARGIN REGION_DENSITY_MAX REGION_AREA_MIN ROUTE_ADJUSTMENT PADDED_CELLS
 export $(PLACE_SETTINGS)
@@ -37,17 +38,19 @@ HOLD_MARGIN = 0.05
 CLOCK_BALANCE_CELL = sky130_fd_sc_hd__clkdlybuf4s25_1
 SRAM_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_4
 
-# The clock trees take the buffer and inverter families that the tree builder picked for
-# rev A at 26%. Left to itself on rev B's seeded placement it kept to the clkbuf family alone,
-# which made the tree 1 ns later with 0.8 ns of skew (runs/signoff_revb.rst), and at 28% it
-# gave rev A 0.76 ns of skew.
-CLOCK_TREE_CELLS = $(foreach cell,clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 clkinv_1 clkinv_2 clkinv_4 clkinv_8 clkinv_16 \
+# Rev B's clock tree takes the buffer and inverter families that the tree builder picks for
+# rev A. Left to itself on rev B's seeded placement, it kept to the clkbuf family alone,
+# which made the tree 1 ns later with 0.8 ns of skew (runs/signoff_revb.rst). The layouts at
+# 28% gave rev A the same list and leaves (CLOCK_TREE_REVS = A B).
+CLOCK_TREE_REVS = B
+CLOCK_TREE_LIST = $(foreach cell,clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 clkinv_1 clkinv_2 clkinv_4 clkinv_8 clkinv_16 \
 	inv_1 inv_2 inv_4 inv_6 inv_8 inv_12 inv_16 buf_1 buf_2 buf_4 buf_6 buf_8 buf_12 buf_16 bufinv_8 bufinv_16 bufbuf_8,sky130_fd_sc_hd__$(cell))
+CLOCK_TREE_CELLS = $(if $(filter $(REV),$(CLOCK_TREE_REVS)),$(CLOCK_TREE_LIST))
 
-# Leaves span at most CLOCK_LEAF_SPAN um. On rev B's seeded placement the output FIFO's
-# widest leaves (8 registers over 340 um) came to 161 ps at tt, over sign-off's 150 ps
-# (run 91); at 300 um the tree also comes earlier, with less skew.
-CLOCK_LEAF_SPAN = 300
+# Leaves span at most 300 um in the same revisions. On rev B's seeded placement the output
+# FIFO's widest leaves (8 registers over 340 um) came to 161 ps at tt, over sign-off's
+# 150 ps (run 91); at 300 um the tree also comes earlier, with less skew.
+CLOCK_LEAF_SPAN = $(if $(filter $(REV),$(CLOCK_TREE_REVS)),300)
 
 CTS_SETTINGS = CORNERS HOLD_MARGIN CLOCK_BALANCE_CELL SRAM_CLOCK_BUFFER CLOCK_TREE_CELLS CLOCK_LEAF_SPAN
 

@@ -6,7 +6,7 @@
 # Rev B is rev A less the strip between the specification's two outlines (38.08 um, 14 rows).
 SPEC_UTIL_A = 52
 SPEC_UTIL_B = 57
-UTIL_A = 28
+UTIL_A = 27
 ASPECT = 1.5
 ASPECT_MIN = 1.5
 ASPECT_MAX = 1.6
@@ -21,9 +21,9 @@ HALO = 5
 
 # macros: edge channels, bank rows STRIP_END from the south and north edges, the inner gaps
 # from west to east by weight
-EDGE_CHANNEL = 60
+EDGE_CHANNEL = 30
 STRIP_END = 8
-COLUMN_GAP_WEIGHTS = 4 3 3 4
+COLUMN_GAP_WEIGHTS = 1 1 1 1
 
 # Tiles: quadrants (tile 2q the lower banks of a pair of columns, 2q + 1 the upper ones) or
 # columns (tile l one column). Their cells are held in regions only if TILE_REGIONS names
@@ -35,7 +35,7 @@ TILE_REGIONS = none
 # Bank port 0 (write data and second read) faces the nearer core edge, or across the channel
 # inside each pair of columns (pair). Facing the edges leaves no channel with two port 0 sides,
 # and at 28% it routed rev B where the pairs did not (runs/area_recovery.rst).
-PORT0_FACING = edge
+PORT0_FACING = pair
 
 # table column in the middle or at the west edge; the rescale table at the bottom of it
 # under twiddle copy 0, just above a turned copy 0 (low), in the middle, or at the north end

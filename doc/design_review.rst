@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. A second reading of the plan added six cases (S1 to S6). The plan's second revision, which gives each lane its own bank pair in a tile, was reviewed in the same way and gave rows D1 to D4. Every row below names the fix and the test or run that covers it. Bench runs are those of tb/ftdmx_tb.sv (listed in tb/README.rst), model tests those of model/test_model.py.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. A second reading of the plan added six cases (S1 to S6). The plan's second revision, which gives each lane its own bank pair in a tile, was reviewed in the same way and gave rows D1 to D4. The arrangement tried at 28%, whose banks face their port 0 sides towards the core edges, was reviewed from the specification and doc/floorplan.rst alone and gave rows P1 to P6. It was not kept (runs/area_recovery.rst), so its rows name what its runs showed. W1 to W4 came from the layout work. Every row below names the fix and the test or run that covers it. Bench runs are those of tb/ftdmx_tb.sv (listed in tb/README.rst), model tests those of model/test_model.py.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,33 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - did not hold
      - None needed. SWEEP_STEPS is clamped to 16 to 256, so a row comes back at least 64 beats later, well after its write has landed.
      - bench run ``extremes`` (clamping of written values below 16); the model's bank schedule check at N = 16
+   * - P1
+     - The met5 period is fitted to each revision's bank rows (53.58 um in rev A, 54.39 um in rev B at 28%), so the two revisions feed met5 at different heights along the west and east die edges, and a chip grid drawn for one misses the other's straps.
+     - minor
+     - None in the layout, since the lattice must sit on both rows of turned banks; the same holds for the kept arrangement (54.26 and 55.11 um at 27%). doc/floorplan.rst and the integration notes give each revision's period and feed heights.
+     - the grid stage's via check on every SRAM supply pin (it stops on a pin without vias) and sign-off's IR drop with the feed points of signoff/ftdmx_sources.toml and ftdmx_b_sources.toml, in both revisions
+   * - P2
+     - The rescale table's read port faces twiddle copy 0's write port across 44.1 um, about 100 signal pins with 24 um of rows between the two pin halos, so their nets leave sideways into the 83 um channels that also carry a bank's port 1.
+     - minor
+     - Kept as in release 1.1, where it routed, in both arrangements. The gap can grow by whole 6.9 um grid steps (RESCALE_GAP) if the corners crowd.
+     - the router's check and the congestion map at placement, and the detailed route's violations, in both revisions (runs/area_recovery.rst)
+   * - P3
+     - Port 1's far address end (five address bits and the select) lies 8 um from the south or north core edge, inside the 10 um pin halo, so its registers have no rows there.
+     - did not hold
+     - None needed. The address registers stand in the channels beside the bank, and the address is registered one cycle ahead of the macro.
+     - sign-off's setup and hold at ss and ff in both modes (macro input paths), DRC and the router's violations at the far ends
+   * - P4
+     - The north strobes stand at 1,300 and 1,340 um from the west die edge, over twiddle copy 1, so each detours about 800 um to the sequencer.
+     - minor
+     - Kept, since rev B must keep their offsets and their 3.4 ns input budget holds.
+     - sign-off's setup on the ``gate_*`` input paths at ss, and the pin comparison
+   * - P5
+     - Bank 0's write data, now in the west edge channel, and the accumulator's read-modify-write loop (about 1.9 mm round a bank) must close in one cycle.
+     - serious
+     - The bank paths held, but the arrangement drew tile 1's lane to the west edge, and rev B's setup on that lane's multiplier did not close after the ECO rounds (-0.571 and -2.05 ns). Bank 0's write registers also stood east of the bank until they were held at their pins (``PIN_REGISTERS``). The arrangement was not kept.
+     - sign-off's setup at ss_100C_1v60 in both revisions, runs 134 to 138 (runs/area_recovery.rst)
+   * - P6
+     - If the clock pins split over the two south mouths, ``core_clk`` and ``cfg_clk`` enter about 480 um apart and eat into the 100 ps pin-to-pin skew.
+     - did not hold
+     - None needed. The pin script puts all four clock and reset pins in the mouth nearest the table column's centre.
+     - the pin comparison, and sign-off's port skew at the crossing registers

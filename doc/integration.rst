@@ -74,12 +74,12 @@ Each budget is the time that the chip takes outside the block, counted from the 
 Power and pins
 --------------
 
-The block's grid is fed where its met5 straps cross the west and east edges, and the chip's met5 grid continues over it. With ideal supplies at those points the static drop inside the block is 0.70% (12.6 mV) in rev A and 0.72% (13.0 mV) in rev B, so the chip's grid may drop up to about 2.3% of the supply before the feed points and keep the block within its 3% share. Power at the workload (the testbench's workload run at ``tt_025C_1v80``) is 168.4 mW in rev A and 168.8 mW in rev B, from sign-off runs 98 and 99 (release 1.1).
+The block's grid is fed where its met5 straps cross the west and east edges, and the chip's met5 grid continues over it. The straps come in sets of four every 54.26 um in rev A and every 55.11 um in rev B, each fitted to its revision's bank rows, so the feed heights of the two revisions differ (doc/floorplan.rst). With ideal supplies at those points the static drop inside the block is 0.71% (12.8 mV) in rev A and 0.72% (13.0 mV) in rev B, so the chip's grid may drop up to about 2.3% of the supply before the feed points and keep the block within its 3% share. Power at the workload (the testbench's workload run at ``tt_025C_1v80``) is 170.5 mW in rev A and 169.2 mW in rev B, from sign-off runs 141 and 142 (release 1.2).
 
 Revisions
 ---------
 
-Rev B is rev A's netlist, scan chains included, laid out again in a core 65.28 um shorter, for the chip's shorter slot. The logic, the ports and their timing budgets are the same.
+Rev B is rev A's netlist, scan chains included, laid out again in a core 38.08 um shorter, the strip between the specification's two outlines, for the chip's shorter slot. The logic, the ports and their timing budgets are the same.
 
 .. list-table::
    :header-rows: 1
@@ -88,8 +88,8 @@ Rev B is rev A's netlist, scan chains included, laid out again in a core 65.28 u
      - Rev A
      - Rev B
    * - die (um)
-     - 2703.88 x 1808.80
-     - 2703.88 x 1743.52
+     - 2683.18 x 1795.20
+     - 2683.18 x 1757.12
    * - west, east and south pins
      - as placed
      - at rev A's exact positions
@@ -103,10 +103,10 @@ Rev B is rev A's netlist, scan chains included, laid out again in a core 65.28 u
      - every check met; the die-area goal open
      - every check met; the die-area goal open
    * - setup at ``ss_100C_1v60``
-     - +0.488 ns
-     - +0.474 ns
+     - +0.020 ns
+     - +0.224 ns
    * - power at the workload
-     - 168.4 mW
-     - 168.8 mW
+     - 170.5 mW
+     - 169.2 mW
 
 Both revisions' timing views carry no known miss inside the block. The die-area goal of each is a size target, not a timing or electrical limit, and it stands open in signoff/pending.

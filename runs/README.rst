@@ -1016,8 +1016,460 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - 11,599
      - 0
      - 589,513
+   * - 100
+     - today's flow, ``UTIL_A=26``, the specification's strip in rev B
+     - A, 26 / 27.3
+     - check
+     - 1.171
+     - 0.000
+     - not run
+     - 4,063
+     - passes, no violation in its first pass
+     - 601,671
+   * - 101
+     - as 100
+     - B, 26 / 27.3
+     - check
+     - 0.870
+     - 0.000
+     - not run
+     - 7,016
+     - passes, no violation in its first pass
+     - 599,398
+   * - 102
+     - as 100, ``UTIL_A=27``
+     - A, 27 / 28.4
+     - check
+     - 1.147
+     - 0.000
+     - not run
+     - 5,508
+     - passes, no violation in its first pass
+     - 594,962
+   * - 103
+     - as 102
+     - B, 27 / 28.4
+     - check
+     - 0.889
+     - 0.000
+     - not run
+     - 9,904
+     - passes, no violation in its first pass
+     - 592,172
+   * - 104
+     - as 100, ``UTIL_A=28``
+     - A, 28 / 29.5
+     - check; routed, 0 violations
+     - 0.826
+     - 0.000
+     - not run
+     - 8,701
+     - passes, 2,318 violations in its first pass
+     - 586,987
+   * - 105
+     - as 104
+     - B, 28 / 29.5
+     - check; detailed route left 438 violations after 14 passes, stopped
+     - 0.877
+     - 0.000
+     - not run
+     - 14,890
+     - passes, 3,402 violations in its first pass
+     - 593,755
+   * - 106
+     - as 100, ``UTIL_A=30``
+     - A, 30 / 31.8
+     - check
+     - 0.726
+     - 0.000
+     - not run
+     - 19,740
+     - passes, 3,794 violations in its first pass
+     - 591,448
+   * - 107
+     - as 106
+     - B, 30 / 31.8
+     - check
+     - 0.784
+     - 0.000
+     - not run
+     - 32,094
+     - fails, 18,415 violations in its first pass
+     - 587,023
+   * - 108
+     - as 100, ``UTIL_A=34``
+     - A, 34 / 36.2
+     - check
+     - 1.095
+     - 0.000
+     - not run
+     - 32,056
+     - fails, 73,480 violations in its first pass
+     - 589,221
+   * - 109
+     - as 108
+     - B, 34 / 36.2
+     - check
+     - 0.830
+     - 0.000
+     - not run
+     - 48,512
+     - fails, 115,282 violations in its first pass
+     - 586,545
+   * - 110
+     - as 106, ``COLUMN_GAP_WEIGHTS="3 2 2 3"``
+     - A, 30 / 31.8
+     - check
+     - 0.892
+     - 0.000
+     - not run
+     - 18,324
+     - passes, 3,832 violations in its first pass
+     - 591,735
+   * - 111
+     - as 110
+     - B, 30 / 31.8
+     - check
+     - 0.870
+     - 0.000
+     - not run
+     - 29,585
+     - fails, 20,128 violations in its first pass
+     - 592,068
+   * - 112
+     - as 110, ``UTIL_A=34``
+     - A, 34 / 36.2
+     - floorplan stops: 74 south pins need 67.2 um in a narrower mouth
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - 113
+     - as 110, ``HALO_PIN=6 HALO=3``
+     - A, 30 / 31.8
+     - check
+     - 1.092
+     - 0.000
+     - not run
+     - 17,623
+     - passes, 5,022 violations in its first pass
+     - 601,516
+   * - 114
+     - as 113
+     - B, 30 / 31.8
+     - check
+     - 0.829
+     - 0.000
+     - not run
+     - 28,479
+     - fails, 23,449 violations in its first pass
+     - 587,395
+   * - 115
+     - as 113, ``UTIL_A=34``
+     - A, 34 / 36.2
+     - floorplan stops, as run 112
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - 116
+     - as 106, ``RESCALE_SOUTH=20 RESCALE_GAP=20``
+     - A, 30 / 31.8
+     - check
+     - 0.944
+     - 0.000
+     - not run
+     - 23,143
+     - fails, 7,689 violations in its first pass
+     - 593,501
+   * - 117
+     - as 116
+     - B, 30 / 31.8
+     - check
+     - 0.842
+     - 0.000
+     - not run
+     - 34,621
+     - fails, 21,081 violations in its first pass
+     - 594,921
+   * - 118
+     - as 106, ``PIN_BAND_ALIGN=top``
+     - A, 30 / 31.8
+     - check
+     - 1.147
+     - 0.000
+     - not run
+     - 20,927
+     - passes, 4,023 violations in its first pass
+     - 606,294
+   * - 119
+     - as 118
+     - B, 30 / 31.8
+     - check
+     - 0.765
+     - 0.000
+     - not run
+     - 30,259
+     - fails, 24,605 violations in its first pass
+     - 586,542
+   * - 120
+     - as 116, ``PIN_BAND_ALIGN=top``
+     - A, 30 / 31.8
+     - check
+     - 1.099
+     - 0.000
+     - not run
+     - 23,966
+     - fails, 7,093 violations in its first pass
+     - 601,985
+   * - 121
+     - as 120
+     - B, 30 / 31.8
+     - check
+     - 0.770
+     - 0.000
+     - not run
+     - 31,394
+     - fails, 25,700 violations in its first pass
+     - 601,039
+   * - 122
+     - as 120, ``UTIL_A=28``
+     - A, 28 / 29.5
+     - check
+     - 1.029
+     - 0.000
+     - not run
+     - 15,384
+     - passes, 3,053 violations in its first pass
+     - 600,981
+   * - 123
+     - as 122
+     - B, 28 / 29.5
+     - check
+     - 0.800
+     - 0.000
+     - not run
+     - 17,575
+     - fails, 18,045 violations in its first pass
+     - 594,462
+   * - 124
+     - as 106, ``PORT0_FACING=edge EDGE_CHANNEL=60 COLUMN_GAP_WEIGHTS="4 3 3 4"``
+     - A, 30 / 31.8
+     - check
+     - 0.888
+     - 0.000
+     - not run
+     - 32,824
+     - passes, 15,409 violations in its first pass
+     - 596,340
+   * - 125
+     - as 124
+     - B, 30 / 31.8
+     - placement stops: a cell without a placed neighbour in rev A's global placement
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - 126
+     - as 124, ``UTIL_A=28``, three threads
+     - A, 28 / 29.5
+     - check; routed, 0 violations; ECO rounds
+     - 0.688
+     - 0.000
+     - not run
+     - 8,102
+     - passes, 2,468 violations in its first pass
+     - 590,666
+   * - 127
+     - as 126
+     - B, 28 / 29.5
+     - check; routed, 0 violations after 17 passes; first ECO round stopped
+     - 0.778
+     - 0.000
+     - not run
+     - 15,838
+     - passes, no violation in its first pass
+     - 588,240
+   * - 128
+     - as 124, ``UTIL_A=29``
+     - A, 29 / 30.7
+     - check
+     - 0.937
+     - 0.000
+     - not run
+     - 20,640
+     - passes, 3,563 violations in its first pass
+     - 596,227
+   * - 129
+     - as 128
+     - B, 29 / 30.7
+     - check
+     - 0.823
+     - 0.000
+     - not run
+     - 31,268
+     - passes, 17,933 violations in its first pass
+     - 589,142
+   * - 130
+     - as 128, ``RESCALE_PLACE=north``
+     - A, 29 / 30.7
+     - check
+     - 0.780
+     - 0.000
+     - not run
+     - 22,020
+     - passes, 4,022 violations in its first pass
+     - 598,346
+   * - 131
+     - as 130
+     - B, 29 / 30.7
+     - check
+     - 0.920
+     - 0.000
+     - not run
+     - 30,205
+     - passes, 17,104 violations in its first pass
+     - 593,347
+   * - 132
+     - as 130, ``UTIL_A=30``
+     - A, 30 / 31.8
+     - check
+     - 1.167
+     - 0.000
+     - not run
+     - 27,660
+     - passes, 18,603 violations in its first pass
+     - 596,396
+   * - 133
+     - as 132
+     - B, 30 / 31.8
+     - placement stops, as run 125
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - 134
+     - ``make REV=A signoff-revision`` from a clean checkout of commit 9615a30 (as 126)
+     - A, 28 / 29.5
+     - SIGNOFF FAIL, 26 checks pass; failed antenna (5 nets), clocks (port skew 1.13 ns at ss) and record
+     - 0.688
+     - 0.000
+     - +0.076
+     - not run
+     - 0
+     - 590,666
+   * - 135
+     - ``make REV=B signoff-revision`` beside it
+     - B, 28 / 29.5
+     - route gate fails, setup -0.571 ns after the three ECO rounds; a fourth round gave -0.824 ns
+     - 0.778
+     - 0.000
+     - +0.054
+     - not run
+     - 0
+     - 588,240
+   * - 136
+     - as 134, rev B's tree list and 300 um leaves, antenna repair with diodes only
+     - A, 28 / 29.5
+     - antenna (4 nets) and clocks (port skew 0.575 ns) fail; slack and electrical pass
+     - 0.688
+     - 0.000
+     - +0.090
+     - not run
+     - 0
+     - 590,666
+   * - 137
+     - as 136 with the usual antenna repair, write registers at their pins (``PIN_REGISTERS = read write``), tree skew bounded at 0.3 ns
+     - A, 28 / 29.5
+     - antenna, clocks, electrical and slack pass (setup +0.566 ns)
+     - 1.113
+     - 0.000
+     - +0.068
+     - not run
+     - 0
+     - 596,930
+   * - 138
+     - as 137
+     - B, 28 / 29.5
+     - setup -2.055 ns, 3 pins over the slew limit and 1 over the load limit after the three ECO rounds
+     - 0.781
+     - 0.000
+     - +0.088
+     - not run
+     - 0
+     - 587,743
+   * - 139
+     - as 130, with the tree settings of 136
+     - A, 29 / 30.7
+     - routed, 0 violations; setup -0.955 ns before the second ECO round, stopped
+     - 0.780
+     - 0.000
+     - not run
+     - not run
+     - 0
+     - 598,346
+   * - 140
+     - as 139
+     - B, 29 / 30.7
+     - routed, 0 violations; setup -2.601 ns before the second ECO round, stopped
+     - 0.920
+     - 0.000
+     - not run
+     - not run
+     - 0
+     - 593,347
+   * - 141
+     - ``make REV=A signoff-revision`` from a clean checkout of commit 6319728 (as 102), then ``make pin-compare``
+     - A, 27 / 28.4
+     - SIGNOFF FAIL, 28 checks pass; failed record (moved figures); only the die-area goal open
+     - 1.147
+     - 0.000
+     - +0.044
+     - 5,508 (run 102)
+     - 0
+     - 594,962
+   * - 142
+     - ``make REV=B signoff-revision`` beside it
+     - B, 27 / 28.4
+     - SIGNOFF FAIL, 29 checks pass; failed record (moved figures); only the die-area goal open; pins 0 differences
+     - 0.889
+     - 0.000
+     - +0.072
+     - 9,904 (run 103)
+     - 0
+     - 592,172
+   * - 143
+     - ``make REV=A signoff-revision`` from a clean checkout of commit 652c2cf (as 141, ``UTIL_A=27.5``)
+     - A, 27.5 / 29.0
+     - SIGNOFF FAIL, 28 checks pass; failed record (moved figures); only the die-area goal open
+     - 0.841
+     - 0.000
+     - +0.042
+     - not run
+     - 0
+     - 594,808
+   * - 144
+     - ``make REV=B signoff-revision`` beside it
+     - B, 27.5 / 29.0
+     - route gate fails: the last ECO round left 24 shorts and 1 spacing violation, and 78 nets over the antenna ratios; setup +0.327 ns
+     - 0.847
+     - 0.000
+     - +0.049
+     - not run
+     - 25
+     - 595,612
 
-Each run of the tiles took 1 to 2 s of floorplan, 20 to 45 s of placement, 5 to 10 s of global routing, 30 to 75 s of the routability check, about 40 s of clock tree and 70 s of routing when the layout routes (up to 10 minutes when it does not), on two to eight threads with up to three runs side by side. Rev B's seeded runs 91 to 99 took 6 to 7 minutes of routing and 11 to 13 minutes for the first ECO round, whose detailed route is most of it. Runs 98 and 99 took 58 minutes together on eight threads each: rev A's layout 10 minutes, its sign-off 21, and rev B's layout and sign-off 48, beside it.
+Each run of the tiles took 1 to 2 s of floorplan, 20 to 45 s of placement, 5 to 10 s of global routing, 30 to 75 s of the routability check, about 40 s of clock tree and 70 s of routing when the layout routes (up to 10 minutes when it does not), on two to eight threads with up to three runs side by side. Rev B's seeded runs 91 to 99 took 6 to 7 minutes of routing and 11 to 13 minutes for the first ECO round, whose detailed route is most of it. Runs 98 and 99 took 58 minutes together on eight threads each: rev A's layout 10 minutes, its sign-off 21, and rev B's layout and sign-off 48, beside it. Runs 141 and 142 took 39 minutes together on eight threads each, beside other runs, rev B's route 6.5 minutes of it.
+
+Runs 100 to 133 are the area-recovery study (area_recovery.rst) on the committed RTL with the flow of commits 51a2a43 to 73cab84: placement, global routing and the router's routability check, each rev B placed from its rev A's global placement, with the specification's strip in rev B. Their slack is at placement as above, and "check" gives the routability check's verdict and the violations of its first detailed pass. Runs 134 to 144 went through routing and the ECO rounds; their hold, and the setup named in the stage column, are sign-off's at ss and ff. Runs 141 and 142 are release 1.2, and their overflow is that of runs 102 and 103, whose placement is the same.
 
 Records of the tiles runs:
 
@@ -1025,6 +1477,8 @@ Records of the tiles runs:
 - signoff_tiles.rst: the first whole sign-off run of the tiles layout (run 71), the fixes that followed and rev A's SIGNOFF PASS (runs 75 to 77, 79, 80)
 - signoff_revb.rst: rev B from rev A's netlist, its sign-off runs, the pin comparison, the ECO rounds, the attempts at rev B's setup miss, the clean-checkout sign-off and release 1.0 (runs 78, 81 to 89), and rev B from rev A's placement with release 1.1 (runs 90 to 99)
 - rc_correlation.rst: the flow's parasitic estimates against sign-off's extraction on the routed databases of commit af974d4
+- floor_demand.rst: the routing floor, Steiner crossings of every channel and passage cut against the tracks, from release 1.1's routed rev A moved to smaller outlines
+- area_recovery.rst: the specification's strip in rev B, the outline steps and the three attempts below 26%, the sign-off runs at 28% and 29%, 27.5%, and release 1.2 at 27% (runs 100 to 144)
 - mutants.rst: the mutation runs, the simulator's part-select fault and the tests that answered the survivors
 
-The pictures tiles_a_place.png (run 71) and tiles_b_place.png (run 72) are the place.png that ``make pictures`` draws. Run 71 is rebuilt with ``make route`` at commit c51ab28, and run 72 with ``make route REV=B``. The pictures tiles_a_final.png and tiles_b_final.png are the final layouts of runs 98 and 99, drawn by flow/draw.tcl from eco.def, as ``make build/ftdmx/tiles_A/eco.png`` (and ``REV=B`` with tiles_B) draws them.
+The pictures tiles_a_place.png and tiles_b_place.png are the place.png of runs 141 and 142 that ``make pictures`` draws, and tiles_a_final.png and tiles_b_final.png their final layouts, drawn by flow/draw.tcl from eco.def, as ``make build/ftdmx/tiles_A/eco.png`` (and ``REV=B`` with tiles_B) draws them. Run 71 is rebuilt with ``make route`` at commit c51ab28, and run 72 with ``make route REV=B``.

@@ -122,6 +122,22 @@ At 27% with release 1.1's arrangement and the specification's strip (runs 141 an
      - every check but the goal
      - every check but the goal and the moved record figures
 
+``signoff run --release`` on that build, at commit c3a640c, with the recorded figures renewed by ``--record``, ended (rev B's lines):
+
+.. code-block:: text
+
+   PASS  frozen       1 of 1 items passed, 76 s
+   PASS  slack        36 of 36 items passed, 328 s
+   PASS  clocks       16 of 16 items passed, 524 s
+   PASS  ir           2 of 2 items passed, 557 s
+   PASS  lvs          11 of 11 items passed, 845 s
+   PASS  drc          3 of 3 items passed, 1138 s
+   FAIL  goals        1 of 2 items passed, 0 s
+   SIGNOFF FAIL ftdmx (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL ftdmx_b (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+
+At a release the pending die-area goal counts as a failure, and nothing else failed.
+
 Between the two, 27.5% went through the same clean build (runs 143 and 144, commit 652c2cf). Rev A met every check but the goal and the record figures (setup +0.548 ns, hold +0.042 ns, die 4,777,687 um2). Rev B closed its timing (setup +0.327 ns, hold +0.049 ns), but the last ECO round's detailed route left 24 shorts and one spacing violation, at the table column's west corner (x 1071 to 1093 um, y 894 to 905 um) and at the top corner of bank 6 (1689, 1052), and the flow's check found 78 nets over the antenna ratios. The route gate stopped the build there, so 27.5% does not sign off as the flow stands.
 
 Rev A's die shrinks by 1.5%. Rev B's grows by 400 um2, because the specification's strip is 27.2 um narrower than the one it replaces, and 27% takes back only that much.

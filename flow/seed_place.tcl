@@ -96,29 +96,47 @@ proc seed_from_rev_a {def_path} {
         incr moved
     }
     # Timing-driven placement in rev A removed some buffers of the netlist, and those go to
-    # the middle of the cells they connect.
+    # the middle of the cells they connect. A buffer whose neighbours were all removed too
+    # waits for a later pass, which counts the buffers that the passes before it placed.
     set placed_near 0
-    foreach name $missing {
-        set inst [[block] findInst $name]
-        set xs {}
-        set ys {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {![is_signal_net $net]} continue
-            foreach other [$net getITerms] {
-                set neighbour [$other getInst]
-                if {$neighbour eq $inst || ![dict exists $locations [$neighbour getName]]} continue
-                lassign [$neighbour getLocation] x y
-                lappend xs $x
-                lappend ys $y
+    set earlier {}
+    set pending $missing
+    while {[llength $pending]} {
+        set left {}
+        set placed_now {}
+        foreach name $pending {
+            set inst [[block] findInst $name]
+            set xs {}
+            set ys {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![is_signal_net $net]} continue
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    set other_name [$neighbour getName]
+                    if {$neighbour eq $inst} continue
+                    if {![dict exists $locations $other_name] && ![dict exists $earlier $other_name]} continue
+                    lassign [$neighbour getLocation] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
             }
+            if {![llength $xs]} {
+                lappend left $name
+                continue
+            }
+            $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            $inst setPlacementStatus PLACED
+            lappend placed_now $name
+            incr placed_near
         }
-        if {![llength $xs]} {
-            error "seed: $name has no placed neighbour in $def_path"
+        if {[llength $left] == [llength $pending]} {
+            error "seed: [lindex $left 0] and [expr {[llength $left] - 1}] more cells have no placed neighbour in $def_path"
         }
-        $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-        $inst setPlacementStatus PLACED
-        incr placed_near
+        foreach name $placed_now {
+            dict set earlier $name 1
+        }
+        set pending $left
     }
     puts "seed: $moved cells at rev A's locations, $placed_near buffers that rev A's placement removed between their neighbours"
 }

@@ -147,7 +147,7 @@ Not done and weaknesses
 
 - The specification's outline and the die-area goals stay missed, by 24% in both revisions, and signoff/pending gives the cause.
 - Runs 126 and 127 ran on three threads and the clean builds on eight. Up to the first ECO round the three-thread and eight-thread runs of 28% gave the same figures, and the comparison went no further. Run 127's first ECO round was stopped by mistake.
-- Rev B's seeded placement stops when a cell of rev A's netlist has no placed neighbour in rev A's global placement (runs 125 and 133, at 30%). It never happened at 27% or 28%, but the seeding script has no fallback for it.
+- Rev B's seeded placement stopped when a buffer of rev A's netlist had no placed neighbour in rev A's global placement (runs 125 and 133, at 30%). Since commit 08e40e5 such a buffer waits for a later pass: run 125's placement then placed all 173 removed buffers, and release 1.2's rev B placement stayed byte-identical.
 - The weighted gaps of attempt 1 shrank the register interface's region and left a core_clk to cfg_clk path 4.4 ns short at global routing (run 110). That was not followed up, because the attempt did not route.
 - The diode-only antenna repair of run 136 was taken back; it did not change what sign-off found.
 - Rev A's setup at 27% is +0.020 ns on sign-off's extraction, 0.47 ns less than at 26%.

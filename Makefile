@@ -309,3 +309,4 @@ clean:
 include tools/equiv.mk
 include tools/sim.mk
 include tools/routability.mk
+include eco/eco.mk

@@ -20,7 +20,7 @@ Streams and back-pressure
 
 The count stream must not present a frame's first beat earlier than the second cycle after that frame's ``gate_sweep_start``, which the histogrammer meets because a step's counts follow the step's end.
 
-The host should keep ``bin_ready`` high. The next frame's accumulation can begin once the drift pass has issued its last bank read, so every cycle of ``bin_ready`` low inside a frame delays that point by up to one cycle. The allowance is the gate-reset gap less the frame time. At four lanes, with a gap of about 45 us (4,680 cycles) and the frame time that the testbench measures (4,666 cycles), it is about 14 cycles in a frame. The drift pass waits one cycle in 17 on its output credits at four lanes, because the round trip from a bank read to the freed FIFO entry is 17 cycles against 16 entries, and that wait is already in the measured frame time. Beyond that the next frame's start waits with ``cnt_ready`` low, and the histogrammer must hold its beats.
+The host should keep ``bin_ready`` high. The next frame's accumulation can begin once the drift pass has issued its last bank read, so every cycle of ``bin_ready`` low inside a frame delays that point by up to one cycle. The allowance is the gate-reset gap less the frame time. At four lanes, with a gap of about 45 us (4,680 cycles) and the frame time that the testbench measures (4,635 cycles in the workload run of the ECO's sign-off, run 145), it is about 45 cycles in a frame. The 17 output credits cover the round trip from a drift-pass issue to the freed FIFO entry, so with ``bin_ready`` high the drift pass never waits. Release 1.2 had 16 credits, waited 31 cycles a frame on them at four lanes, took 4,666 cycles and left about 14 cycles of allowance. Beyond that the next frame's start waits with ``cnt_ready`` low, and the histogrammer must hold its beats.
 
 Firmware
 --------

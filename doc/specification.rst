@@ -206,7 +206,7 @@ The planned frame time at L lanes, from the last accepted beat to the last outpu
 
    A + 8 x 16 x 128/L + G + 16 x 128/L + C + Z
 
-``A`` (3) is the number of idle issue cycles after the last beat. The transform's first reads then come a cycle after the accumulator's last writes. ``G`` (8) is the number of idle cycles between the transform's last issue and the drift pass's first, so that the drift pass's first reads, on port 0 too, come a cycle after the last stage's writes. ``G`` must be at least the lane's read-to-write latency. ``C`` is the wait for output credits (31 at four lanes, 0 at two, see Output FIFO and credits), and ``Z`` (16) the latency from the last drift-pass issue to the last output beat. That is 4,666 cycles at L = 4 and 9,243 at L = 2, against the requirement of about 18,800/L. The reference model's schedule gives the same figures, and the testbench measures them.
+``A`` (3) is the number of idle issue cycles after the last beat. The transform's first reads then come a cycle after the accumulator's last writes. ``G`` (8) is the number of idle cycles between the transform's last issue and the drift pass's first, so that the drift pass's first reads, on port 0 too, come a cycle after the last stage's writes. ``G`` must be at least the lane's read-to-write latency. ``C`` is the wait for output credits, 0 at both lane counts (31 at four lanes in release 1.2, see Output FIFO and credits), and ``Z`` (16) the latency from the last drift-pass issue to the last output beat. That is 4,635 cycles at L = 4 (4,666 in release 1.2) and 9,243 at L = 2, against the requirement of about 18,800/L. The reference model's schedule gives the same figures, and the testbench measures them.
 
 Units
 -----
@@ -238,7 +238,7 @@ The cells come from the synthesized netlist at four lanes (44,285 cells). Synthe
      - input register and one 32-bit read-modify-write adder for count ``i`` of each beat, per-channel OR of the final sums
      - about 755 each
    * - ``ftdmx_out``
-     - beat assembly, 16-entry output FIFO, ``bin_*`` stream
+     - beat assembly, 17-entry output FIFO (16 in release 1.2), ``bin_*`` stream
      - 3,471
    * - ``ftdmx_csr``
      - AXI4-Lite slave, registers, table bridge to the core, interrupt, combined handshake reset
@@ -258,7 +258,9 @@ LANES is a parameter of ``ftdmx``, 4 or 2, set once at the first synthesis. Ever
 Output FIFO and credits
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A drift-pass beat reaches the FIFO 15 cycles after its last issue. The sequencer keeps a credit count, starting at the FIFO's 16 entries, takes one for every beat it issues and gets one back, registered, for every beat that leaves. It issues only while it holds a credit, so the FIFO never overflows. With ``bin_ready`` high a credit can be used again 17 cycles after the issue that took it. At four lanes, where a beat is one issue, that loop is one cycle longer than the 16 credits cover, so the drift pass waits one cycle after every 16 beats, 31 cycles a frame. At two lanes a beat takes two issues and the drift pass runs at full rate. The rescale entries are fetched ahead of the bank reads so that their latency stays out of the loop.
+The output FIFO holds 17 beats: a 16-entry circular store behind the head register, which drives ``bin_*`` directly. A beat that finds the store empty and the head free goes straight to the head; otherwise it is written into the store, and the head takes the oldest stored beat whenever it is free or its beat moves. A drift-pass beat reaches the FIFO 15 cycles after its last issue. The sequencer keeps a credit count, starting at the FIFO's 17 entries, takes one for every beat it issues and gets one back, registered, for every beat that leaves. It issues only while it holds a credit, so the FIFO never overflows. With ``bin_ready`` high a credit can be used again 17 cycles after the issue that took it, and the 17 credits cover that loop, so the drift pass issues every cycle at both lane counts and waits for credits only while ``bin_ready`` is low. The rescale entries are fetched ahead of the bank reads so that their latency stays out of the loop.
+
+Release 1.2 had a 16-entry FIFO (a 15-entry store behind the head register) and 16 credits. At four lanes, where a beat is one issue, its loop was one cycle longer than the credits covered, so the drift pass waited one cycle after every 16 beats, 31 cycles a frame, and the frame took 4,666 cycles. The 17th entry was added as a functional ECO on release 1.2's routed layouts of both revisions (eco/README.rst); at two lanes, where a beat takes two issues, both versions run the drift pass at full rate.
 
 Test structure
 --------------

@@ -1,0 +1,61 @@
+Output FIFO ECO
+===============
+
+Release 1.2's drift pass waits 31 cycles a frame at four lanes, because a credit comes back 17 cycles after the issue that took it and the output FIFO has 16 entries (doc/specification.rst, section "Output FIFO and credits"). This ECO removes the wait on the routed layouts of release 1.2. The RTL, testbench and layout scripts of release 1.2 stay as they are, so make still rebuilds release 1.2 byte for byte, and the ECO is a set of patches and a scripted stage on each revision's routed database.
+
+The change
+----------
+
+We looked at two ways to let the drift pass issue every cycle with ``bin_ready`` high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells
+     - Timing risk
+   * - a 17th entry: a 16-entry store behind the head register, 17 credits
+     - 129 flops (128 data bits and the last mark), one clock gate, one more store count bit; the head's read mux takes 16 inputs instead of 15. Synthesis of the patched RTL gives 44,301 cells against 44,285 (10,372 flops against 10,242), since the fully decoded 16-input mux is smaller than the 15-input one.
+     - the store count's empty test gains a bit on ``bin_ready`` into the entries' clock gates, release 1.2's worst setup path in rev A (+0.020 ns); one more clock gate on the FIFO's branch, and 129 more loads on the beat bus
+   * - a credit returned a cycle earlier
+     - a few gates
+     - The beat leaves in the cycle that samples ``bin_ready``, so an earlier credit has to come from ``bin_ready`` itself, through the output stage and across the die into the sequencer's issue logic, which drives the drift counters, the rescale queue and the stream registers of every tile. That is a new path from a port with a 4.3 ns input budget into several hundred endpoints, in the same cycle.
+
+We chose the 17th entry. It keeps every path registered, it adds a copy of logic that is already laid out, and the model shows that 17 credits are the least that give full rate (4,703, 4,666, 4,635 and 4,635 cycles for 15 to 18 credits). At two lanes a beat takes two issues, so both versions run the drift pass at full rate there, and the change only moves the point at which the credits run out while ``bin_ready`` is low.
+
+Because synthesis names only the registers, the patch into the layout copies the fan-in cones of every register whose function changed. Those are the 128 head data bits (the whole read mux), the store count, both indices, ``bin_valid`` and ``bin_last``, the enables of all 17 clock gates and bit 0 of the credit count (its reset value), 290 endpoints in all. Before the layout we estimated 1,720 cells copied from the patched netlist, about 1,470 removed with the old cones, some 300 buffers and a clock branch of 26 buffers for the new entry, and 4,000 to 5,000 nets to route again. The ECO's sign-off configurations bound the cells added at 2,500 and the nets rerouted at 6,000, and the frame time at 4,635 cycles (18,540 frame cycles x lanes).
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``rtl.patch``, ``model.patch``, ``tb.patch``
+     - the RTL, reference model and testbench changes, applied by make to copies in ``build/ftdmx/eco_src``
+   * - ``bench_plusargs.txt``
+     - the bench runs that the patched bench adds to the sign-off bench (``design_json.py`` writes the patched copy's design description)
+   * - ``two_lanes.txt``
+     - the bench runs of the two-lane build, the project's own check
+   * - ``netlist_patch.py``
+     - the functional patch: both netlists simulated on the same random register and port values, the changed endpoints found, their cones copied from the patched netlist down to nets that the routed netlist already computes, and the dead gates found
+   * - ``scan_plan.py``
+     - where the new flops join the scan chains
+   * - ``functional.tcl``
+     - the edit of a routed database: the patch, the new entry's clock branch, the scan insertions, placement of the new cells alone, and the route of the nets they touch
+   * - ``eco.mk``
+     - the make targets
+
+How it is applied
+-----------------
+
+``make REV=A eco-layout`` (and ``REV=B``) runs these stages on the revision's routed database of release 1.2 (``build/ftdmx/tiles_A/eco.odb``):
+
+1. The patched RTL is synthesized with release 1.2's script and settings (``build/ftdmx/eco_synth``).
+2. ``netlist_patch.py`` compares the netlist of the routed database with the patched netlist. Register outputs, input ports and macro outputs keep their names through the flow, so both netlists are simulated on the same 4,096 random values of them, with ``scan_en`` and ``test_mode`` low. A register, clock-gate enable or macro input whose value differs, or that only the patched netlist has, takes its cone from the patched netlist. The copy stops at every net whose values the routed netlist already has, and a load of such a net takes the copy nearest to it, so the new loads spread over the old buffer trees. Nets that are nearly constant on random values are never reused. Equivalence is proved afterwards by sign-off against the patched netlist, so a false match would fail there.
+3. ``functional.tcl`` makes the edit. The new clock gate hangs on the clock net of entry 14's gate, and its branch copies entry 14's 26 buffers, so the new flops see the tree of their neighbours. The tree is not rebuilt. The new flops are scan flops like their neighbours and join the core chains by ``scan_plan.py``, which keeps the 15 core chains within one flop of each other (699 or 700 flops). Both revisions take rev A's chain order, so their netlists stay equal. Gates that drive nothing are swept. The new cells are spread by the global placer with every routed cell fixed, buffered and sized on placement estimates with every other net and cell held, and legalized with every other cell locked. The nets that the edit touched lose their wires and are routed again, every other wire as it was.
+4. One repair round of the release flow (flow/eco.tcl) runs on sign-off's parasitics of the edit, then antenna repair and fill.
+
+``make signoff-eco`` builds both revisions with the ECO from a clean checkout, runs both ECO sign-offs and compares the pins. ``make signoff`` still builds and signs off release 1.2.

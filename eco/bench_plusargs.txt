@@ -1,0 +1,2 @@
++test=fifo
++test=fifo_resets +verilator+rand+reset+2 +verilator+seed+5

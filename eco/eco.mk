@@ -1,0 +1,167 @@
+# Functional ECO on release 1.2's routed databases: a 17th output FIFO entry and 17 credits
+# (eco/README.rst). rtl/, tb/ and model/ stay as release 1.2 has them; the patches apply to
+# copies in $(ECO_SRC), and the layout stage edits each revision's routed database.
+
+ECO_SRC = $(BUILD)/eco_src
+ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_RUNS = eco/bench_plusargs.txt
+ECO_DESIGN_JSON = $(ECO_SRC)/design.json
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+.PHONY: eco-sources eco-model-test eco-synth
+
+# The patched copies, made again whenever a patch or a source changes.
+$(ECO_SRC)/sources.sha: FORCE
+	$(call stamp,$(ECO_PATCHES) $(ECO_RUNS) $(DESIGN_JSON) $(wildcard rtl/*.sv tb/*.sv tb/*.svh model/*.py),eco-sources)
+
+$(ECO_DESIGN_JSON): $(ECO_SRC)/sources.sha eco/design_json.py
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests
+	cp -r rtl tb model $(ECO_SRC)/
+	ln -s $(CURDIR)/tests $(ECO_SRC)/tests
+	for p in $(ECO_PATCHES); do \
+	  if [ -s $$p ]; then patch -s -p1 -d $(ECO_SRC) < $$p || exit 1; fi; \
+	done
+	! find $(ECO_SRC) -name '*.orig' -o -name '*.rej' | grep .
+	python3 eco/design_json.py --in $(DESIGN_JSON) --prefix $(ECO_SRC) --runs $(ECO_RUNS) --out $@
+
+eco-sources: $(ECO_DESIGN_JSON)
+
+eco-model-test: $(ECO_DESIGN_JSON)
+	cd $(ECO_SRC) && python3 model/test_model.py
+
+# synthesis of the patched RTL with release 1.2's script and settings
+ECO_SYNTH_DIR = $(BUILD)/eco_synth
+ECO_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN).v
+
+$(ECO_SYNTH_DIR)/synth.sha: FORCE $(SRAM_LIBS) $(ECO_DESIGN_JSON)
+	$(call stamp,$(ECO_RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc $(SLOW_LIB) $(SRAM_LIBS) $(TECH_LEF),$(TOP) $(LANES) $(DONT_USE_CELLS))
+
+$(ECO_NETLIST): $(ECO_SYNTH_DIR)/synth.sha
+	@mkdir -p $(ECO_SYNTH_DIR)/reports
+	SYNTH_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" RTL_FILES="$(ECO_RTL_FILES)" SDC=constraints/func.sdc \
+	SYNTH_REPORTS=$(ECO_SYNTH_DIR)/reports NETLIST=$@.tmp \
+	  /usr/bin/time -f 'eco synth: %e s, %M kB' $(SYNTH_RUN) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@tail -1 $(ECO_SYNTH_DIR)/synth.log
+	mv $@.tmp $@
+
+eco-synth: $(ECO_NETLIST)
+
+# layout: each revision's routed database of release 1.2 is the start
+ECO_DIR = $(BUILD)/eco_$(REV)
+ECO_START = $(STAGE_DIR)/eco
+ECO_CONFIG = signoff/$(SIGNOFF_NAME)_eco.toml
+ECO_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+
+.PHONY: eco-netlist eco-edit eco-layout eco-gds eco-signoff-revision eco-signoff
+
+# the netlist of the routed start and the patch against the resynthesized netlist
+$(ECO_DIR)/start.v: $(ECO_START).odb
+	@mkdir -p $(ECO_DIR)
+	MACRO_LEFS="$(ECO_LEFS)" DEF_IN=$(ECO_START).def NETLIST_OUT=$@ \
+	  $(PNR_RUN) -log $(ECO_DIR)/start_netlist.log flow/write_netlist.tcl > /dev/null
+
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/start.v $(ECO_NETLIST) eco/netlist_patch.py
+	python3 eco/netlist_patch.py --old $(ECO_DIR)/start.v --new $(ECO_NETLIST) --liberty $(SLOW_LIB) \
+	  --def $(ECO_START).def --tcl $@ --summary $(ECO_DIR)/patch.json
+
+# Both revisions take rev A's chain insertions, so that their netlists stay equal.
+ECO_SCAN_PLAN = $(BUILD)/eco_A/scan.tcl
+$(BUILD)/eco_A/scan.tcl: $(BUILD)/eco_A/patch.tcl eco/scan_plan.py
+	$(SCAN_CHAIN_RUN) --def $(BUILD)/$(CANDIDATE)_A/eco.def $(SCAN_DOMAINS) \
+	  --json $(BUILD)/eco_A/start_chains.json --table $(BUILD)/eco_A/start_chains.txt > $(BUILD)/eco_A/start_chains.log
+	python3 eco/scan_plan.py --chains $(BUILD)/eco_A/start_chains.json --patch $(BUILD)/eco_A/patch.json \
+	  --def $(BUILD)/$(CANDIDATE)_A/eco.def --tcl $@
+
+ifeq ($(REV),B)
+$(BUILD)/eco_A/patch.tcl:
+	$(MAKE) REV=A $@
+endif
+
+eco-netlist: $(ECO_DIR)/patch.tcl $(ECO_SCAN_PLAN)
+
+# the edit: patch, clock branch, scan, placement of the new cells and their route
+ECO_PNR_ENV = $(PNR_ENV) STAGE_DIR=$(ECO_DIR) $(CORNER_ENV)
+
+$(ECO_DIR)/edit.odb: $(ECO_DIR)/patch.tcl $(ECO_SCAN_PLAN) eco/functional.tcl $(FLOW_TCL)
+	$(ECO_PNR_ENV) DB_IN=$(ECO_START).odb ECO_PATCH=$(ECO_DIR)/patch.tcl ECO_SCAN=$(ECO_SCAN_PLAN) ECO_OUT=edit \
+	  /usr/bin/time -f 'eco edit: %e s, %M kB' $(PNR_RUN) -log $(ECO_DIR)/edit.log eco/functional.tcl \
+	  > /dev/null 2> $(ECO_DIR)/edit.time || { grep -E 'Error|ERROR' $(ECO_DIR)/edit.log | tail -5; tail -3 $(ECO_DIR)/edit.time; exit 1; }
+	@cat $(ECO_DIR)/edit.time
+
+eco-edit: $(ECO_DIR)/edit.odb
+
+# repair rounds on sign-off's parasitics of the stage before, each from flow/eco.tcl
+# eco_parasitics STAGE
+define eco_parasitics
+$(ECO_DIR)/$(1)_signoff/parasitics/$(SLOW_CORNER).spef: $(ECO_DIR)/$(1).odb $(ECO_NETLIST) $(SRAM_LEFS)
+	$(SIGNOFF_RUN) $(ECO_CONFIG) -D layout=$(ECO_DIR) -D final=$(1) --only parasitics \
+	  --out $(ECO_DIR)/$(1)_signoff > $(ECO_DIR)/$(1)_signoff.log 2>&1 || { tail -5 $(ECO_DIR)/$(1)_signoff.log; exit 1; }
+	test -s $$@
+endef
+
+# eco_round STAGE, FROM, MARGIN
+define eco_round
+$(ECO_DIR)/$(1).odb: $(ECO_DIR)/$(2).odb $(ECO_DIR)/$(2)_signoff/parasitics/$(SLOW_CORNER).spef flow/eco.tcl flow/eco.mk eco/eco.mk
+	$(ECO_PNR_ENV) DB_IN=$(ECO_DIR)/$(2).odb ECO_SPEF_DIR=$(ECO_DIR)/$(2)_signoff/parasitics SLOW_CORNER=$(SLOW_CORNER) \
+	  FAST_CORNER=$(FAST_CORNER) ECO_OUT=$(1) ECO_SETUP_MARGIN=$(3) \
+	  /usr/bin/time -f '$(1): %e s, %M kB' $(PNR_RUN) -log $(ECO_DIR)/$(1).log flow/eco.tcl \
+	  > /dev/null 2> $(ECO_DIR)/$(1).time || { grep -E 'Error|ERROR' $(ECO_DIR)/$(1).log | tail -5; tail -3 $(ECO_DIR)/$(1).time; exit 1; }
+	@cat $(ECO_DIR)/$(1).time
+endef
+
+ECO_REPAIR_MARGIN = 0.1
+$(eval $(call eco_parasitics,edit))
+$(eval $(call eco_round,repair,edit,$(ECO_REPAIR_MARGIN)))
+
+# antenna repair and fill
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/repair.odb eco/finish.tcl
+	$(ECO_PNR_ENV) DB_IN=$(ECO_DIR)/repair.odb ECO_FROM=repair ECO_OUT=eco \
+	  /usr/bin/time -f 'eco finish: %e s, %M kB' $(PNR_RUN) -log $(ECO_DIR)/eco.log eco/finish.tcl \
+	  > /dev/null 2> $(ECO_DIR)/eco.time || { grep -E 'Error|ERROR' $(ECO_DIR)/eco.log | tail -5; tail -3 $(ECO_DIR)/eco.time; exit 1; }
+	@cat $(ECO_DIR)/eco.time
+
+$(eval $(call eco_parasitics,eco))
+
+eco-layout: $(ECO_DIR)/eco.odb
+
+# final checks of the ECO'd layout: the route gate, the GDS and the frozen table
+ECO_REPORT_SPEF_DIR = $(ECO_DIR)/eco_signoff/parasitics
+
+eco-route-report: $(ECO_DIR)/eco.odb $(ECO_REPORT_SPEF_DIR)/$(SLOW_CORNER).spef
+	$(ECO_PNR_ENV) DB_IN=$(ECO_DIR)/eco.odb REPORT_SPEF_DIR=$(ECO_REPORT_SPEF_DIR) SLOW_CORNER=$(SLOW_CORNER) FAST_CORNER=$(FAST_CORNER) \
+	  $(PNR_RUN) -log $(ECO_DIR)/route_report.log flow/route_report.tcl > /dev/null
+
+eco-route-check: eco-route-report
+	python3 scripts/check_route.py --drc $(ECO_DIR)/eco_drc.rpt --def $(ECO_DIR)/eco.def --report $(ECO_DIR)/route_report.log \
+	  --name check_route_eco$(if $(filter B,$(REV)),_b) $(if $(wildcard signoff/pending),--pending signoff/pending)
+
+ECO_GDS_ARGS = $(subst --def $(STAGE_DIR)/eco.def,--def $(ECO_DIR)/eco.def,$(GDS_ARGS))
+$(ECO_DIR)/final.gds: $(ECO_DIR)/eco.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(ECO_GDS_ARGS) --out $@ > $(ECO_DIR)/gds.log 2>&1 || { tail -5 $(ECO_DIR)/gds.log; exit 1; }
+
+eco-gds: $(ECO_DIR)/final.gds
+
+# The frozen table lists what the ECO added, removed, resized or moved, from the two DEFs.
+ECO_FROZEN = signoff/$(SIGNOFF_NAME)_eco_frozen.toml
+$(ECO_FROZEN): $(ECO_DIR)/eco.odb eco/frozen_table.py
+	python3 eco/frozen_table.py --start $(ECO_START).def --final $(ECO_DIR)/eco.def \
+	  --start-path build/ftdmx/$(CANDIDATE)_$(REV)/eco.def --out $@
+
+eco-layout: $(ECO_DIR)/eco.odb $(ECO_DIR)/final.gds $(ECO_FROZEN)
+
+eco-signoff-revision: eco-layout $(ECO_NETLIST)
+	$(MAKE) REV=$(REV) eco-route-check
+	$(SIGNOFF_RUN) $(ECO_CONFIG) --out build/signoff/$(SIGNOFF_NAME)_eco
+
+# Both revisions with the ECO, their sign-offs, the pin comparison of rev B against rev A and
+# the equivalence of the two netlists.
+ECO_PIN_REPORT = $(BUILD)/pin_compare_eco.txt
+eco-pin-compare:
+	$(MAKE) pin-compare PIN_DEF_A=$(BUILD)/eco_A/eco.def PIN_DEF_B=$(BUILD)/eco_B/eco.def PIN_REPORT=$(ECO_PIN_REPORT)
+
+signoff-eco:
+	$(MAKE) REV=A eco-signoff-revision
+	$(MAKE) REV=B eco-signoff-revision
+	$(MAKE) eco-pin-compare
+	$(MAKE) equiv-eco-revisions

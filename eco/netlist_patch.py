@@ -1,0 +1,614 @@
+"""Functional patch of a routed netlist from the resynthesized one.
+
+Both netlists are simulated on the same random values of their register outputs, input ports
+and macro outputs, which keep their names through the flow. A register, clock-gate enable,
+macro input or output port whose function differs, and every register that only the new
+netlist has, takes its fan-in cone from the new netlist. The copy stops at any net that the
+routed netlist already computes, so that only logic that is really new is added. Gates that
+no longer drive anything are removed. The result is a Tcl script of database edits, run by
+eco/functional.tcl, and a JSON summary.
+"""
+
+import argparse
+import hashlib
+import json
+import re
+from collections import defaultdict
+
+import numpy as np
+
+WORDS = 64
+BALANCE = 0.02
+HELD_PORTS = {"scan_en": 0, "test_mode": 0}
+
+# netlists
+
+
+def clean(name):
+    name = name.strip()
+    if name.startswith("\\"):
+        name = name[1:].strip()
+    return name
+
+
+def expand_bits(text):
+    """Connection text to a list of bit names, MSB first."""
+    text = text.strip()
+    if not text:
+        return []
+    if text.startswith("{"):
+        bits = []
+        for part in split_top(text[1:-1]):
+            bits += expand_bits(part)
+        return bits
+    return [clean(text)]
+
+
+def split_top(text):
+    parts, depth, current = [], 0, []
+    for char in text:
+        if char == "{":
+            depth += 1
+        elif char == "}":
+            depth -= 1
+        if char == "," and depth == 0:
+            parts.append("".join(current))
+            current = []
+        else:
+            current.append(char)
+    if "".join(current).strip():
+        parts.append("".join(current))
+    return parts
+
+
+class Netlist:
+    def __init__(self, path):
+        text = open(path).read()
+        text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+        self.inputs, self.outputs = [], []
+        self.cells = {}
+        body = text[text.index(");") + 2:text.rindex("endmodule")]
+        statements = re.split(r";\s*\n", body)
+        for statement in statements:
+            statement = statement.strip()
+            if not statement:
+                continue
+            head = statement.split(None, 1)[0]
+            if head in ("input", "output"):
+                self.declare(head, statement[len(head):])
+            elif head in ("wire", "inout", "reg"):
+                continue
+            else:
+                self.instance(statement)
+        self.build()
+
+    def declare(self, kind, rest):
+        rest = rest.strip().rstrip(";")
+        width = re.match(r"\[(\d+):(\d+)\]\s*(.*)", rest)
+        names = []
+        if width:
+            high, low, rest = int(width.group(1)), int(width.group(2)), width.group(3)
+            for name in rest.split(","):
+                name = clean(name)
+                names += [f"{name}[{i}]" for i in range(high, low - 1, -1)]
+        else:
+            names = [clean(name) for name in rest.split(",")]
+        (self.inputs if kind == "input" else self.outputs).extend(names)
+
+    def instance(self, statement):
+        match = re.match(r"(\S+)\s+(\\\S+\s|\S+)\s*\((.*)\)\s*;?\s*$", statement, flags=re.S)
+        if not match:
+            raise ValueError(f"unparsed statement: {statement[:120]}")
+        cell, name, body = match.group(1), clean(match.group(2)), match.group(3)
+        pins = {}
+        for pin, conn in re.findall(r"\.(\w+)\s*\(((?:[^()]|\{[^}]*\})*)\)", body, flags=re.S):
+            bits = expand_bits(conn)
+            if len(bits) == 1:
+                pins[pin] = bits[0]
+            else:
+                for i, bit in enumerate(bits):
+                    pins[f"{pin}[{len(bits) - 1 - i}]"] = bit
+        self.cells[name] = (cell, pins)
+
+    def build(self):
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for port in self.inputs:
+            self.driver[port] = ("port", port)
+        for port in self.outputs:
+            self.loads[port].append(("port", port))
+
+
+# cells
+
+
+def liberty_cells(path):
+    """Pin directions and functions of each cell, and whether it holds state."""
+    text = open(path).read()
+    cells = {}
+    for match in re.finditer(r'\n\s*cell\s*\(\s*"?([\w]+)"?\s*\)\s*\{', text):
+        name = match.group(1)
+        start = match.end()
+        depth, index = 1, start
+        while depth:
+            char = text[index]
+            if char == "{":
+                depth += 1
+            elif char == "}":
+                depth -= 1
+            index += 1
+        body = text[start:index]
+        pins = {}
+        for pin in re.finditer(r'\n\s*pin\s*\(\s*"?(\w+)"?\s*\)\s*\{', body):
+            pstart = pin.end()
+            depth, pindex = 1, pstart
+            while depth:
+                char = body[pindex]
+                if char == "{":
+                    depth += 1
+                elif char == "}":
+                    depth -= 1
+                pindex += 1
+            pbody = body[pstart:pindex]
+            direction = re.search(r"direction\s*:\s*\"?(\w+)", pbody)
+            function = re.search(r'function\s*:\s*"([^"]*)"', pbody)
+            pins[pin.group(1)] = (direction.group(1) if direction else None,
+                                  function.group(1) if function else None)
+        state = bool(re.search(r"\n\s*(ff|latch|statetable|clock_gating_integrated_cell)\b", body))
+        cells[name] = {"pins": pins, "state": state}
+    return cells
+
+
+def compile_function(expression):
+    code = expression.replace("!", "~")
+    code = re.sub(r"\b1\b", "ONES", code)
+    code = re.sub(r"\b0\b", "ZEROS", code)
+    return compile(code, expression, "eval")
+
+
+class Library:
+    def __init__(self, path):
+        self.cells = liberty_cells(path)
+        self.functions = {}
+
+    def kind(self, cell):
+        if cell not in self.cells:
+            return "macro"
+        if self.cells[cell]["state"]:
+            return "state"
+        return "logic"
+
+    def outputs(self, cell):
+        return [p for p, (d, f) in self.cells[cell]["pins"].items() if d == "output"]
+
+    def evaluate(self, cell, pin, values):
+        key = (cell, pin)
+        if key not in self.functions:
+            function = self.cells[cell]["pins"][pin][1]
+            if function is None:
+                raise ValueError(f"{cell}/{pin} has no function")
+            self.functions[key] = compile_function(function)
+        scope = dict(values)
+        scope["ONES"] = ONES
+        scope["ZEROS"] = ZEROS
+        return eval(self.functions[key], {}, scope)
+
+
+ONES = np.full(WORDS, np.uint64(0xFFFFFFFFFFFFFFFF), dtype=np.uint64)
+ZEROS = np.zeros(WORDS, dtype=np.uint64)
+
+
+def random_value(key):
+    seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "little")
+    return np.random.default_rng(seed).integers(0, 2**64, size=WORDS, dtype=np.uint64)
+
+
+def popcount(value):
+    return int(np.unpackbits(value.view(np.uint8)).sum())
+
+
+# simulation
+
+
+def is_clock_pin(library, cell, pin):
+    return pin in ("CLK", "GATE_N", "GCLK")
+
+
+def simulate(netlist, library):
+    """Signatures of every net, from named sources."""
+    value = {}
+    driver = {}
+    loads = defaultdict(list)
+    for port in netlist.inputs:
+        value[port] = (ONES if HELD_PORTS[port] else ZEROS) if port in HELD_PORTS else random_value("port:" + port)
+        driver[port] = ("port", port)
+    logic = []
+    for name, (cell, pins) in netlist.cells.items():
+        kind = library.kind(cell)
+        if kind == "logic":
+            outputs = library.outputs(cell)
+            for pin, net in pins.items():
+                if pin in outputs:
+                    driver[net] = (name, pin)
+                else:
+                    loads[net].append((name, pin))
+            logic.append(name)
+        else:
+            lib_pins = library.cells[cell]["pins"] if kind == "state" else {}
+            for pin, net in pins.items():
+                direction = lib_pins.get(pin, ("output" if kind == "macro" and pin.startswith("dout") else "input", None))[0]
+                if direction == "output":
+                    driver[net] = (name, pin)
+                    if pin == "Q_N":
+                        value[net] = ~random_value(f"reg:{name}/Q")
+                    else:
+                        value[net] = random_value(f"reg:{name}/{pin}")
+                else:
+                    loads[net].append((name, pin))
+    for port in netlist.outputs:
+        loads[port].append(("port", port))
+
+    # topological order of the logic
+    pending = {}
+    ready = []
+    for name in logic:
+        cell, pins = netlist.cells[name]
+        outputs = library.outputs(cell)
+        count = sum(1 for pin, net in pins.items() if pin not in outputs and net not in value)
+        pending[name] = count
+        if count == 0:
+            ready.append(name)
+    waiting = defaultdict(list)
+    for name in logic:
+        cell, pins = netlist.cells[name]
+        outputs = library.outputs(cell)
+        for pin, net in pins.items():
+            if pin not in outputs and net not in value:
+                waiting[net].append(name)
+    done = 0
+    while ready:
+        name = ready.pop()
+        done += 1
+        cell, pins = netlist.cells[name]
+        outputs = library.outputs(cell)
+        inputs = {pin: value[net] for pin, net in pins.items() if pin not in outputs}
+        for pin in outputs:
+            if pin not in pins:
+                continue
+            for lib_pin in library.cells[cell]["pins"]:
+                if library.cells[cell]["pins"][lib_pin][0] == "input" and lib_pin not in inputs:
+                    inputs[lib_pin] = ZEROS
+            net = pins[pin]
+            value[net] = library.evaluate(cell, pin, inputs)
+            for waiter in waiting.pop(net, []):
+                pending[waiter] -= 1
+                if pending[waiter] == 0:
+                    ready.append(waiter)
+    if done != len(logic):
+        stuck = [n for n in logic if pending[n] > 0][:5]
+        raise ValueError(f"combinational loop or undriven input: {len(logic) - done} gates left, {stuck}")
+    return value, driver, loads
+
+
+# endpoints: pins whose function the patch must keep or change
+
+
+def endpoints(netlist, library):
+    points = {}
+    for name, (cell, pins) in netlist.cells.items():
+        kind = library.kind(cell)
+        if kind == "logic":
+            continue
+        for pin, net in pins.items():
+            if kind == "state":
+                direction = library.cells[cell]["pins"].get(pin, (None, None))[0]
+                if direction != "input" or pin in ("CLK", "SCD", "SCE"):
+                    continue
+            elif pin.startswith("dout"):
+                continue
+            points[(name, pin)] = net
+    for port in netlist.outputs:
+        if not port.startswith("scan_out"):
+            points[("port", port)] = port
+    return points
+
+
+def template_of(name, old):
+    """The existing register or gate that a new one copies its clock and scan pins from."""
+    for match in reversed(list(re.finditer(r"\[(\d+)\]", name))):
+        index = int(match.group(1))
+        for other in range(index - 1, -1, -1):
+            candidate = name[:match.start()] + f"[{other}]" + name[match.end():]
+            if candidate in old.cells:
+                return candidate
+    raise ValueError(f"no existing register or gate like {name}")
+
+
+def placements(def_path):
+    places = {}
+    inside = False
+    with open(def_path) as stream:
+        for line in stream:
+            if line.startswith("COMPONENTS"):
+                inside = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if not inside:
+                continue
+            match = re.match(r"\s*-\s+(\S+)\s+\S+.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if match:
+                places[match.group(1).replace("\\", "")] = (int(match.group(2)), int(match.group(3)))
+    return places
+
+
+def key(value):
+    return value.tobytes()
+
+
+def balanced(value):
+    ones = popcount(value)
+    total = WORDS * 64
+    return BALANCE * total <= ones <= (1 - BALANCE) * total
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--old", required=True, help="netlist of the routed database")
+    parser.add_argument("--new", required=True, help="resynthesized netlist")
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--summary", required=True)
+    parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--def", dest="def_path", required=True, help="DEF of the routed database")
+    args = parser.parse_args()
+
+    library = Library(args.liberty)
+    old = Netlist(args.old)
+    new = Netlist(args.new)
+    old_value, old_driver, old_loads = simulate(old, library)
+    new_value, new_driver, new_loads = simulate(new, library)
+
+    # nets of the routed netlist by signature, the nearest to their source first
+    def rank(net):
+        source = old_driver.get(net)
+        if source is None:
+            return 9
+        if source[0] == "port":
+            return 4
+        cell = old.cells[source[0]][0]
+        if re.search(r"__(dlygate|clkdlybuf)", cell) or source[0].startswith("hold"):
+            return 6
+        if re.search(r"__(buf|clkbuf|bufbuf)_", cell):
+            return 2
+        return 0
+
+    existing = {}
+    equals = defaultdict(list)
+    for net, value in old_value.items():
+        if net in HELD_PORTS or not balanced(value):
+            continue
+        signature = key(value)
+        equals[signature].append(net)
+        if signature not in existing or rank(net) < rank(existing[signature]):
+            existing[signature] = net
+
+    # registers, clock gates and macros present in both
+    old_points = endpoints(old, library)
+    new_points = endpoints(new, library)
+    changed = []
+    for point, net in sorted(new_points.items()):
+        if point not in old_points:
+            changed.append(point)
+            continue
+        old_net = old_points[point]
+        if not np.array_equal(new_value[net], old_value[old_net]):
+            changed.append(point)
+    new_cells = [n for n in new.cells if library.kind(new.cells[n][0]) != "logic" and n not in old.cells]
+    templates = {name: template_of(name, old) for name in new_cells}
+    removed_state = [n for n in old.cells if library.kind(old.cells[n][0]) == "state"
+                     and n not in new.cells and not re.search(r"sdlclkp|dlclkp", old.cells[n][0])
+                     and n.endswith("_DFF_P_")]
+
+    # cone copy, stopping at nets the routed netlist has
+    mapping = {}
+    copies = []
+    copied = {}
+
+    def map_net(net):
+        if net in mapping:
+            return mapping[net]
+        if net in HELD_PORTS:
+            mapping[net] = net
+            return net
+        source = new_driver.get(net)
+        if source is None:
+            raise ValueError(f"undriven net {net} in the new netlist")
+        if source[0] == "port":
+            mapping[net] = existing.get(key(new_value[net]), net) if balanced(new_value[net]) else net
+            return mapping[net]
+        cell = new.cells[source[0]][0]
+        if library.kind(cell) != "logic":
+            if source[0] in old.cells:
+                old_net = old.cells[source[0]][1].get(source[1])
+                if old_net is None:
+                    raise ValueError(f"{source[0]}/{source[1]} is not connected in the routed netlist")
+                mapping[net] = old_net
+            else:
+                mapping[net] = f"{args.prefix}n_{source[0]}_{source[1]}"
+            return mapping[net]
+        value = new_value[net]
+        if balanced(value) and key(value) in existing:
+            mapping[net] = existing[key(value)]
+            return mapping[net]
+        if not balanced(value):
+            constant = popcount(value)
+            if constant == 0 or constant == WORDS * 64:
+                pass
+        gate = source[0]
+        if gate not in copied:
+            copied[gate] = f"{args.prefix}g{len(copies)}"
+            copies.append(gate)
+            mapping[net] = f"{args.prefix}w{len(copies) - 1}_{source[1]}"
+            gcell, gpins = new.cells[gate]
+            outputs = library.outputs(gcell)
+            for pin, pnet in gpins.items():
+                if pin in outputs and pnet != net:
+                    mapping.setdefault(pnet, f"{args.prefix}w{len(copies) - 1}_{pin}")
+            for pin, pnet in gpins.items():
+                if pin not in outputs:
+                    map_net(pnet)
+        else:
+            mapping[net] = f"{args.prefix}w{copies.index(gate)}_{source[1]}"
+        return mapping[net]
+
+    connections = []
+    for point in changed:
+        name, pin = point
+        if name == "port":
+            raise ValueError(f"output port {pin} changed; the patch does not reroute ports")
+        net = new.cells[name][1][pin]
+        if name in templates:
+            template_net = old.cells[templates[name]][1].get(pin)
+            if template_net is not None and np.array_equal(old_value[template_net], new_value[net]):
+                mapping.setdefault(net, template_net)
+        connections.append((name, pin, map_net(net)))
+    for cell_name in new_cells:
+        cell, pins = new.cells[cell_name]
+        for pin, net in pins.items():
+            if library.kind(cell) == "state":
+                direction = library.cells[cell]["pins"].get(pin, (None, None))[0]
+                if direction == "output":
+                    map_net(net)
+
+    # The gates that die with the old cones, as the routed netlist would lose them
+    live = defaultdict(int)
+    for net, users in old_loads.items():
+        live[net] = sum(1 for name, pin in users if name == "port" or not old.cells[name][0].endswith(("diode_2",)))
+    for gate in copies:
+        for pin, net in new.cells[gate][1].items():
+            if pin not in library.outputs(new.cells[gate][0]) and not mapping[net].startswith(args.prefix):
+                live[mapping[net]] += 1
+    for name, pin, net in connections:
+        if name in old.cells:
+            live[old.cells[name][1][pin]] -= 1
+            if not net.startswith(args.prefix):
+                live[net] += 1
+    dead = set()
+    work = [old.cells[name][1][pin] for name, pin, net in connections if name in old.cells]
+    while work:
+        net = work.pop()
+        if live[net] > 0 or net not in old_driver or old_driver[net][0] == "port":
+            continue
+        gate = old_driver[net][0]
+        cell = old.cells[gate][0]
+        if gate in dead or library.kind(cell) != "logic" or gate.startswith("clkbuf_"):
+            continue
+        dead.add(gate)
+        for pin, pnet in old.cells[gate][1].items():
+            if pin not in library.outputs(cell):
+                live[pnet] -= 1
+                work.append(pnet)
+
+    # Each new gate takes the place of a dead gate of the same endpoint's old cone, nearest
+    # the endpoint first, so that the new cones keep the old cones' spread.
+    places = placements(args.def_path)
+    spots = {}
+    claimed_old, claimed_new = set(), set()
+    for name, pin, net in connections:
+        if name not in old.cells:
+            continue
+        old_order, frontier = [], [old.cells[name][1][pin]]
+        while frontier:
+            following = []
+            for fnet in frontier:
+                source = old_driver.get(fnet)
+                if not source or source[0] not in dead or source[0] in claimed_old:
+                    continue
+                claimed_old.add(source[0])
+                old_order.append(source[0])
+                cell = old.cells[source[0]][0]
+                following += [n for p, n in old.cells[source[0]][1].items() if p not in library.outputs(cell)]
+            frontier = following
+        new_order, frontier = [], [new.cells[name][1][pin]]
+        while frontier:
+            following = []
+            for fnet in frontier:
+                source = new_driver.get(fnet)
+                if not source or source[0] not in copied or source[0] in claimed_new:
+                    continue
+                claimed_new.add(source[0])
+                new_order.append(source[0])
+                cell = new.cells[source[0]][0]
+                following += [n for p, n in new.cells[source[0]][1].items() if p not in library.outputs(cell)]
+            frontier = following
+        for gate, spot in zip(new_order, old_order):
+            if spot in places:
+                spots[gate] = places[spot]
+
+    # A load takes the copy of a reused signal whose driver is nearest to it, so that the new
+    # loads spread over the buffer trees that the old loads had.
+    def hint(gate):
+        if gate in spots:
+            return spots[gate]
+        return None
+
+    def nearest(net, where):
+        if net.startswith(args.prefix) or where is None or net in HELD_PORTS:
+            return net
+        candidates = equals.get(key(old_value[net]), [net]) if net in old_value else [net]
+        best, best_cost = net, None
+        for candidate in candidates:
+            level = rank(candidate)
+            if level >= 6:
+                continue
+            source = old_driver.get(candidate)
+            spot = places.get(source[0]) if source and source[0] != "port" else None
+            if spot is None:
+                cost = 10 ** 9
+            else:
+                cost = abs(spot[0] - where[0]) + abs(spot[1] - where[1])
+            if best_cost is None or cost < best_cost:
+                best, best_cost = candidate, cost
+        return best
+
+    # Tcl of the edits
+    lines = []
+    summary = {"templates": templates, "changed_endpoints": [f"{n}/{p}" for n, p in changed], "new_state": new_cells,
+               "removed_state": removed_state, "copied_gates": len(copies), "dead_gates": len(dead),
+               "gates_in_old_places": len(spots)}
+    for gate in copies:
+        cell, pins = new.cells[gate]
+        outputs = library.outputs(cell)
+        where = hint(gate)
+        wires = {p: (mapping[n] if p in outputs else nearest(mapping[n], where)) for p, n in pins.items()}
+        lines.append(f"eco_gate {{{copied[gate]}}} {cell} {{{' '.join(f'{p} {{{wires[p]}}}' for p in sorted(wires))}}}")
+        if gate in spots:
+            lines.append(f"eco_place {{{copied[gate]}}} {spots[gate][0]} {spots[gate][1]}")
+    for cell_name in new_cells:
+        cell, pins = new.cells[cell_name]
+        wiring = []
+        for pin, net in sorted(pins.items()):
+            if pin == "CLK":
+                wiring.append(f"{pin} {{clock:{mapping.get(net, net)}}}")
+            elif pin in ("D", "DE", "GATE") or library.cells[cell]["pins"].get(pin, (None,))[0] == "output":
+                wiring.append(f"{pin} {{{mapping.get(net, net)}}}")
+            else:
+                wiring.append(f"{pin} {{{mapping.get(net, net)}}}")
+        lines.append(f"eco_state {{{cell_name}}} {cell} {{{templates[cell_name]}}} {{{' '.join(wiring)}}}")
+    for name, pin, net in connections:
+        if name in new_cells:
+            continue
+        lines.append(f"eco_connect {{{name}}} {pin} {{{nearest(net, places.get(name))}}}")
+    with open(args.tcl, "w") as out:
+        out.write("# Generated by eco/netlist_patch.py from the routed and the resynthesized netlists\n")
+        out.write("\n".join(lines) + "\n")
+    summary["reused_nets"] = sum(1 for n, m in mapping.items() if not m.startswith(args.prefix))
+    with open(args.summary, "w") as out:
+        json.dump(summary, out, indent=1)
+    print(f"netlist patch: {len(changed)} endpoints changed, {len(new_cells)} new registers or gates, "
+          f"{len(copies)} gates copied, {len(removed_state)} registers gone")
+
+
+if __name__ == "__main__":
+    main()

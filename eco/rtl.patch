@@ -1,0 +1,70 @@
+diff -ru a/rtl/ftdmx_out.sv b/rtl/ftdmx_out.sv
+--- a/rtl/ftdmx_out.sv
++++ b/rtl/ftdmx_out.sv
+@@ -1,6 +1,6 @@
+ // Output stage of the drift pass. The post slices' words are packed into 128-bit
+-// beats (at two lanes, two issues make one beat) and queued in a 16-entry FIFO.
+-// The FIFO is a 15-entry circular store behind a head register that drives bin_*
++// beats (at two lanes, two issues make one beat) and queued in a 17-entry FIFO.
++// The FIFO is a 16-entry circular store behind a head register that drives bin_*
+ // directly. A beat that finds the store empty and the head free goes straight to the head.
+ module ftdmx_out #(
+   parameter int LANES = 4
+@@ -21,7 +21,7 @@
+   output logic                frame_sent
+ );
+ 
+-  localparam int DEPTH = 16;
++  localparam int DEPTH = 17;
+   localparam int STORE = DEPTH - 1;
+ 
+   // beat assembly
+@@ -78,13 +78,13 @@
+   logic       head_from_beat;
+   logic       head_load;
+   logic       store_write;
+-  logic [3:0] store_count;
++  logic [4:0] store_count;
+   logic [3:0] write_index;
+   logic [3:0] read_index;
+ 
+   assign head_open = ~bin_valid | bin_ready;
+-  assign store_empty = store_count == 4'd0;
+-  assign store_full = store_count == 4'(STORE);
++  assign store_empty = store_count == 5'd0;
++  assign store_full = store_count == 5'(STORE);
+   assign head_from_store = head_open & ~store_empty;
+   assign head_from_beat = head_open & store_empty & beat_valid;
+   assign head_load = head_from_store | head_from_beat;
+@@ -92,16 +92,16 @@
+ 
+   always_ff @(posedge clk) begin
+     if (rst) begin
+-      store_count <= 4'd0;
++      store_count <= 5'd0;
+       write_index <= 4'd0;
+       read_index <= 4'd0;
+       bin_valid <= 1'b0;
+       bin_last <= 1'b0;
+     end else begin
+       if (store_write && !head_from_store) begin
+-        store_count <= store_count + 4'd1;
++        store_count <= store_count + 5'd1;
+       end else if (head_from_store && !store_write) begin
+-        store_count <= store_count - 4'd1;
++        store_count <= store_count - 5'd1;
+       end
+ 
+       if (store_write) begin
+diff -ru a/rtl/ftdmx_seq.sv b/rtl/ftdmx_seq.sv
+--- a/rtl/ftdmx_seq.sv
++++ b/rtl/ftdmx_seq.sv
+@@ -74,7 +74,7 @@
+ );
+ 
+   localparam int SLOTS = 16 / LANES;
+-  localparam int CREDITS = 16;
++  localparam int CREDITS = 17;
+   localparam int QUEUE_DEPTH = 4;
+ 
+   typedef enum logic [2:0] {

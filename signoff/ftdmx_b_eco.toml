@@ -1,0 +1,75 @@
+include = ["signoff/ftdmx_b.limits.toml", "signoff/ftdmx_b_sources.toml", "signoff/ftdmx_b_eco_frozen.toml"]
+# the patched RTL, model and bench (eco/eco.mk writes the copies)
+design = "build/ftdmx/eco_src/design.json"
+
+# Rev B of release 1.2 with the functional ECO of eco/README.rst (a 17th output FIFO entry and
+# 17 output credits), made on the routed database of release 1.2
+[vars]
+layout = "build/ftdmx/eco_B"
+final = "eco"
+
+[files]
+synth = "build/ftdmx/eco_synth/ftdmx.v"
+def = "$layout/$final.def"
+gds = "$layout/final.gds"
+
+# the ECO's own bounds, set from its estimate before the layout (eco/README.rst)
+[[goal]]
+figure = "frame_lane_cycles"
+value = "bench_frame_cycles * bench_lanes"
+max = 18540
+
+[[goal]]
+figure = "cells_added"
+max = 2500
+
+[[goal]]
+figure = "nets_rerouted"
+max = 6000
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# run-time copies of the kit's views with antenna gate areas on the inputs
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/ftdmx/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/ftdmx/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
+reason = "the SRAM views limit input slew to 0.04 ns, which no cell meets; the flow holds these pins to the views' default of 0.5 ns"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in layout; the RTL ties the scan outputs low"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into a two-register synchronizer"
+
+[[mutants.keep]]
+module = "ftdmx_clock_gate"
+reason = "a wrapper of the kit's clock-gate cell, simulated as the cell"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers and table entries are whole words, and the interface ignores address bits 1:0"

@@ -45,6 +45,8 @@ Closed: the second revision of the plan in the RTL (bank-pair tiles, one sequenc
 
 Open: utilization is about half the specification's (26.9% against 52%), and with it the die-area goals of both revisions (4,816,845 against 3,890,000 um2, and 4,714,669 against 3,800,000 um2). The routing floor puts the end of met1 to met4 between 30% and 34% in rev A and between 28.4% and 31.8% in rev B, and at 52% the channel mouths need twice the tracks that have routed. At 28% both revisions route, but rev B's setup stayed 0.57 to 2.05 ns short on one lane's multiplier after the ECO rounds. The goals stand in signoff/pending with that cause, so neither revision reaches SIGNOFF PASS and the design is not signed off.
 
+In progress: the output FIFO ECO of eco/README.rst, a 17th entry and 17 credits on the routed layouts of release 1.2. Its patches, the patched bench and the functional checks of its sign-off configuration pass (lock, design, bench, mutants and coverage, run 145, frame time 4,635 cycles at four lanes). Its layout stage and its sign-offs are not finished at this commit.
+
 Noticed and not changed: rev A's clock slew at tt is 149.7 ps against 150 ps, at the sequencer's `fft_stage` register, and its setup at ss has 0.020 ns in hand, on `bin_ready` into the output FIFO's clock gates. Rev A's clock to `bin_valid` is 7.16 ns at ss (5.94 ns in release 1.1), because the output FIFO's gated clock reaches its registers 5.5 ns after the clock pin; the 4.3 ns output budget holds with 1.435 ns to spare. Rev B's die is 400 um2 larger than in release 1.1, because the specification's strip is 27.2 um narrower than the one it replaces. The frame time at four lanes is 4,666 cycles, 31 above the plan, because the drift pass's credit loop is 17 cycles against 16 FIFO entries (doc/integration.rst gives the host's stall allowance that follows); a 17th entry would change the frozen RTL. The placement estimates read up to 0.8 ns (rev A) and 1.7 ns (rev B) more setup slack than sign-off's extraction did on release 1.0's routes (runs/rc_correlation.rst), so the layout stages keep a 0.6 ns margin and the ECO rounds and the route gate time sign-off's parasitics; the fitted RC was not put into the flow. The ECO rounds resize and reroute cells of a crowded lane, and at 28% each reroute cost that lane up to 1 ns (runs/area_recovery.rst). Four RTL assertions hold by construction and only guard later changes (tb/README.rst).
 
 ## Release 1.2

@@ -93,3 +93,25 @@ equiv-bad: $(NETLIST)
 	@grep -h -E 'Found difference|suspect:' $(EQUIV_BAD)/eqcheck.out | sed 's/^.*\[eqcheck\] //'
 	@grep -q 'suspect: .*sky130_fd_sc_hd__nor2_1' $(EQUIV_BAD)/eqcheck.out || { echo "equiv-bad: failed, but the swapped gate is not the suspect"; exit 1; }
 	@echo "equiv-bad: the check failed on the swapped gate, as it must"
+
+# Rev B's netlist after the output FIFO ECO against rev A's, both written from their final
+# DEFs with their scan chains, which the two share. The macros are boxed as in a reference
+# of the patched RTL.
+EQUIV_ECO = $(EQUIV_DIR)/eco_revisions
+EQUIV_NETLISTS_JOB = tools/equiv_netlists.yaml
+
+.PHONY: equiv-eco-revisions
+equiv-eco-revisions: $(ECO_DESIGN_JSON)
+	@for rev in A B; do test -s $(BUILD)/eco_$$rev/eco.def || { echo "equiv-eco-revisions: $(BUILD)/eco_$$rev/eco.def is missing"; exit 1; }; done
+	@rm -rf $(EQUIV_ECO) && mkdir -p $(EQUIV_ECO)/in $(EQUIV_ECO)/boxes
+	@MACRO_LEFS="$(EQUIV_LEFS)" DEF_IN=$(BUILD)/eco_A/eco.def NETLIST_OUT=$(EQUIV_ECO)/in/ref.v \
+	  $(PNR_RUN) -log $(EQUIV_ECO)/write_a.log flow/write_netlist.tcl > /dev/null
+	@MACRO_LEFS="$(EQUIV_LEFS)" DEF_IN=$(BUILD)/eco_B/eco.def NETLIST_OUT=$(EQUIV_ECO)/in/net.v \
+	  $(PNR_RUN) -log $(EQUIV_ECO)/write_b.log flow/write_netlist.tcl > /dev/null
+	@$(SYNTH) ref --top $(TOP) -G LANES=$(LANES) --threads $(THREADS) $(foreach l,$(EQUIV_LIBS),--lib $(l)) \
+	  --findings $(EQUIV_ECO)/boxes/ref.findings -o $(EQUIV_ECO)/boxes/ref.v $(ECO_RTL_FILES) \
+	  > $(EQUIV_ECO)/ref.log 2>&1 || { tail -5 $(EQUIV_ECO)/ref.log; exit 1; }
+	@cp $(EQUIV_ECO)/boxes/ref.v.boxes $(EQUIV_ECO)/in/ref.v.boxes
+	@sed -e "s|@TOP@|$(TOP)|" -e "s|@LIBERTY@|$(call yaml_list,$(EQUIV_LIBS))|" \
+	  -e "s|@CLOCKS@|$(call yaml_list,$(EQUIV_CLOCKS))|" -e "s|@THREADS@|$(THREADS)|" $(EQUIV_NETLISTS_JOB) > $(EQUIV_ECO)/in/job.yaml
+	@$(call equiv_run,$(EQUIV_ECO)); exit $$status

@@ -168,3 +168,31 @@ assert-bad-tile-pair-parity:
 assert-bad-top-tile-last:
 	@$(call assert_copy,top-tile-last,assert_tile_last.patch)
 	@$(call assert_fires,top-tile-last,$(ASSERT_DIR)/top-tile-last/rtl,ftdmx_assert_top_tb,,ftdmx.sv,389)
+
+# The ECO's patched bench built at two lanes, the project's own check: every run of
+# eco/two_lanes.txt must print BENCH PASS and no error. TWO_LANES_RTL=rtl runs it on release
+# 1.2's RTL instead, where the FIFO runs must fail.
+TWO_LANES_DIR = $(CHECKS_DIR)/two_lanes
+TWO_LANES_RTL ?= $(ECO_SRC)/rtl
+TWO_LANES_FILES = -I$(ECO_SRC)/tb -DFTDMX_TB_LANES=2 $(addprefix $(TWO_LANES_RTL)/,$(notdir $(RTL_FILES))) \
+	$(addprefix $(ECO_SRC)/tb/,ftdmx_tb_axi.sv ftdmx_tb_source.sv ftdmx_tb_sink.sv ftdmx_tb.sv)
+
+.PHONY: eco-two-lanes eco-two-lanes-bad
+eco-two-lanes: $(ECO_DESIGN_JSON)
+	@rm -rf $(TWO_LANES_DIR); index=0; failed=0; \
+	while read -r plus; do \
+	  [ -n "$$plus" ] || continue; index=$$((index + 1)); dir=$(TWO_LANES_DIR)/run$$index; \
+	  $(call sim,$$dir,$(TWO_LANES_FILES),ftdmx_tb,$$plus +period_ns=9.615); \
+	  if grep -q '^BENCH PASS' $$dir/sim.log && ! grep -q -E '^BENCH FAIL|^ERROR' $$dir/sim.log; then \
+	    echo "pass  two lanes, $$plus, $$(tail -1 $$dir/sim.time)"; \
+	  else echo "FAIL  two lanes, $$plus: $$(grep -m1 -E '^BENCH FAIL|^ERROR' $$dir/sim.log)"; failed=1; fi; \
+	done < eco/two_lanes.txt; \
+	[ $$index -gt 0 ] || { echo "FAIL  eco/two_lanes.txt lists no run"; exit 1; }; exit $$failed
+
+# the check must fail on release 1.2's RTL, whose 16 credits leave gaps in the fifo run
+eco-two-lanes-bad: $(ECO_DESIGN_JSON)
+	@dir=$(TWO_LANES_DIR)/release_rtl; rm -rf $$dir; \
+	$(call sim,$$dir,$(subst $(ECO_SRC)/rtl/,rtl/,$(TWO_LANES_FILES)),ftdmx_tb,+test=fifo +period_ns=9.615); \
+	if grep -q '^BENCH PASS' $$dir/sim.log && ! grep -q -E '^BENCH FAIL|^ERROR' $$dir/sim.log; then \
+	  echo "FAIL  eco-two-lanes-bad: the fifo run passed on release 1.2's RTL"; exit 1; fi; \
+	grep -m2 -E '^ERROR|BENCH FAIL' $$dir/sim.log; echo "eco-two-lanes-bad: the fifo run failed on release 1.2's RTL, as it must"

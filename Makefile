@@ -38,7 +38,7 @@ SIGNOFF_CONFIG ?= signoff/$(SIGNOFF_NAME).toml
 export THREADS TOP LANES TECH_LEF SC_LEF SLOW_LIB FAST_LIB SRAM_MACROS
 export DONT_USE_CELLS := $(strip $(DONT_USE_CELLS))
 
-.PHONY: all views sram-views synth floorplan place groute early check-floorplan check-floorplan-bad pictures cts route eco1 eco2 eco route-report route-check route-check-bad gds signoff signoff-revision clean FORCE
+.PHONY: all views sram-views synth floorplan place groute early check-floorplan check-floorplan-bad pictures cts route eco1 eco2 eco route-report route-check route-check-bad gds signoff signoff-release-1.2 signoff-revision clean FORCE
 all: place
 
 # content stamps: a stamp is rewritten only when the hash of its inputs changes, so stages
@@ -288,12 +288,15 @@ views: $(STAGE_DIR)/final.gds $(REPORT_SPEF_DIR)/$(SLOW_CORNER).spef
 	rm -f $(VIEW_DIR)/*.nodrive.sdc
 	ls $(VIEW_DIR)
 
-# Sign-off of both revisions from the layouts they build, with the project's own checks, and
-# the pin comparison of rev B against rev A.
-signoff:
+# Sign-off of both revisions of release 1.2 from the layouts they build, with the project's own
+# checks, and the pin comparison of rev B against rev A. make signoff builds release 1.3, the
+# same layouts with the output FIFO ECO (eco/eco.mk).
+signoff-release-1.2:
 	$(MAKE) REV=A signoff-revision
 	$(MAKE) REV=B signoff-revision
 	$(MAKE) pin-compare
+
+signoff: signoff-eco
 
 # The supply feed points follow the met5 straps of the final layout; the file is committed so
 # that the configuration reads alone, and make writes it again from the layout it signs off.

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. A second reading of the plan added six cases (S1 to S6). The plan's second revision, which gives each lane its own bank pair in a tile, was reviewed in the same way and gave rows D1 to D4. The arrangement tried at 28%, whose banks face their port 0 sides towards the core edges, was reviewed from the specification and doc/floorplan.rst alone and gave rows P1 to P6. It was not kept (runs/area_recovery.rst), so its rows name what its runs showed. W1 to W4 came from the layout work. Every row below names the fix and the test or run that covers it. Bench runs are those of tb/ftdmx_tb.sv (listed in tb/README.rst), model tests those of model/test_model.py.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. A second reading of the plan added six cases (S1 to S6). The plan's second revision, which gives each lane its own bank pair in a tile, was reviewed in the same way and gave rows D1 to D4. The arrangement tried at 28%, whose banks face their port 0 sides towards the core edges, was reviewed from the specification and doc/floorplan.rst alone and gave rows P1 to P6. It was not kept (runs/area_recovery.rst), so its rows name what its runs showed. The output FIFO ECO (eco/README.rst) was reviewed from its specification section and its RTL patch before it was laid out, working its cases cycle by cycle and in small simulations of the patched output stage against the sequencer's credit logic, and gave rows E1 to E8. W1 to W4 came from the layout work. Every row below names the fix and the test or run that covers it. Bench runs are those of tb/ftdmx_tb.sv (listed in tb/README.rst), model tests those of model/test_model.py.
 
 .. list-table::
    :header-rows: 1
@@ -97,6 +97,46 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - The field is ``min((I + 4) >> 3, 2^26 - 1)`` with the exponent in bits 31:26, and the host's formula is stated.
      - model tests of the output word; every bench run compares output words with the model
+   * - E1
+     - The FIFO full with ``bin_ready`` low: 17 beats held, and an 18th issue would overflow the store.
+     - did not hold
+     - None needed. Every issue takes a credit and a credit comes back only a cycle after a beat leaves, so the FIFO holds at most 17 beats and at most 16 in any cycle a beat arrives. The store-full assertion (``ftdmx_out.sv:129``) still marks the 18th beat.
+     - bench run ``fifo`` (``bin_ready`` low from before the drift pass, nothing moving for 200 cycles, then a beat in every cycle to beat 511); the patched unit bench's ``store_full`` case on the patched RTL, run by hand and recorded in the bench patch's tb/README.rst (the 18th beat fires the assertion)
+   * - E2
+     - The 16th and 17th beats of a burst: the 4-bit indices wrap at 15 and the store count reaches 16.
+     - did not hold
+     - None needed. The wrap test is the natural 4-bit wrap, entry 15's clock gate opens at ``write_index`` 15, and the 5-bit count holds 16.
+     - bench run ``fifo`` (stalls after beats 100, 233 and 370, each filling the FIFO from another store entry and draining it without a gap, every beat checked against the model)
+   * - E3
+     - ``bin_ready`` toggling every cycle over a long run of beats.
+     - did not hold
+     - None needed. Occupancy stays at or below 17, and half rate needs only about nine credits, so this case guards against an overflow rather than testing the 17th entry.
+     - bench run ``fifo`` (toggling from a full FIFO to the frame's end)
+   * - E4
+     - The last beat of a frame held in the new entry: ``bin_last`` must come from the same entry as the data, and FRAME_DONE only when that beat moves.
+     - did not hold
+     - None needed. ``bin_last`` and ``bin_data`` take the same entry at the same index.
+     - bench run ``fifo`` (beats 495 to 511 held together, FRAME_COUNT and FRAME_DONE unchanged until beat 511 moves with ``bin_last``)
+   * - E5
+     - Two lanes: two issues a beat, the first half waiting in ``first_words``, and a credit taken once a beat.
+     - did not hold
+     - None needed. At two lanes the drift pass ran at full rate before the ECO, and 17 credits only move the point where they run out while ``bin_ready`` is low.
+     - ``make eco-two-lanes`` (all eleven runs of the patched bench built at two lanes), and ``make eco-two-lanes-bad`` (the ``fifo`` run fails on release 1.2's RTL)
+   * - E6
+     - A core reset in mid-drain, and one in the cycle that writes the new entry: the entry's gated clock is not reset-qualified, so entry 15 takes the beat while the count and indices clear.
+     - did not hold
+     - None needed. The count and both indices reset to 0, so that entry is read again only after it is written again, and ``popped`` and the credits reset together, so no stale credit or beat leaks out.
+     - bench run ``fifo_resets`` (a core reset alone in mid-drain, a core reset swept over five edges around the 17th entry's write, a cfg reset alone in mid-drain, both resets together, each at the minimum length, an access in the first cycle after each, and a whole frame after each)
+   * - E7
+     - Full rate rests on the 15-cycle latency from a drift-pass issue to the FIFO. A pipeline stage added later in a tile would need an 18th credit to keep the rate, though it could never overflow the FIFO.
+     - minor
+     - None in the ECO. The specification gives the latency and the 17-cycle loop, and the model's schedule gives 4,703, 4,666, 4,635 and 4,635 cycles for 15 to 18 credits.
+     - bench run ``workload`` (fails above 4,635 cycles at four lanes), and bench run ``fifo`` (a gap after a stall fails it)
+   * - E8
+     - The integration notes, the README and the tools notes still gave release 1.2's frame time, stall allowance and the FIFO's read past its 15th entry.
+     - minor
+     - Rewritten for the ECO: doc/integration.rst gives the allowance from the measured frame time, the README the release's figures, tools/README.rst that the 16-entry store has no such read.
+     - reading of the documents against the specification
    * - W1
      - Found in placement. At 52% with the synthesized 0.54 mm2 of cells, 20 um and 10 um halos take about 0.36 mm2 of the 1.03 mm2 outside the macros. Rows fill to 85 to 89%, repair runs out of room (WNS -5.3 ns) and rev B does not legalize.
      - serious

@@ -61,8 +61,12 @@ $(ECO_DIR)/start.v: $(ECO_START).odb
 	MACRO_LEFS="$(ECO_LEFS)" DEF_IN=$(ECO_START).def NETLIST_OUT=$@ \
 	  $(PNR_RUN) -log $(ECO_DIR)/start_netlist.log flow/write_netlist.tcl > /dev/null
 
-$(ECO_DIR)/patch.tcl: $(ECO_DIR)/start.v $(ECO_NETLIST) eco/netlist_patch.py
-	python3 eco/netlist_patch.py --old $(ECO_DIR)/start.v --new $(ECO_NETLIST) --liberty $(SLOW_LIB) \
+# bin_ready reaches the FIFO's clock gates with about 2 ns left once the tree's latency is in,
+# and synthesis, timing with ideal clocks, put it at the start of their enable cones.
+ECO_LATE_PORT = bin_ready
+
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/start.v $(ECO_NETLIST) eco/netlist_patch.py eco/eco.mk
+	python3 eco/netlist_patch.py --old $(ECO_DIR)/start.v --new $(ECO_NETLIST) --liberty $(SLOW_LIB) --late $(ECO_LATE_PORT) \
 	  --def $(ECO_START).def --tcl $@ --summary $(ECO_DIR)/patch.json
 
 # Both revisions take rev A's chain insertions, so that their netlists stay equal.
@@ -83,7 +87,24 @@ eco-netlist: $(ECO_DIR)/patch.tcl $(ECO_SCAN_PLAN)
 # the edit: patch, clock branch, scan, placement of the new cells and their route
 ECO_PNR_ENV = $(PNR_ENV) STAGE_DIR=$(ECO_DIR) $(CORNER_ENV)
 
-$(ECO_DIR)/edit.odb: $(ECO_DIR)/patch.tcl $(ECO_SCAN_PLAN) eco/functional.tcl $(FLOW_TCL)
+# Target density of the new cells' placement, and the detailed router's calls on the edit.
+# Rev B's passage is fuller, and its edit left fewer violations the lower the density: 1,778
+# at 0.62 and 1,281 at 0.5 after five calls, 597 at 0.4 after eight, and with the edit's
+# setup repair 158 at 0.3 after eight (runs/eco_fifo.rst).
+ECO_PLACE_DENSITY = $(if $(filter B,$(REV)),0.3,0.62)
+ECO_ROUTE_CALLS = $(if $(filter B,$(REV)),10,3)
+ECO_PLACE_PADDING = 0
+# The edit's setup repair works on placement estimates, which read the clock-gate enables
+# 3.3 ns better than sign-off's extraction of the routed edit did (-0.69 against -4.00 ns).
+ECO_EDIT_SETUP_MARGIN = 2.5
+ECO_EDIT_SETTINGS = ECO_PLACE_DENSITY ECO_PLACE_PADDING ECO_ROUTE_CALLS ECO_EDIT_SETUP_MARGIN
+export $(ECO_EDIT_SETTINGS)
+
+# settings stamp: the edit and the rounds run again when a setting's value changes
+$(ECO_DIR)/settings.sha: FORCE
+	$(call stamp,eco/functional.tcl eco/finish.tcl eco/repair.tcl flow/eco.tcl,$(foreach v,$(ECO_EDIT_SETTINGS) $(ECO_SETTINGS) ECO_REPAIR_MARGIN ECO_REPAIR_ROUNDS,$(v)=$($(v))))
+
+$(ECO_DIR)/edit.odb: $(ECO_DIR)/patch.tcl $(ECO_SCAN_PLAN) $(ECO_DIR)/settings.sha $(FLOW_TCL)
 	$(ECO_PNR_ENV) DB_IN=$(ECO_START).odb ECO_PATCH=$(ECO_DIR)/patch.tcl ECO_SCAN=$(ECO_SCAN_PLAN) ECO_OUT=edit \
 	  /usr/bin/time -f 'eco edit: %e s, %M kB' $(PNR_RUN) -log $(ECO_DIR)/edit.log eco/functional.tcl \
 	  > /dev/null 2> $(ECO_DIR)/edit.time || { grep -E 'Error|ERROR' $(ECO_DIR)/edit.log | tail -5; tail -3 $(ECO_DIR)/edit.time; exit 1; }
@@ -102,21 +123,30 @@ endef
 
 # eco_round STAGE, FROM, MARGIN
 define eco_round
-$(ECO_DIR)/$(1).odb: $(ECO_DIR)/$(2).odb $(ECO_DIR)/$(2)_signoff/parasitics/$(SLOW_CORNER).spef flow/eco.tcl flow/eco.mk eco/eco.mk
+$(ECO_DIR)/$(1).odb: $(ECO_DIR)/$(2).odb $(ECO_DIR)/$(2)_signoff/parasitics/$(SLOW_CORNER).spef
 	$(ECO_PNR_ENV) DB_IN=$(ECO_DIR)/$(2).odb ECO_SPEF_DIR=$(ECO_DIR)/$(2)_signoff/parasitics SLOW_CORNER=$(SLOW_CORNER) \
 	  FAST_CORNER=$(FAST_CORNER) ECO_OUT=$(1) ECO_SETUP_MARGIN=$(3) \
-	  /usr/bin/time -f '$(1): %e s, %M kB' $(PNR_RUN) -log $(ECO_DIR)/$(1).log flow/eco.tcl \
+	  /usr/bin/time -f '$(1): %e s, %M kB' $(PNR_RUN) -log $(ECO_DIR)/$(1).log eco/repair.tcl \
 	  > /dev/null 2> $(ECO_DIR)/$(1).time || { grep -E 'Error|ERROR' $(ECO_DIR)/$(1).log | tail -5; tail -3 $(ECO_DIR)/$(1).time; exit 1; }
 	@cat $(ECO_DIR)/$(1).time
 endef
 
+# The copied cones come from synthesis without the layout's timing repair, so the rounds of
+# the release flow's ECO (flow/eco.tcl) run on them, each on sign-off's parasitics of the
+# round before.
 ECO_REPAIR_MARGIN = 0.1
+ECO_REPAIR_ROUNDS = 2
+ECO_ROUND_NAMES = $(addprefix repair,$(shell seq 1 $(ECO_REPAIR_ROUNDS)))
+ECO_LAST_ROUND = repair$(ECO_REPAIR_ROUNDS)
 $(eval $(call eco_parasitics,edit))
-$(eval $(call eco_round,repair,edit,$(ECO_REPAIR_MARGIN)))
+$(eval $(call eco_round,repair1,edit,$(ECO_REPAIR_MARGIN)))
+$(foreach n,$(wordlist 2,$(ECO_REPAIR_ROUNDS),$(shell seq 1 $(ECO_REPAIR_ROUNDS))),\
+  $(eval $(call eco_parasitics,repair$(shell expr $(n) - 1)))\
+  $(eval $(call eco_round,repair$(n),repair$(shell expr $(n) - 1),$(ECO_REPAIR_MARGIN))))
 
 # antenna repair and fill
-$(ECO_DIR)/eco.odb: $(ECO_DIR)/repair.odb eco/finish.tcl
-	$(ECO_PNR_ENV) DB_IN=$(ECO_DIR)/repair.odb ECO_FROM=repair ECO_OUT=eco \
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/$(ECO_LAST_ROUND).odb
+	$(ECO_PNR_ENV) DB_IN=$(ECO_DIR)/$(ECO_LAST_ROUND).odb ECO_FROM=$(ECO_LAST_ROUND) ECO_OUT=eco \
 	  /usr/bin/time -f 'eco finish: %e s, %M kB' $(PNR_RUN) -log $(ECO_DIR)/eco.log eco/finish.tcl \
 	  > /dev/null 2> $(ECO_DIR)/eco.time || { grep -E 'Error|ERROR' $(ECO_DIR)/eco.log | tail -5; tail -3 $(ECO_DIR)/eco.time; exit 1; }
 	@cat $(ECO_DIR)/eco.time
@@ -151,7 +181,7 @@ $(ECO_FROZEN): $(ECO_DIR)/eco.odb eco/frozen_table.py
 eco-layout: $(ECO_DIR)/eco.odb $(ECO_DIR)/final.gds $(ECO_FROZEN)
 
 eco-signoff-revision: eco-layout $(ECO_NETLIST)
-	$(MAKE) REV=$(REV) eco-route-check
+	$(MAKE) REV=$(REV) eco-route-check eco-scan-flush eco-xcheck
 	$(SIGNOFF_RUN) $(ECO_CONFIG) --out build/signoff/$(SIGNOFF_NAME)_eco
 
 # Both revisions with the ECO, their sign-offs, the pin comparison of rev B against rev A and
@@ -165,3 +195,22 @@ signoff-eco:
 	$(MAKE) REV=B eco-signoff-revision
 	$(MAKE) eco-pin-compare
 	$(MAKE) equiv-eco-revisions
+
+# the scan flush through every chain and the four-state reset check on the netlist after the ECO
+$(ECO_DIR)/eco.v: $(ECO_DIR)/eco.odb
+	MACRO_LEFS="$(ECO_LEFS)" DEF_IN=$(ECO_DIR)/eco.def NETLIST_OUT=$@ \
+	  $(PNR_RUN) -log $(ECO_DIR)/eco_netlist.log flow/write_netlist.tcl > /dev/null
+
+eco-scan-flush: $(ECO_DIR)/eco.odb
+	$(MAKE) REV=$(REV) scan-flush SCAN_DEF=$(ECO_DIR)/eco.def SCAN_DIR=$(CHECKS_DIR)/scan_eco_$(REV)
+
+eco-xcheck: $(ECO_DIR)/eco.v
+	$(MAKE) REV=$(REV) xcheck-netlist XCHECK_NETLIST=$(ECO_DIR)/eco.v XCHECK_DIR=$(CHECKS_DIR)/xcheck_eco_$(REV)
+
+.PHONY: eco-route-report eco-route-check eco-pin-compare eco-scan-flush eco-xcheck
+
+# hand-off views of the revision after the ECO, by the release's views target on the ECO's layout
+eco-views: $(ECO_DIR)/final.gds
+	$(MAKE) REV=$(REV) views STAGE_DIR=$(ECO_DIR) VIEW_DIR=$(BUILD)/views_eco_$(REV)
+
+.PHONY: eco-views

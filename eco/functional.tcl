@@ -28,10 +28,16 @@ proc touch {net} {
     }
 }
 
+# The database keeps the brackets of the netlist's escaped names escaped, and new cells and
+# nets must follow, or the timer pairs their pins with the wrong names.
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 proc net_of {name} {
     set net [[block] findNet $name]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create [block] $name]
+        set net [odb::dbNet_create [block] [db_name $name]]
     }
     touch $net
     return $net
@@ -67,7 +73,7 @@ proc attach {inst pin net} {
 }
 
 proc eco_gate {name master pins} {
-    set inst [odb::dbInst_create [block] [$::db findMaster $master] $name]
+    set inst [odb::dbInst_create [block] [$::db findMaster $master] [db_name $name]]
     if {$inst eq "NULL"} {
         error "eco: cannot create $name of $master"
     }
@@ -82,7 +88,7 @@ proc eco_gate {name master pins} {
 set new_state {}
 proc eco_state {name master template pins} {
     set like [find_inst $template]
-    set inst [odb::dbInst_create [block] [$like getMaster] $name]
+    set inst [odb::dbInst_create [block] [$like getMaster] [db_name $name]]
     foreach {pin net} $pins {
         if {[string match clock:* $net]} {
             dict set ::new_clock $name [string range $net 6 end]
@@ -108,8 +114,11 @@ proc eco_place {name x y} {
 }
 
 set reconnected 0
+set eco_pins {}
 proc eco_connect {name pin net} {
-    attach [find_inst $name] $pin [net_of $net]
+    set inst [find_inst $name]
+    attach $inst $pin [net_of $net]
+    lappend ::eco_pins [$inst findITerm $pin]
     incr ::reconnected
 }
 
@@ -135,13 +144,17 @@ foreach entry $new_state {
         set queue [lassign $queue net]
         foreach iterm [$net getITerms] {
             set buffer [$iterm getInst]
-            if {[$iterm isOutputSignal] || ![string match *clkbuf* [[$buffer getMaster] getName]]} continue
-            set output [pin_net $buffer X]
+            if {[$iterm isOutputSignal] || ![regexp {__(clkbuf|clkinv|buf|inv)_} [[$buffer getMaster] getName]]} continue
+            set out_pin ""
+            foreach pin [$buffer getITerms] {
+                if {[$pin isOutputSignal]} { set out_pin [[$pin getMTerm] getName] }
+            }
+            set output [pin_net $buffer $out_pin]
             set twin [odb::dbInst_create [block] [$buffer getMaster] [copy_name [$buffer getName]]]
-            attach $twin A [dict get $branch [$net getName]]
+            attach $twin [[$iterm getMTerm] getName] [dict get $branch [$net getName]]
             set twin_net [net_of [copy_name [$output getName]]]
             $twin_net setSigType CLOCK
-            attach $twin X $twin_net
+            attach $twin $out_pin $twin_net
             lassign [$buffer getLocation] x y
             $twin setLocation $x $y
             $twin setPlacementStatus PLACED
@@ -154,7 +167,7 @@ foreach entry $new_state {
     lassign [$like getLocation] x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    set ::branch_of([$inst getName]) $branch
+    set ::branch_of([string map {\\ {}} [$inst getName]]) $branch
     puts "eco: [$inst getName] on [[pin_net $like CLK] getName], [expr {[dict size $branch] - 1}] buffers copied"
 }
 foreach entry $new_state {
@@ -162,8 +175,9 @@ foreach entry $new_state {
     if {[string match *sdlclkp* [[$inst getMaster] getName]]} continue
     set leaf [pin_net $like CLK]
     set gate_net ""
-    if {[dict exists $new_clock [$inst getName]]} {
-        set gate_net [dict get $new_clock [$inst getName]]
+    set plain [string map {\\ {}} [$inst getName]]
+    if {[dict exists $new_clock $plain]} {
+        set gate_net [dict get $new_clock $plain]
     }
     set joined 0
     foreach gate [array names ::branch_of] {
@@ -173,6 +187,9 @@ foreach entry $new_state {
         }
     }
     if {!$joined} {
+        if {[string match eco_n_* $gate_net]} {
+            error "eco: [$inst getName] belongs under $gate_net, but no copied branch holds [$leaf getName]"
+        }
         attach $inst CLK $leaf
     }
     lassign [$like getLocation] x y
@@ -271,6 +288,11 @@ foreach name [dict keys $touched] {
 }
 puts "eco: [llength $removed] cells removed ($removed_diodes diodes), $empty_nets nets left empty"
 
+# the sweep may take new gates too, whose outputs nothing reads
+set new_insts [lmap inst [[block] getInsts] {
+    expr {[dict exists $before_cells [$inst getName]] ? [continue] : $inst}
+}]
+
 # A new gate starts at the centre of the cells it connects, in a few passes so that gates
 # that connect only to other new gates follow them.
 proc centre {inst placed} {
@@ -323,7 +345,10 @@ foreach inst [[block] getInsts] {
         lappend fixed $inst
     }
 }
-global_placement -incremental -routability_driven -density $::env(PLACE_DENSITY)
+if {$::env(ECO_PLACE_PADDING) > 0} {
+    set_placement_padding -instances $new_insts -left $::env(ECO_PLACE_PADDING) -right $::env(ECO_PLACE_PADDING)
+}
+global_placement -incremental -routability_driven -density $::env(ECO_PLACE_DENSITY)
 foreach inst $fixed {
     $inst setPlacementStatus PLACED
 }
@@ -359,24 +384,63 @@ foreach inst [[block] getInsts] {
     }
 }
 repair_design
+
+# Synthesis timed the new cones with ideal clocks, but the clock gates they feed sit early in
+# the tree, and bin_ready reaches them with about 2 ns to spare. Setup is repaired here, on
+# the tree and placement estimates with the layout stages' margin, before anything is routed.
+set_propagated_clock [all_clocks]
+foreach inst [[block] getInsts] {
+    if {[dict exists $before_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+# Only the patched endpoints are repaired: the routed paths elsewhere read worse on placement
+# estimates than at sign-off, and the repair would stop on them.
+foreach entry $new_state {
+    foreach pin {D DE GATE} {
+        set iterm [[lindex $entry 0] findITerm $pin]
+        if {$iterm ne "NULL"} {
+            lappend eco_pins $iterm
+        }
+    }
+}
+set patched [dict create]
+foreach iterm $eco_pins {
+    dict set patched "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
+}
+set others {}
+foreach pin [all_registers -data_pins] {
+    if {![dict exists $patched [get_full_name $pin]]} {
+        lappend others $pin
+    }
+}
+set_false_path -to $others
+set_false_path -to [all_outputs]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(ECO_EDIT_SETUP_MARGIN)
+report_worst_slack -max -digits 3
+unset_path_exceptions -to $others
+unset_path_exceptions -to [all_outputs]
+foreach inst [[block] getInsts] {
+    if {[dict exists $before_cells [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 foreach net [[block] getNets] {
     if {[$net isDoNotTouch]} {
         $net setDoNotTouch 0
     }
 }
-set known [dict create]
-foreach inst $new_insts {
-    dict set known [$inst getName] 1
-}
-set buffers 0
+# repair may take cells of the copied cones out, so the new cells are counted afresh
+set created [llength $new_insts]
+set new_insts {}
 foreach inst [[block] getInsts] {
     $inst setDoNotTouch 0
-    set name [$inst getName]
-    if {![dict exists $before_cells $name] && ![dict exists $known $name]} {
+    if {![dict exists $before_cells [$inst getName]]} {
         lappend new_insts $inst
-        incr buffers
     }
 }
+set buffers [expr {[llength $new_insts] - $created}]
 foreach inst $new_insts {
     foreach iterm [$inst getITerms] {
         if {[is_signal_net [$iterm getNet]]} {
@@ -384,7 +448,7 @@ foreach inst $new_insts {
         }
     }
 }
-puts "eco: repair_design added $buffers buffers on the new nets, $held_nets nets held"
+puts "eco: repair_design and repair_timing added $buffers cells on the new nets, $held_nets nets held"
 
 # legalize the new cells alone
 foreach inst [[block] getInsts] {
@@ -419,30 +483,19 @@ if {[info exists ::env(ECO_CHECK_ONLY)] && $::env(ECO_CHECK_ONLY)} {
 set report $::env(STAGE_DIR)/$::env(ECO_OUT)_drc.rpt
 detailed_route -output_drc $report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 
-# Violations that outlast the first call: a second call starts from them, and the nets still
-# in violation after it are taken up and routed again from their guides.
-proc violation_nets {report} {
+# Violations that outlast the first call: further calls start from them, with another seed
+# once a call has left the count where it was.
+proc violations_left {report} {
     set file [open $report]
-    set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
+    set count [regexp -all {violation type:} [read $file]]
     close $file
-    return [lmap name $names { string map {\\ {}} [string range $name 4 end] }]
+    return $count
 }
-if {[llength [violation_nets $report]]} {
-    detailed_route -output_drc $report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
-}
-set names [violation_nets $report]
-if {[llength $names]} {
-    global_route -start_incremental
-    foreach name $names {
-        set net [[block] findNet $name]
-        if {$net ne "NULL" && [is_signal_net $net] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            dict set touched $name 1
-        }
-    }
-    global_route -end_incremental
-    puts "eco: [llength $names] nets in violation routed again"
-    detailed_route -output_drc $report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+set left [violations_left $report]
+for {set call 2} {$left > 0 && $call <= $::env(ECO_ROUTE_CALLS)} {incr call} {
+    detailed_route -output_drc $report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 -or_seed $call
+    set left [violations_left $report]
+    puts "eco: route call $call left $left violations"
 }
 
 filler_placement $::env(FILL_CELLS)

@@ -361,6 +361,7 @@ def main():
     parser.add_argument("--summary", required=True)
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--def", dest="def_path", required=True, help="DEF of the routed database")
+    parser.add_argument("--late", help="input port that arrives late: the endpoints it reaches are split on it")
     args = parser.parse_args()
 
     library = Library(args.liberty)
@@ -462,6 +463,60 @@ def main():
             mapping[net] = f"{args.prefix}w{copies.index(gate)}_{source[1]}"
         return mapping[net]
 
+    # Shannon split on the late port: an endpoint that it reaches takes two copies of its cone,
+    # with the port held at 0 and at 1, and a mux on the port picks between them, so that the
+    # port passes one gate on its way to the endpoint.
+    late_nets = set()
+    if args.late:
+        frontier = [args.late]
+        while frontier:
+            net = frontier.pop()
+            if net in late_nets:
+                continue
+            late_nets.add(net)
+            for name, pin in new_loads.get(net, []):
+                if name == "port" or library.kind(new.cells[name][0]) != "logic":
+                    continue
+                cell, pins = new.cells[name]
+                frontier += [pins[o] for o in library.outputs(cell) if o in pins]
+    extra = []
+    split = {}
+    ties = {}
+
+    def tie(value):
+        if value not in ties:
+            name = f"{args.prefix}tie{len(ties)}"
+            ties[value] = f"{name}_{'HI' if value else 'LO'}"
+            extra.append((name, "sky130_fd_sc_hd__conb_1", {("HI" if value else "LO"): ties[value]}))
+        return ties[value]
+
+    def split_net(net, level):
+        if net not in late_nets:
+            return map_net(net)
+        if net == args.late:
+            return tie(level)
+        if (net, level) in split:
+            return split[net, level]
+        gate, out_pin = new_driver[net]
+        cell, pins = new.cells[gate]
+        outputs = library.outputs(cell)
+        inputs = {p: split_net(n, level) for p, n in pins.items() if p not in outputs}
+        constants = {p: (ONES if n == ties.get(1) else ZEROS) for p, n in inputs.items() if n in ties.values()}
+        trial = {p: constants.get(p, random_value(f"trial:{gate}:{p}")) for p in inputs}
+        result = library.evaluate(cell, out_pin, trial)
+        ones = popcount(result)
+        if ones in (0, WORDS * 64) and len(constants) == len(inputs):
+            split[net, level] = tie(1 if ones else 0)
+            return split[net, level]
+        name = f"{args.prefix}s{level}_{len(extra)}"
+        wires = dict(inputs)
+        for o in outputs:
+            if o in pins:
+                wires[o] = f"{name}_{o}"
+                split[pins[o], level] = wires[o]
+        extra.append((name, cell, wires))
+        return split[net, level]
+
     connections = []
     for point in changed:
         name, pin = point
@@ -472,6 +527,13 @@ def main():
             template_net = old.cells[templates[name]][1].get(pin)
             if template_net is not None and np.array_equal(old_value[template_net], new_value[net]):
                 mapping.setdefault(net, template_net)
+        if net in late_nets and net != args.late:
+            low, high = split_net(net, 0), split_net(net, 1)
+            mux = f"{args.prefix}mux{len(extra)}"
+            select = map_net(args.late)
+            extra.append((mux, "sky130_fd_sc_hd__mux2_2", {"A0": low, "A1": high, "S": select, "X": f"{mux}_X"}))
+            connections.append((name, pin, f"{mux}_X"))
+            continue
         connections.append((name, pin, map_net(net)))
     for cell_name in new_cells:
         cell, pins = new.cells[cell_name]
@@ -489,6 +551,10 @@ def main():
         for pin, net in new.cells[gate][1].items():
             if pin not in library.outputs(new.cells[gate][0]) and not mapping[net].startswith(args.prefix):
                 live[mapping[net]] += 1
+    for name, cell, wires in extra:
+        for pin, net in wires.items():
+            if pin not in library.outputs(cell) and not net.startswith(args.prefix):
+                live[net] += 1
     for name, pin, net in connections:
         if name in old.cells:
             live[old.cells[name][1][pin]] -= 1
@@ -575,7 +641,8 @@ def main():
     # Tcl of the edits
     lines = []
     summary = {"templates": templates, "changed_endpoints": [f"{n}/{p}" for n, p in changed], "new_state": new_cells,
-               "removed_state": removed_state, "copied_gates": len(copies), "dead_gates": len(dead),
+               "removed_state": removed_state, "copied_gates": len(copies), "split_gates": len(extra),
+               "dead_gates": len(dead),
                "gates_in_old_places": len(spots)}
     for gate in copies:
         cell, pins = new.cells[gate]
@@ -585,6 +652,11 @@ def main():
         lines.append(f"eco_gate {{{copied[gate]}}} {cell} {{{' '.join(f'{p} {{{wires[p]}}}' for p in sorted(wires))}}}")
         if gate in spots:
             lines.append(f"eco_place {{{copied[gate]}}} {spots[gate][0]} {spots[gate][1]}")
+    for name, cell, wires in extra:
+        outputs = library.outputs(cell)
+        where = None
+        chosen = {p: (n if p in outputs else nearest(n, where)) for p, n in wires.items()}
+        lines.append(f"eco_gate {{{name}}} {cell} {{{' '.join(f'{p} {{{chosen[p]}}}' for p in sorted(chosen))}}}")
     for cell_name in new_cells:
         cell, pins = new.cells[cell_name]
         wiring = []
@@ -607,7 +679,7 @@ def main():
     with open(args.summary, "w") as out:
         json.dump(summary, out, indent=1)
     print(f"netlist patch: {len(changed)} endpoints changed, {len(new_cells)} new registers or gates, "
-          f"{len(copies)} gates copied, {len(removed_state)} registers gone")
+          f"{len(copies)} gates copied, {len(extra)} in the split on {args.late}, {len(removed_state)} registers gone")
 
 
 if __name__ == "__main__":

@@ -5,7 +5,7 @@
 CI_OUT = build/ci
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci model-test cases cases-check bench-signoff
+.PHONY: ci model-test cases cases-check bench-signoff bench-signoff-eco
 
 model-test:
 	python3 model/test_model.py
@@ -22,4 +22,9 @@ cases-check:
 bench-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(CI_OUT)/function
 
-ci: model-test cases-check bench-signoff assert-bad place early check-floorplan check-floorplan-bad route route-check route-check-bad equiv-route equiv-bad xcheck xcheck-bad scan-flush scan-flush-bad
+# the same checks on the output FIFO ECO's patched RTL and bench (eco/README.rst); the ECO's
+# layout stage runs in make signoff alone
+bench-signoff-eco: eco-sources
+	$(SIGNOFF) run signoff/ftdmx_eco.toml --only $(BENCH_CHECKS) --out $(CI_OUT)/function_eco
+
+ci: model-test cases-check bench-signoff eco-model-test bench-signoff-eco eco-two-lanes eco-two-lanes-bad assert-bad place early check-floorplan check-floorplan-bad route route-check route-check-bad equiv-route equiv-bad xcheck xcheck-bad scan-flush scan-flush-bad

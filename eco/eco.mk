@@ -90,7 +90,7 @@ ECO_PNR_ENV = $(PNR_ENV) STAGE_DIR=$(ECO_DIR) $(CORNER_ENV)
 # Target density of the new cells' placement, and the detailed router's calls on the edit.
 # Rev B's passage is fuller, and its edit left fewer violations the lower the density: 1,778
 # at 0.62 and 1,281 at 0.5 after five calls, 597 at 0.4 after eight, and with the edit's
-# setup repair 158 at 0.3 after eight (runs/eco_fifo.rst).
+# setup repair 116 at 0.3 after ten (runs 151 to 157, runs/eco_fifo.rst).
 ECO_PLACE_DENSITY = $(if $(filter B,$(REV)),0.3,0.62)
 ECO_ROUTE_CALLS = $(if $(filter B,$(REV)),10,3)
 ECO_PLACE_PADDING = 0
@@ -102,7 +102,7 @@ export $(ECO_EDIT_SETTINGS)
 
 # settings stamp: the edit and the rounds run again when a setting's value changes
 $(ECO_DIR)/settings.sha: FORCE
-	$(call stamp,eco/functional.tcl eco/finish.tcl eco/repair.tcl flow/eco.tcl,$(foreach v,$(ECO_EDIT_SETTINGS) $(ECO_SETTINGS) ECO_REPAIR_MARGIN ECO_REPAIR_ROUNDS,$(v)=$($(v))))
+	$(call stamp,eco/functional.tcl eco/finish.tcl eco/repair.tcl flow/eco.tcl,$(foreach v,$(ECO_EDIT_SETTINGS) $(ECO_SETTINGS) ECO_REPAIR_MARGIN,$(v)=$($(v))))
 
 $(ECO_DIR)/edit.odb: $(ECO_DIR)/patch.tcl $(ECO_SCAN_PLAN) $(ECO_DIR)/settings.sha $(FLOW_TCL)
 	$(ECO_PNR_ENV) DB_IN=$(ECO_START).odb ECO_PATCH=$(ECO_DIR)/patch.tcl ECO_SCAN=$(ECO_SCAN_PLAN) ECO_OUT=edit \
@@ -131,18 +131,17 @@ $(ECO_DIR)/$(1).odb: $(ECO_DIR)/$(2).odb $(ECO_DIR)/$(2)_signoff/parasitics/$(SL
 	@cat $(ECO_DIR)/$(1).time
 endef
 
-# The copied cones come from synthesis without the layout's timing repair, so the rounds of
-# the release flow's ECO (flow/eco.tcl) run on them, each on sign-off's parasitics of the
-# round before.
+# The copied cones come from synthesis without the layout's timing repair, so three rounds
+# of the release flow's ECO run on them (eco/repair.tcl), each on sign-off's parasitics of
+# the round before.
 ECO_REPAIR_MARGIN = 0.1
-ECO_REPAIR_ROUNDS = 2
-ECO_ROUND_NAMES = $(addprefix repair,$(shell seq 1 $(ECO_REPAIR_ROUNDS)))
-ECO_LAST_ROUND = repair$(ECO_REPAIR_ROUNDS)
+ECO_LAST_ROUND = repair3
 $(eval $(call eco_parasitics,edit))
 $(eval $(call eco_round,repair1,edit,$(ECO_REPAIR_MARGIN)))
-$(foreach n,$(wordlist 2,$(ECO_REPAIR_ROUNDS),$(shell seq 1 $(ECO_REPAIR_ROUNDS))),\
-  $(eval $(call eco_parasitics,repair$(shell expr $(n) - 1)))\
-  $(eval $(call eco_round,repair$(n),repair$(shell expr $(n) - 1),$(ECO_REPAIR_MARGIN))))
+$(eval $(call eco_parasitics,repair1))
+$(eval $(call eco_round,repair2,repair1,$(ECO_REPAIR_MARGIN)))
+$(eval $(call eco_parasitics,repair2))
+$(eval $(call eco_round,repair3,repair2,$(ECO_REPAIR_MARGIN)))
 
 # antenna repair and fill
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/$(ECO_LAST_ROUND).odb

@@ -107,6 +107,11 @@ proc eco_state {name master template pins} {
     lappend ::new_state [list $inst $like]
 }
 
+set pinned {}
+proc eco_pin {name x y} {
+    lappend ::pinned [list $name $x $y]
+}
+
 proc eco_place {name x y} {
     set inst [find_inst $name]
     $inst setLocation $x $y
@@ -350,6 +355,15 @@ if {$::env(ECO_PLACE_PADDING) > 0} {
 }
 global_placement -incremental -routability_driven -density $::env(ECO_PLACE_DENSITY)
 foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+}
+
+# The muxes on the late port go back beside the endpoints they drive, so that the port's path
+# ends in a short wire.
+foreach entry $pinned {
+    lassign $entry name x y
+    set inst [find_inst $name]
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }
 # A new cell whose start lies in a placement region joins the region's group, since the

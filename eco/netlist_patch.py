@@ -517,6 +517,42 @@ def main():
         extra.append((name, cell, wires))
         return split[net, level]
 
+    # The muxes select on the first inverted copy of the late port, the earliest that reaches
+    # the core, with their inputs swapped, and stand beside the endpoints they drive.
+    places = placements(args.def_path)
+    pins_at = []
+    inverted = None
+    swapped = False
+    if args.late:
+        depth = {args.late: 0}
+        frontier = [args.late]
+        complement = ~old_value[args.late]
+        while frontier and inverted is None:
+            following = []
+            for net in frontier:
+                for name, pin in old_loads.get(net, []):
+                    if name == "port" or not re.search(r"__(clk)?(buf|inv)_", old.cells[name][0]):
+                        continue
+                    cell, pins = old.cells[name]
+                    output = next(n for p, n in pins.items() if p in library.outputs(cell))
+                    if np.array_equal(old_value[output], complement):
+                        inverted = output
+                        break
+                    following.append(output)
+                if inverted:
+                    break
+            frontier = following
+        swapped = inverted is not None
+        if not swapped:
+            # a chain of buffers alone: its last net before the port's logic, inputs as they are
+            inverted = args.late
+            while True:
+                users = [(n, p) for n, p in old_loads.get(inverted, []) if n != "port"]
+                if len(users) != 1 or not re.search(r"__(clk)?buf_", old.cells[users[0][0]][0]):
+                    break
+                cell, pins = old.cells[users[0][0]]
+                inverted = next(n for p, n in pins.items() if p in library.outputs(cell))
+
     connections = []
     for point in changed:
         name, pin = point
@@ -530,8 +566,11 @@ def main():
         if net in late_nets and net != args.late:
             low, high = split_net(net, 0), split_net(net, 1)
             mux = f"{args.prefix}mux{len(extra)}"
-            select = map_net(args.late)
-            extra.append((mux, "sky130_fd_sc_hd__mux2_2", {"A0": low, "A1": high, "S": select, "X": f"{mux}_X"}))
+            inputs = {"A0": high, "A1": low} if swapped else {"A0": low, "A1": high}
+            extra.append((mux, "sky130_fd_sc_hd__mux2_2", {**inputs, "S": inverted, "X": f"{mux}_X"}))
+            spot = places.get(name) or places.get(templates.get(name))
+            if spot:
+                pins_at.append((mux, spot))
             connections.append((name, pin, f"{mux}_X"))
             continue
         connections.append((name, pin, map_net(net)))
@@ -578,7 +617,6 @@ def main():
 
     # Each new gate takes the place of a dead gate of the same endpoint's old cone, nearest
     # the endpoint first, so that the new cones keep the old cones' spread.
-    places = placements(args.def_path)
     spots = {}
     claimed_old, claimed_new = set(), set()
     for name, pin, net in connections:
@@ -638,6 +676,17 @@ def main():
                 best, best_cost = candidate, cost
         return best
 
+    # Every net that the edit names must be one of the routed netlist's or a new one: a net of
+    # the patched netlist under its own name could meet a routed net of that name.
+    known = set(old_driver) | set(old_loads) | set(HELD_PORTS)
+
+    def checked(net):
+        if not net.startswith(args.prefix) and net not in known:
+            raise ValueError(f"the edit would name {net}, which the routed netlist does not have")
+        return net
+
+    endpoint_nets = {(name, pin): net for name, pin, net in connections}
+
     # Tcl of the edits
     lines = []
     summary = {"templates": templates, "changed_endpoints": [f"{n}/{p}" for n, p in changed], "new_state": new_cells,
@@ -649,29 +698,29 @@ def main():
         outputs = library.outputs(cell)
         where = hint(gate)
         wires = {p: (mapping[n] if p in outputs else nearest(mapping[n], where)) for p, n in pins.items()}
-        lines.append(f"eco_gate {{{copied[gate]}}} {cell} {{{' '.join(f'{p} {{{wires[p]}}}' for p in sorted(wires))}}}")
+        lines.append(f"eco_gate {{{copied[gate]}}} {cell} {{{' '.join(f'{p} {{{checked(wires[p])}}}' for p in sorted(wires))}}}")
         if gate in spots:
             lines.append(f"eco_place {{{copied[gate]}}} {spots[gate][0]} {spots[gate][1]}")
     for name, cell, wires in extra:
         outputs = library.outputs(cell)
         where = None
         chosen = {p: (n if p in outputs else nearest(n, where)) for p, n in wires.items()}
-        lines.append(f"eco_gate {{{name}}} {cell} {{{' '.join(f'{p} {{{chosen[p]}}}' for p in sorted(chosen))}}}")
+        lines.append(f"eco_gate {{{name}}} {cell} {{{' '.join(f'{p} {{{checked(chosen[p])}}}' for p in sorted(chosen))}}}")
+    for mux, spot in pins_at:
+        lines.append(f"eco_pin {{{mux}}} {spot[0]} {spot[1]}")
     for cell_name in new_cells:
         cell, pins = new.cells[cell_name]
         wiring = []
         for pin, net in sorted(pins.items()):
             if pin == "CLK":
                 wiring.append(f"{pin} {{clock:{mapping.get(net, net)}}}")
-            elif pin in ("D", "DE", "GATE") or library.cells[cell]["pins"].get(pin, (None,))[0] == "output":
-                wiring.append(f"{pin} {{{mapping.get(net, net)}}}")
             else:
-                wiring.append(f"{pin} {{{mapping.get(net, net)}}}")
+                wiring.append(f"{pin} {{{checked(endpoint_nets.get((cell_name, pin), mapping.get(net, net)))}}}")
         lines.append(f"eco_state {{{cell_name}}} {cell} {{{templates[cell_name]}}} {{{' '.join(wiring)}}}")
     for name, pin, net in connections:
         if name in new_cells:
             continue
-        lines.append(f"eco_connect {{{name}}} {pin} {{{nearest(net, places.get(name))}}}")
+        lines.append(f"eco_connect {{{name}}} {pin} {{{checked(nearest(net, places.get(name)))}}}")
     with open(args.tcl, "w") as out:
         out.write("# Generated by eco/netlist_patch.py from the routed and the resynthesized netlists\n")
         out.write("\n".join(lines) + "\n")

@@ -1,0 +1,97 @@
+Output FIFO ECO
+===============
+
+Release 1.2's drift pass waits 31 cycles a frame on its output credits at four lanes. The ECO of eco/README.rst gives the output FIFO a 17th entry (a 16-entry store behind the head register) and the sequencer 17 credits, and is made on the routed databases of release 1.2 of both revisions. This record covers its functional checks, the layout attempts and the sign-off runs (runs 145 to 161).
+
+Choice and estimate
+-------------------
+
+The two candidates and the reason for the 17th entry are in eco/README.rst. A credit returned a cycle earlier would have had to come from ``bin_ready`` itself, the same cycle, across the die into the sequencer's issue logic. The estimate before the patch was 129 flops, one clock gate and one store count bit, with the head's whole read mux copied: about 1,720 cells copied and 1,470 removed, a few hundred buffers, a clock branch of 26 buffers and 4,000 to 5,000 nets to route. The timing risk named then was ``bin_ready`` into the entries' clock gates, release 1.2's worst setup path in rev A (+0.020 ns at ss).
+
+Functional checks
+-----------------
+
+Run 145 is ``signoff run signoff/ftdmx_eco.toml --only lock,design,bench,mutants,coverage`` on the patched RTL and bench:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        15 of 15 items passed, 256 s
+   PASS  coverage     3 of 3 items passed, 266 s
+   figures: bench_lanes=4 bench_frame_cycles=4635
+
+The bench patch adds the ``fifo`` and ``fifo_resets`` runs and fails the workload run above 4,635 cycles. On release 1.2's RTL the patched bench fails where it must: the workload run on the frame time (4,666), ``fifo`` with 5 errors (31 cycles without a beat after the first stall) and ``fifo_resets`` with 9, and the other eight runs pass. ``make eco-two-lanes`` passes all eleven runs at two lanes, and ``make eco-two-lanes-bad`` sees ``fifo`` fail on release 1.2's RTL.
+
+Layout
+------
+
+The stage is ``make REV=A eco-layout`` (and ``REV=B``) on the routed databases of release 1.2, which main rebuilds byte for byte (``tiles_A/eco.def`` and ``tiles_B/eco.def`` of a fresh build were equal to those of runs 141 and 142). The netlist patch finds 290 changed endpoints in both revisions: the 128 head data bits, the 17 clock-gate enables, the store count, both indices, ``bin_valid``, ``bin_last``, the 129 new entry flops and bit 0 of the credit count. It copies about 1,500 gates from the patched netlist, and the old cones lose about 1,470 cells.
+
+Each run below changed one thing, chosen from the run before it (global route's crowding report, the detailed router's violations by place and net, and the timing paths on sign-off's parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rev
+     - Change
+     - Result
+   * - 146
+     - A
+     - new gates at the centre of the cells they connect
+     - the gates of each mux tree all drew to the middle of the FIFO's entries (161 in one 100 um square); global route 574% at (1559, 856) um, 116,376 router violations left; stopped
+   * - 147
+     - A
+     - each new gate in the place of a dead gate of its endpoint's old cone, each load on the nearest copy of a reused signal, and the new nets buffered before routing
+     - 215% at the same place; 7,058 violations after the first call, and 15,918 after taking up the 2,751 nets in violation; stopped
+   * - 148
+     - A
+     - the new cells spread by the global placer (``-incremental``, routability on, density 0.62) with every routed cell fixed
+     - routed clean; sign-off's extraction then found 460 nets without parasitics, because the new cells' names kept bare brackets where the database escapes them
+   * - 149
+     - B
+     - as 148
+     - 2,523 violations after two calls, and 9,572 after taking up the nets in violation; the copy of entry 14's clock branch followed buffers only, and rev B's tree has inverters, so no buffer was copied
+   * - 150
+     - A
+     - escaped names, the branch copy through inverters, the router called again while the count falls instead of taking nets up
+     - routed clean, extraction clean; setup at ss -5.583 ns from ``bin_ready`` into the entries' clock gates. One ECO round (sizing only) reached -1.504 ns, a second -1.428 ns
+   * - 151 to 154
+     - B
+     - as 150 at placement densities 0.62, 0.5, 0.4 and 0.3; on 0.4, further router calls with a time limit and with off-track wires, four rounds of taking up the nets in violation, and a whole new route of every wire
+     - 1,778 violations after five calls at 0.62, 1,281 at 0.5 (854 after ten), 597 at 0.4 after eight; the further calls left 597, the rounds 2,273 to 2,870, the new route 1,251
+   * - 155
+     - A
+     - setup repair in the edit, before the route, on placement estimates
+     - the repair stopped on routed paths that read worse on the estimates (``scan_out[0]`` at -3.3 ns); stopped
+   * - 156
+     - A
+     - the edit's repair held to the patched endpoints (margin 2.5 ns), and the ECO rounds allowed to rebuild cones
+     - -3.531 ns after the route, -1.146 ns after one round, -1.229 ns after a second: sizing could do no more, as ``bin_ready`` entered the enable cones at their first gate
+   * - 157
+     - B
+     - as 156 at density 0.3, ten router calls
+     - 116 violations; -6.618 ns after the route, -1.629 ns after one round on the head data path
+   * - 158, 159
+     - A, B
+     - every endpoint that ``bin_ready`` reaches split on it: two copies of its cone with the port held at 0 and 1 and a ``mux2`` on the port, so that the port passes one gate (32 endpoints, 178 cells)
+     - rev A: -2.282 ns after the route, -0.710 ns after one round, -0.708 ns after a second, with the mux's select path (1.3 ns on a slow slew) and its long output wire now the limit; moving the muxes beside their endpoints and selecting on the port's first inverter gave -0.566 ns, and a round -0.195 ns on its estimates. The four-state reset check then found ``bin_last`` unknown after reset: the new store count bit and the new clock gate, both split, had been wired to their nets under the patched netlist's own names, which the routed netlist used for other nets, so the bit never reset. Rev B: 193 violations after ten calls; stopped with rev A
+   * - 160, 161
+     - A, B
+     - the new registers wired to their muxes, a check that every net the edit names is new or the routed netlist's own, and the muxes beside their endpoints on the port's first inverter (rev A) or the end of its buffer chain (rev B, whose chain has no inverter) from the edit on
+     - rev A: routed clean and the four-state reset check passes on the edit's netlist; -3.243 ns after the route (the head's data mux, on long wires), -0.533 ns after one round, the clock-gate enables then the limit (``rebuffer4`` into the muxes' selects through a loaded ``buf_4``, 0.6 ns of slew). Rev B: 190 violations after ten calls, -4.990 ns after the route and -1.216 ns on the round's estimates, on the head's data mux, where rev B's flow keeps logic as it stands
+
+
+Sign-off
+--------
+
+No whole sign-off of either ECO configuration had run when this record was written; the runs above were judged on sign-off's parasitics and timing of each stage (``signoff run --only parasitics``) and on the router's reports.
+
+What failed or went unchecked
+-----------------------------
+
+- Rev A's setup at ss after the ECO rounds, 0.3 to 0.5 ns short on ``bin_ready`` into the output FIFO's clock gates.
+- Rev B's route: 116 to 1,778 violations in every attempt (runs 151 to 161), at the table column's west mouth and bank column B's corner, where release 1.2's rev B already stood at its routing floor (runs/floor_demand.rst).
+- The goals on cells added and nets rerouted, the frozen table, the scan flush, the four-state reset check, the equivalence of rev B's netlist with rev A's and the pin comparison after the ECO were not run on a final ECO layout.
+- Runs 146 to 161 are not rebuilt by make: they are the stages of the scripts as they stood, and ``make eco-layout`` builds the last of them.

@@ -45,9 +45,9 @@ Closed: the second revision of the plan in the RTL (bank-pair tiles, one sequenc
 
 Open: utilization is about half the specification's (26.9% against 52%), and with it the die-area goals of both revisions (4,816,845 against 3,890,000 um2, and 4,714,669 against 3,800,000 um2). The routing floor puts the end of met1 to met4 between 30% and 34% in rev A and between 28.4% and 31.8% in rev B, and at 52% the channel mouths need twice the tracks that have routed. At 28% both revisions route, but rev B's setup stayed 0.57 to 2.05 ns short on one lane's multiplier after the ECO rounds. The goals stand in signoff/pending with that cause, so neither revision reaches SIGNOFF PASS and the design is not signed off.
 
-In progress: the output FIFO ECO of eco/README.rst, a 17th entry and 17 credits on the routed layouts of release 1.2. Its patches, the patched bench and the functional checks of its sign-off configuration pass (lock, design, bench, mutants and coverage, run 145, frame time 4,635 cycles at four lanes). Its layout stage and its sign-offs are not finished at this commit.
+In progress: the output FIFO ECO of eco/README.rst (release 1.3), a 17th entry and 17 credits on the routed layouts of release 1.2, with its review (rows E1 to E8 of doc/design_review.rst) and its record in runs/eco_fifo.rst. Closed: the patches, the patched bench and the functional checks of its sign-off configuration (lock, design, bench, mutants and coverage pass, run 145, frame time 4,635 cycles at four lanes against 4,666), the two-lane bench (`make eco-two-lanes`), and the scripted stage on both revisions' routed databases (`make eco-layout`). Open at this commit: rev A's ECO routes clean but its setup at ss is 0.3 to 0.5 ns short on `bin_ready` into the output FIFO's clock gates after the ECO rounds (runs 156 to 160), and rev B's ECO leaves 190 router violations at the table column's west mouth and bank column B's corner (runs 151 to 161). Neither ECO configuration has been signed off, and release 1.3 is not out.
 
-Noticed and not changed: rev A's clock slew at tt is 149.7 ps against 150 ps, at the sequencer's `fft_stage` register, and its setup at ss has 0.020 ns in hand, on `bin_ready` into the output FIFO's clock gates. Rev A's clock to `bin_valid` is 7.16 ns at ss (5.94 ns in release 1.1), because the output FIFO's gated clock reaches its registers 5.5 ns after the clock pin; the 4.3 ns output budget holds with 1.435 ns to spare. Rev B's die is 400 um2 larger than in release 1.1, because the specification's strip is 27.2 um narrower than the one it replaces. The frame time at four lanes is 4,666 cycles, 31 above the plan, because the drift pass's credit loop is 17 cycles against 16 FIFO entries (doc/integration.rst gives the host's stall allowance that follows); a 17th entry would change the frozen RTL. The placement estimates read up to 0.8 ns (rev A) and 1.7 ns (rev B) more setup slack than sign-off's extraction did on release 1.0's routes (runs/rc_correlation.rst), so the layout stages keep a 0.6 ns margin and the ECO rounds and the route gate time sign-off's parasitics; the fitted RC was not put into the flow. The ECO rounds resize and reroute cells of a crowded lane, and at 28% each reroute cost that lane up to 1 ns (runs/area_recovery.rst). Four RTL assertions hold by construction and only guard later changes (tb/README.rst).
+Noticed and not changed: rev A's clock slew at tt is 149.7 ps against 150 ps, at the sequencer's `fft_stage` register, and its setup at ss has 0.020 ns in hand, on `bin_ready` into the output FIFO's clock gates. Rev A's clock to `bin_valid` is 7.16 ns at ss (5.94 ns in release 1.1), because the output FIFO's gated clock reaches its registers 5.5 ns after the clock pin; the 4.3 ns output budget holds with 1.435 ns to spare. Rev B's die is 400 um2 larger than in release 1.1, because the specification's strip is 27.2 um narrower than the one it replaces. Release 1.2's frame time at four lanes is 4,666 cycles, 31 above the plan, because the drift pass's credit loop is 17 cycles against 16 FIFO entries; the output FIFO ECO above removes that wait. The placement estimates read up to 0.8 ns (rev A) and 1.7 ns (rev B) more setup slack than sign-off's extraction did on release 1.0's routes (runs/rc_correlation.rst), so the layout stages keep a 0.6 ns margin and the ECO rounds and the route gate time sign-off's parasitics; the fitted RC was not put into the flow. The ECO rounds resize and reroute cells of a crowded lane, and at 28% each reroute cost that lane up to 1 ns (runs/area_recovery.rst). Four RTL assertions hold by construction and only guard later changes (tb/README.rst).
 
 ## Release 1.2
 
@@ -61,8 +61,8 @@ The test command, which CI runs through .ci/run, is
 
     make ci
 
-It runs the model's tests, checks that the bench's data files match their generator, runs `signoff run signoff/ftdmx.toml --only lock,design,bench,mutants,coverage`, makes every RTL assertion fire on its bad input (`make assert-bad`), synthesizes, places, runs `signoff run --early` on the placed DEF, holds the placed design to the floorplan and scan targets (scripts/check_floorplan.py), builds the clock trees, routes, runs the three ECO rounds, holds the routed design to the routing and timing gate (scripts/check_route.py), proves the routed netlist equal to the RTL, and runs the four-state reset check and the scan flush, each of the project's checks also on a bad input that it must reject. It passed in 14.0 minutes on eight threads from a clean clone (empty HOME) at commit 77ec5cf, and in 15.8 minutes at commit c3a640c beside the two release runs of release 1.2; later commits change the README only.
+It runs the model's tests, checks that the bench's data files match their generator, runs `signoff run signoff/ftdmx.toml --only lock,design,bench,mutants,coverage` and the same on the ECO's configuration signoff/ftdmx_eco.toml (patched RTL and bench, built by `make eco-sources`), the ECO model's tests and the patched bench at two lanes with its bad input (`make eco-two-lanes eco-two-lanes-bad`), makes every RTL assertion fire on its bad input (`make assert-bad`), synthesizes, places, runs `signoff run --early` on the placed DEF, holds the placed design to the floorplan and scan targets (scripts/check_floorplan.py), builds the clock trees, routes, runs the three ECO rounds, holds the routed design to the routing and timing gate (scripts/check_route.py), proves the routed netlist equal to the RTL, and runs the four-state reset check and the scan flush, each of the project's checks also on a bad input that it must reject. It passed in 14.0 minutes on eight threads from a clean clone (empty HOME) at commit 77ec5cf, and in 15.8 minutes at commit c3a640c beside the two release runs of release 1.2. The ECO's checks were added after those runs and have not yet been through CI; the ECO's layout stage runs in `make signoff` alone, since it would take CI well past 30 minutes.
 
-`make signoff` builds both revisions from the RTL to GDS, the three ECO rounds included, runs the project's checks and the whole sign-off of each, and compares rev B's pins with rev A's (`make pin-compare`). `make views REV=A` (or `REV=B`) writes the hand-off views into build/ftdmx/views_A: GDS, LEF, Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the netlist, SPEF of each corner and the SDC of each mode. Single stages are `make synth`, `make floorplan`, `make place`, `make groute`, `make cts`, `make route`, `make eco1`, `make eco2`, `make eco`, `make route-report`, `make gds`, `make early`, `make check-floorplan`, `make routability` and `make pictures`, each with `REV=A` or `REV=B`.
+`make signoff` builds release 1.3: both revisions of release 1.2 from the RTL to GDS, then the output FIFO ECO on each (`make REV=A eco-layout`, eco/README.rst), the route gate, scan flush and four-state reset check on the ECO's netlists, the sign-off of signoff/ftdmx_eco.toml and signoff/ftdmx_b_eco.toml, the pin comparison of rev B against rev A after the ECO and the equivalence of their netlists. `make signoff-release-1.2` builds and signs off release 1.2 as before, with its pin comparison (`make pin-compare`), and `make eco-views REV=A` writes the ECO's hand-off views into build/ftdmx/views_eco_A. `make views REV=A` (or `REV=B`) writes the hand-off views into build/ftdmx/views_A: GDS, LEF, Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the netlist, SPEF of each corner and the SDC of each mode. Single stages are `make synth`, `make floorplan`, `make place`, `make groute`, `make cts`, `make route`, `make eco1`, `make eco2`, `make eco`, `make route-report`, `make gds`, `make early`, `make check-floorplan`, `make routability` and `make pictures`, each with `REV=A` or `REV=B`.
 
 The project needs the installed sign-off command `signoff` and the tools named in tools/README.rst, which also says which tool runs each step. The PDK is sky130A under $PDK_ROOT. build/ is a link to a folder outside the checkout and is never committed.

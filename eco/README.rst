@@ -61,6 +61,6 @@ How it is applied
 2. ``netlist_patch.py`` compares the netlist of the routed database with the patched netlist. Register outputs, input ports and macro outputs keep their names through the flow, so both netlists are simulated on the same 4,096 random values of them, with ``scan_en`` and ``test_mode`` low. A register, clock-gate enable or macro input whose value differs, or that only the patched netlist has, takes its cone from the patched netlist. The copy stops at every net whose values the routed netlist already has, and a load of such a net takes the copy nearest to it, so the new loads spread over the old buffer trees. Nets that are nearly constant on random values are never reused. A false match would fail sign-off's equivalence check against the patched netlist, and every net the edit names must be either new or one of the routed netlist's.
 3. ``bin_ready`` reaches the FIFO's clock gates with about 2 ns left once the clock tree's latency is in, and synthesis, which timed with ideal clocks, put it at the head of their enable cones. Every endpoint that ``bin_ready`` reaches (32 of them) is therefore split on it: two copies of its cone, with the port held at 0 and at 1, and a ``mux2`` that selects between them on the first inverted copy of the port, placed beside the endpoint.
 4. ``functional.tcl`` makes the edit. The new clock gate hangs on the clock net of entry 14's gate, and its branch copies that gate's buffers and inverters (26 in rev A, 24 in rev B), so the new flops see the tree of their neighbours. The tree is not rebuilt. The new flops are scan flops like their neighbours and join the core chains by ``scan_plan.py``, which keeps the 15 core chains within one flop of each other (699 or 700 flops). Both revisions take rev A's chain order. Gates that drive nothing are swept. The new cells are spread by the global placer with every routed cell fixed, buffered on placement estimates, and their setup repaired there with every other net and cell held (only the patched endpoints are timed, with a 2.5 ns margin for the estimates' optimism). They are legalized with every other cell locked, and the nets that the edit touched lose their wires and are routed again, every other wire as it was.
-5. Three ECO rounds follow on sign-off's parasitics of the round before (``repair.tcl``: the release flow's round in flow/eco.tcl, with setup repair allowed to rebuild cones), then antenna repair and fill (``finish.tcl``).
+5. Two ECO rounds follow on sign-off's parasitics of the round before (``repair.tcl``: the release flow's round in flow/eco.tcl, with setup repair allowed to rebuild cones), then antenna repair and fill (``finish.tcl``).
 
 ``make signoff`` builds both revisions with the ECO from a clean checkout (release 1.2's layouts first), runs the route gate, the scan flush, the four-state reset check and both ECO sign-offs, compares rev B's pins with rev A's and proves rev B's netlist equal to rev A's. ``make signoff-release-1.2`` still builds and signs off release 1.2.

@@ -131,17 +131,15 @@ $(ECO_DIR)/$(1).odb: $(ECO_DIR)/$(2).odb $(ECO_DIR)/$(2)_signoff/parasitics/$(SL
 	@cat $(ECO_DIR)/$(1).time
 endef
 
-# The copied cones come from synthesis without the layout's timing repair, so three rounds
-# of the release flow's ECO run on them (eco/repair.tcl), each on sign-off's parasitics of
-# the round before.
+# The copied cones come from synthesis without the layout's timing repair, so two rounds of
+# the release flow's ECO run on them (eco/repair.tcl), each on sign-off's parasitics of the
+# round before. Each round's detailed route took 15 to 30 minutes on its last violations.
 ECO_REPAIR_MARGIN = 0.1
-ECO_LAST_ROUND = repair3
+ECO_LAST_ROUND = repair2
 $(eval $(call eco_parasitics,edit))
 $(eval $(call eco_round,repair1,edit,$(ECO_REPAIR_MARGIN)))
 $(eval $(call eco_parasitics,repair1))
 $(eval $(call eco_round,repair2,repair1,$(ECO_REPAIR_MARGIN)))
-$(eval $(call eco_parasitics,repair2))
-$(eval $(call eco_round,repair3,repair2,$(ECO_REPAIR_MARGIN)))
 
 # antenna repair and fill
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/$(ECO_LAST_ROUND).odb

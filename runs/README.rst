@@ -1486,6 +1486,36 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - not run
      - 0 (A), 190 (B)
      - not run
+   * - 162
+     - ``signoff run signoff/ftdmx_eco.toml`` on rev A after the output FIFO ECO (run 160's edit, two ECO rounds, antenna and fill), runs/eco_fifo.rst
+     - A, 27 / 28.4
+     - SIGNOFF FAIL, 25 checks pass; failed frozen (its list), slack, clocks (549 ps on the new entry's branch), electrical, goals, record
+     - -0.236
+     - -3.621
+     - +0.041
+     - not run
+     - 0
+     - 618,946
+   * - 163
+     - ``signoff run signoff/ftdmx_eco.toml --only frozen`` on run 162's layout with the corrected frozen table
+     - A, 27 / 28.4
+     - frozen passes, 6 of 6 items
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - 164
+     - ``signoff run signoff/ftdmx_eco.toml --only slack,power,placement,routing --record`` on run 162's layout
+     - A, 27 / 28.4
+     - eight figures written to runs/signoff.csv; slack fails as in run 162
+     - -0.236
+     - -3.621
+     - +0.041
+     - not run
+     - 0
+     - 618,946
 
 Each run of the tiles took 1 to 2 s of floorplan, 20 to 45 s of placement, 5 to 10 s of global routing, 30 to 75 s of the routability check, about 40 s of clock tree and 70 s of routing when the layout routes (up to 10 minutes when it does not), on two to eight threads with up to three runs side by side. Rev B's seeded runs 91 to 99 took 6 to 7 minutes of routing and 11 to 13 minutes for the first ECO round, whose detailed route is most of it. Runs 98 and 99 took 58 minutes together on eight threads each: rev A's layout 10 minutes, its sign-off 21, and rev B's layout and sign-off 48, beside it. Runs 141 and 142 took 39 minutes together on eight threads each, beside other runs, rev B's route 6.5 minutes of it.
 
@@ -1500,6 +1530,6 @@ Records of the tiles runs:
 - floor_demand.rst: the routing floor, Steiner crossings of every channel and passage cut against the tracks, from release 1.1's routed rev A moved to smaller outlines
 - area_recovery.rst: the specification's strip in rev B, the outline steps and the three attempts below 26%, the sign-off runs at 28% and 29%, 27.5%, and release 1.2 at 27% (runs 100 to 144)
 - mutants.rst: the mutation runs, the simulator's part-select fault and the tests that answered the survivors
-- eco_fifo.rst: the output FIFO ECO on release 1.2's routed layouts, its functional checks and layout runs (runs 145 to 161)
+- eco_fifo.rst: the output FIFO ECO on release 1.2's routed layouts, its functional checks and layout runs (runs 145 to 164)
 
 The pictures tiles_a_place.png and tiles_b_place.png are the place.png of runs 141 and 142 that ``make pictures`` draws, and tiles_a_final.png and tiles_b_final.png their final layouts, drawn by flow/draw.tcl from eco.def, as ``make build/ftdmx/tiles_A/eco.png`` (and ``REV=B`` with tiles_B) draws them. Run 71 is rebuilt with ``make route`` at commit c51ab28, and run 72 with ``make route REV=B``.

@@ -1,7 +1,7 @@
 Output FIFO ECO
 ===============
 
-Release 1.2's drift pass waits 31 cycles a frame on its output credits at four lanes. The ECO of eco/README.rst gives the output FIFO a 17th entry (a 16-entry store behind the head register) and the sequencer 17 credits, and is made on the routed databases of release 1.2 of both revisions. This record covers its functional checks, the layout attempts and the sign-off runs (runs 145 to 161).
+Release 1.2's drift pass waits 31 cycles a frame on its output credits at four lanes. The ECO of eco/README.rst gives the output FIFO a 17th entry (a 16-entry store behind the head register) and the sequencer 17 credits, and is made on the routed databases of release 1.2 of both revisions. This record covers its functional checks, the layout attempts and the sign-off runs (runs 145 to 164).
 
 Choice and estimate
 -------------------
@@ -86,12 +86,76 @@ Each run below changed one thing, chosen from the run before it (global route's 
 Sign-off
 --------
 
-No whole sign-off of either ECO configuration had run when this record was written; the runs above were judged on sign-off's parasitics and timing of each stage (``signoff run --only parasitics``) and on the router's reports.
+Run 162 is the whole sign-off of rev A after the ECO, ``signoff run signoff/ftdmx_eco.toml``, on the layout of run 160 with two ECO rounds and the antenna and fill stage (no antenna repair was needed). It took 21 minutes on eight threads:
+
+::
+
+   PASS  equiv        6 of 6 items passed, 295 s
+   PASS  gatesim      22 of 22 items passed, 474 s
+   PASS  drc          3 of 3 items passed, 1211 s
+   PASS  lvs          11 of 11 items passed, 890 s
+   FAIL  slack        35 of 36 items passed, 371 s
+           fail setup/func/ss_100C_1v60: -0.23586 ns (at least 0), bin_ready to u_out.g_entry[8].u_entry_gate.u_cell/GATE; 31 of 22187 endpoints miss, by 3.621 ns in all
+   FAIL  clocks       14 of 16 items passed, 546 s
+           fail slew/func/tt_025C_1v80: 549.35 ps (at most 150), u_out.g_entry[15].data[56]$_DFF_P_/CLK; 25 of 10612 pins over
+   FAIL  electrical   15 of 19 items passed, 370 s
+           fail slew/func/ss_100C_1v60: 3 pins over; worst load_slew44453/A 1.582 ns (at most 1.5)
+           fail capacitance/func/ss_100C_1v60: 1 pins over; worst load_slew6624/X 207.3 fF (at most 198.7)
+   FAIL  goals        1 of 5 items passed, 0 s
+           fail cells_added: 2577 (at most 2500)
+           fail nets_rerouted: 10110 (at most 6000)
+   SIGNOFF FAIL ftdmx_eco (not signed off): 25 passed; failed: frozen, slack, clocks, electrical, goals, record
+
+The other 25 checks passed, the bench, mutants, coverage, structure, crossings, antenna, routing, placement, grid, IR drop and power among them. The frozen check failed on its list alone: the table named 92 cells that the repair rounds had resized in place, which the check does not count as moved. eco/frozen_table.py now lists only cells that moved, and ``signoff run signoff/ftdmx_eco.toml --only frozen`` with the new table on the same layout (run 163) gave ``PASS  frozen  6 of 6 items passed`` (1,569 placement changes and 157 clock-tree changes excepted). ``signoff run signoff/ftdmx_eco.toml --only slack,power,placement,routing --record`` on the same layout (run 164) wrote the ECO's eight main figures into runs/signoff.csv. The record check failed because runs/signoff.csv had no row for the ECO's configuration yet.
+
+.. list-table:: Rev A, release 1.2 (run 141) and after the ECO (run 162)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - After the ECO
+   * - setup, func, ss / tt / ff (ns)
+     - +0.020 / +2.250 / +3.187
+     - -0.236 / +2.110 / +3.119
+   * - setup, shift, ss / tt / ff (ns)
+     - +8.868 / +9.252 / +9.393
+     - +8.868 / +9.253 / +9.393
+   * - hold, func and shift, ss / tt / ff (ns)
+     - +0.217 / +0.104 / +0.044
+     - +0.212 / +0.102 / +0.041
+   * - worst path at ss
+     - ``bin_ready`` into the output FIFO's clock gates, +0.020
+     - ``bin_ready`` into entry 8's clock gate, -0.236
+   * - worst slew at ss (ns)
+     - 1.388
+     - 1.582 (3 pins over 1.5)
+   * - clock slew at tt (ps)
+     - 149.7
+     - 549.4 (25 pins of the new entry over 150)
+   * - power at the workload (mW)
+     - 170.5
+     - 171.3
+   * - static IR drop
+     - 0.71% (12.8 mV)
+     - 0.71% (12.8 mV)
+   * - frame time at four lanes (cycles)
+     - 4,666
+     - 4,635
+   * - cells added, removed, resized, moved
+     - none
+     - 2,577, 1,471, 190, 98
+   * - nets rerouted
+     - none
+     - 10,110
+
+The clock slew miss has one cause. The copy of entry 14's clock branch was set at the template's places, but the global placer of the edit then moved the copied buffers and the new flops with the other new cells, so the branch's last buffers drive long wires (549 ps at tt against 150). The buffers should stay where the template's stand, fixed during that placement. The setup miss is what is left on ``bin_ready`` after the split: the port's first inverter drives the 32 muxes' selects through one ``buf_4`` with 0.6 ns of slew, and the rounds sized but did not rebuffer that net. Both are for a next run of the stage; none was made.
+
+The picture eco_a_final.png is run 162's layout, drawn by flow/draw.tcl from its eco.def as the release pictures are. Outside the sign-off command, on the same layout: ``make scan-flush`` with the ECO's DEF flushed all 16 chains (699 or 700 flops on core_clk, 125 on cfg_clk, 764 shifts), and the four-state reset check passed on the netlist written from it (400 core cycles, no unknown control output). Rev A's pins, pin order and outline equal release 1.2's (the frozen check's pins, pin_order and outline items passed).
 
 What failed or went unchecked
 -----------------------------
 
-- Rev A's setup at ss after the ECO rounds, 0.3 to 0.5 ns short on ``bin_ready`` into the output FIFO's clock gates.
-- Rev B's route: 116 to 1,778 violations in every attempt (runs 151 to 161), at the table column's west mouth and bank column B's corner, where release 1.2's rev B already stood at its routing floor (runs/floor_demand.rst).
-- The goals on cells added and nets rerouted, the frozen table, the scan flush, the four-state reset check, the equivalence of rev B's netlist with rev A's and the pin comparison after the ECO were not run on a final ECO layout.
-- Runs 146 to 161 are not rebuilt by make: they are the stages of the scripts as they stood, and ``make eco-layout`` builds the last of them.
+- Rev A after the ECO misses setup at ss by 0.236 ns (31 endpoints), the clock slew limit on the new entry's branch (549 ps at tt), three slew pins and one load at ss, and its own goals on cells added (2,577 against 2,500) and nets rerouted (10,110 against 6,000). The estimate before the layout counted neither the split (178 cells) nor the repair rounds' hold buffers, nor the router's rerouting of neighbours.
+- Rev B after the ECO was not laid out clean: every edit left router violations (116 to 1,778, runs 151 to 161), at the table column's west mouth and bank column B's corner, where release 1.2's rev B stands at its routing floor (runs/floor_demand.rst). Its sign-off configuration was not run on a layout, and neither the pin comparison of rev B against rev A after the ECO nor the equivalence of their netlists (``make equiv-eco-revisions``) was run.
+- ``make eco-views`` was not run, so release 1.3 has no hand-off views, and release 1.3 is not out.
+- Runs 146 to 161 are not rebuilt by make: they are the stages of the scripts as they stood. ``make eco-layout`` builds the stage as it now stands, which is run 160's edit with two rounds; run 162 signed off that layout.

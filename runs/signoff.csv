@@ -31,3 +31,11 @@ ftdmx_b,setup_slack_ns,0.223702
 ftdmx_b,synth_cells,44274
 ftdmx_b,timed_endpoints,44483
 ftdmx_b,wire_length_um,4.35487e+06
+ftdmx_eco,cell_area_um2,618946
+ftdmx_eco,core_area_um2,4.76795e+06
+ftdmx_eco,die_area_um2,4.81684e+06
+ftdmx_eco,hold_slack_ns,0.041485
+ftdmx_eco,period_ns,9.615
+ftdmx_eco,power_mw,171.318
+ftdmx_eco,setup_slack_ns,-0.235858
+ftdmx_eco,wire_length_um,4.61382e+06

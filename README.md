@@ -13,7 +13,7 @@ The figures come from the whole sign-off runs 141 (rev A) and 142 (rev B), which
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
 | size at four lanes | about 82,000 cells (estimate); planned 47,500 from the first synthesis | 44,285 cells, 516,553 um2 with scan flops | synthesis |
-| frame time | frame cycles x lanes at most 18,800 | 4,666 x 4 = 18,664 | bench run workload |
+| frame time | frame cycles x lanes at most 18,800 | 4,666 x 4 = 18,664 in release 1.2; 4,635 x 4 = 18,540 with the output FIFO ECO | bench run workload (run 145 for the ECO) |
 | utilization | 52% rev A, 57% rev B | 26.9% rev A, 28.4% rev B: missed, listed in signoff/pending | runs/area_recovery.rst, runs/floor_demand.rst |
 | die area (goal in the limits) | at most 3,890,000 um2 rev A, 3,800,000 um2 rev B, the outlines at the specification's utilization | 4,816,845 um2 rev A, 4,714,669 um2 rev B: missed, listed in signoff/pending | runs 141, 142, doc/floorplan.rst |
 | outline | about 3:2; rev B gives up the strip between the 52% and 57% outlines | specification's: rev A core 2,400.6 x 1,600.4 um, rev B 2,400.6 x 1,564.1 um; routed: rev A die 2,683.18 x 1,795.20 um, rev B 2,683.18 x 1,757.12 um (core aspect 1.5, rev B 38.08 um shorter) | doc/floorplan.rst |
@@ -45,9 +45,17 @@ Closed: the second revision of the plan in the RTL (bank-pair tiles, one sequenc
 
 Open: utilization is about half the specification's (26.9% against 52%), and with it the die-area goals of both revisions (4,816,845 against 3,890,000 um2, and 4,714,669 against 3,800,000 um2). The routing floor puts the end of met1 to met4 between 30% and 34% in rev A and between 28.4% and 31.8% in rev B, and at 52% the channel mouths need twice the tracks that have routed. At 28% both revisions route, but rev B's setup stayed 0.57 to 2.05 ns short on one lane's multiplier after the ECO rounds. The goals stand in signoff/pending with that cause, so neither revision reaches SIGNOFF PASS and the design is not signed off.
 
-In progress: the output FIFO ECO of eco/README.rst (release 1.3), a 17th entry and 17 credits on the routed layouts of release 1.2, with its review (rows E1 to E8 of doc/design_review.rst) and its record in runs/eco_fifo.rst. Closed: the patches, the patched bench and the functional checks of its sign-off configuration (lock, design, bench, mutants and coverage pass, run 145, frame time 4,635 cycles at four lanes against 4,666), the two-lane bench (`make eco-two-lanes`), and the scripted stage on both revisions' routed databases (`make eco-layout`). Open at this commit: rev A's ECO routes clean but its setup at ss is 0.3 to 0.5 ns short on `bin_ready` into the output FIFO's clock gates after the ECO rounds (runs 156 to 160), and rev B's ECO leaves 190 router violations at the table column's west mouth and bank column B's corner (runs 151 to 161). Neither ECO configuration has been signed off, and release 1.3 is not out.
+Open in the output FIFO ECO (release 1.3, eco/README.rst and runs/eco_fifo.rst): rev A after the ECO misses setup at ss by 0.236 ns on `bin_ready` into the FIFO's clock gates, clock slew on the new entry's branch (549 ps at tt) and three slew pins, and its own bounds on cells added and nets rerouted (run 162); rev B's ECO never routed clean (116 to 1,778 router violations, runs 151 to 161). Both are listed in signoff/pending with their causes, and release 1.3 is not out.
 
 Noticed and not changed: rev A's clock slew at tt is 149.7 ps against 150 ps, at the sequencer's `fft_stage` register, and its setup at ss has 0.020 ns in hand, on `bin_ready` into the output FIFO's clock gates. Rev A's clock to `bin_valid` is 7.16 ns at ss (5.94 ns in release 1.1), because the output FIFO's gated clock reaches its registers 5.5 ns after the clock pin; the 4.3 ns output budget holds with 1.435 ns to spare. Rev B's die is 400 um2 larger than in release 1.1, because the specification's strip is 27.2 um narrower than the one it replaces. Release 1.2's frame time at four lanes is 4,666 cycles, 31 above the plan, because the drift pass's credit loop is 17 cycles against 16 FIFO entries; the output FIFO ECO above removes that wait. The placement estimates read up to 0.8 ns (rev A) and 1.7 ns (rev B) more setup slack than sign-off's extraction did on release 1.0's routes (runs/rc_correlation.rst), so the layout stages keep a 0.6 ns margin and the ECO rounds and the route gate time sign-off's parasitics; the fitted RC was not put into the flow. The ECO rounds resize and reroute cells of a crowded lane, and at 28% each reroute cost that lane up to 1 ns (runs/area_recovery.rst). Four RTL assertions hold by construction and only guard later changes (tb/README.rst).
+
+## Release 1.3 (output FIFO ECO, not released)
+
+Release 1.3 is release 1.2 with a functional ECO on both revisions' routed databases: a 17th output FIFO entry and 17 output credits, so that the drift pass issues every cycle with `bin_ready` high (eco/README.rst gives the choice, its estimate and how it is applied, doc/specification.rst the design after it, doc/design_review.rst rows E1 to E8 its review). The RTL, bench and model changes are patches in eco/ on copies, so rtl/, tb/ and the bench's data files stay as locked, and `make signoff-release-1.2` still rebuilds release 1.2 byte for byte (rev A's and rev B's routed DEFs of a fresh build were equal to those of runs 141 and 142).
+
+The ECO's functional checks pass: lock, design, bench, mutants and coverage on signoff/ftdmx_eco.toml (run 145), with a frame time of 4,635 cycles at four lanes (18,540 frame cycles x lanes against the ECO's bound of 18,540 and the specification's 18,800; release 1.2 had 4,666), and all eleven bench runs at two lanes (`make eco-two-lanes`). The host's stall allowance in doc/integration.rst is now about 45 cycles a frame (14 in release 1.2).
+
+Rev A's ECO was laid out by `make REV=A eco-layout` at commit 7820b6d's scripts with two ECO rounds (runs/eco_fifo.rst, run 162): it routes clean, passes DRC, LVS, antenna, equivalence with the resynthesized patched RTL, gate simulation, the frozen pins and outline, placement, IR drop (0.71%) and power (171.3 mW), and the scan flush and four-state reset check on its netlist. Its sign-off (`signoff run signoff/ftdmx_eco.toml`) gives SIGNOFF FAIL with 25 checks passed, failing setup at ss (-0.236 ns), clock slew at tt on the new entry's branch (549 ps), three slew pins and one load, its own goals on cells added (2,577) and nets rerouted (10,110), the frozen table's list (since corrected) and the record. Rev B's ECO was run 16 times at five placement densities and with four ways of routing again, and never routed clean. Neither ECO configuration is signed off, there are no hand-off views of release 1.3, and rev B's pin comparison and netlist equivalence after the ECO were not run.
 
 ## Release 1.2
 

@@ -55,7 +55,7 @@ Release 1.3 is release 1.2 with a functional ECO on both revisions' routed datab
 
 The ECO's functional checks pass: lock, design, bench, mutants and coverage on signoff/ftdmx_eco.toml (run 145), with a frame time of 4,635 cycles at four lanes (18,540 frame cycles x lanes against the ECO's bound of 18,540 and the specification's 18,800; release 1.2 had 4,666), and all eleven bench runs at two lanes (`make eco-two-lanes`). The host's stall allowance in doc/integration.rst is now about 45 cycles a frame (14 in release 1.2).
 
-Rev A's ECO was laid out by `make REV=A eco-layout` at commit 7820b6d's scripts with two ECO rounds (runs/eco_fifo.rst, run 162): it routes clean, passes DRC, LVS, antenna, equivalence with the resynthesized patched RTL, gate simulation, the frozen pins and outline, placement, IR drop (0.71%) and power (171.3 mW), and the scan flush and four-state reset check on its netlist. Its sign-off (`signoff run signoff/ftdmx_eco.toml`) gives SIGNOFF FAIL with 25 checks passed, failing setup at ss (-0.236 ns), clock slew at tt on the new entry's branch (549 ps), three slew pins and one load, its own goals on cells added (2,577) and nets rerouted (10,110), the frozen table's list (since corrected) and the record. Rev B's ECO was run 16 times at five placement densities and with four ways of routing again, and never routed clean. Neither ECO configuration is signed off, there are no hand-off views of release 1.3, and rev B's pin comparison and netlist equivalence after the ECO were not run.
+Rev A's ECO was laid out by `make REV=A eco-layout` with the scripts of commit deaaeec, two ECO rounds (runs/eco_fifo.rst, run 162), and the figures of this section come from that layout (runs 162 to 164): it routes clean, passes DRC, LVS, antenna, equivalence with the resynthesized patched RTL, gate simulation, the frozen pins and outline, placement, IR drop (0.71%) and power (171.3 mW), and the scan flush and four-state reset check on its netlist. Its sign-off (`signoff run signoff/ftdmx_eco.toml`) gives SIGNOFF FAIL with 25 checks passed, failing setup at ss (-0.236 ns), clock slew at tt on the new entry's branch (549 ps), three slew pins and one load, its own goals on cells added (2,577) and nets rerouted (10,110), the frozen table's list (since corrected) and the record. Rev B's ECO was run 16 times at five placement densities and with four ways of routing again, and never routed clean. Neither ECO configuration is signed off, there are no hand-off views of release 1.3, and rev B's pin comparison and netlist equivalence after the ECO were not run.
 
 ## Release 1.2
 

@@ -169,6 +169,26 @@ assert-bad-top-tile-last:
 	@$(call assert_copy,top-tile-last,assert_tile_last.patch)
 	@$(call assert_fires,top-tile-last,$(ASSERT_DIR)/top-tile-last/rtl,ftdmx_assert_top_tb,,ftdmx.sv,389)
 
+# The ECO's own assertion seen to fail: the store's empty flag against its count, on a copy of
+# the patched RTL whose flag stays set when the first entry is written (tests/cases/
+# eco_store_empty.sed). The output stage's unit bench fills the store with bin_ready low, so the
+# first error must be that assertion, before the overflow that the case drives later.
+ECO_ASSERT_DIR = $(ASSERT_DIR)/eco-store-empty
+.PHONY: eco-assert-bad
+eco-assert-bad: $(ECO_DESIGN_JSON)
+	@rm -rf $(ECO_ASSERT_DIR) && mkdir -p $(ECO_ASSERT_DIR) && cp -r $(ECO_SRC)/rtl $(ECO_ASSERT_DIR)/
+	@sed -f tests/cases/eco_store_empty.sed $(ECO_SRC)/rtl/ftdmx_out.sv > $(ECO_ASSERT_DIR)/rtl/ftdmx_out.sv
+	@! cmp -s $(ECO_SRC)/rtl/ftdmx_out.sv $(ECO_ASSERT_DIR)/rtl/ftdmx_out.sv || { echo "eco-assert-bad: the sed no longer changes the flag"; exit 1; }
+	@line=$$(grep -n 'assert (store_empty_q' $(ECO_SRC)/rtl/ftdmx_out.sv | cut -d: -f1); \
+	[ -n "$$line" ] || { echo "eco-assert-bad: the patched RTL holds no assertion on store_empty_q"; exit 1; }; \
+	log=$(ECO_ASSERT_DIR)/sim.log; \
+	if $(call sim,$(ECO_ASSERT_DIR),$(addprefix $(ECO_ASSERT_DIR)/rtl/,$(notdir $(RTL_FILES))) $(ECO_SRC)/tb/ftdmx_assert_out_tb.sv,ftdmx_assert_out_tb,+case=store_full); then \
+	  echo "eco-assert-bad: the bench passed, so ftdmx_out.sv:$$line never fired"; exit 1; fi; \
+	grep -m1 -A1 '^ERROR' $$log; \
+	grep -m1 '^ERROR' $$log | grep -qF "rtl/ftdmx_out.sv:$$line: $(ASSERT_FAIL)" || { \
+	  tail -5 $$log; echo "eco-assert-bad: the first error is not the assertion at ftdmx_out.sv:$$line"; exit 1; }; \
+	echo "eco-assert-bad: ftdmx_out.sv:$$line fired, failed checks in the run: $$(grep -cF '$(ASSERT_FAIL)' $$log), $$(tail -1 $(ECO_ASSERT_DIR)/sim.time)"
+
 # The ECO's patched bench built at two lanes, the project's own check: every run of
 # eco/two_lanes.txt must print BENCH PASS and no error. TWO_LANES_RTL=rtl runs it on release
 # 1.2's RTL instead, where the FIFO runs must fail.

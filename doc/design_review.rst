@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. A second reading of the plan added six cases (S1 to S6). The plan's second revision, which gives each lane its own bank pair in a tile, was reviewed in the same way and gave rows D1 to D4. The arrangement tried at 28%, whose banks face their port 0 sides towards the core edges, was reviewed from the specification and doc/floorplan.rst alone and gave rows P1 to P6. It was not kept (runs/area_recovery.rst), so its rows name what its runs showed. The output FIFO ECO (eco/README.rst) was reviewed from its specification section and its RTL patch before it was laid out, working its cases cycle by cycle and in small simulations of the patched output stage against the sequencer's credit logic, and gave rows E1 to E8. W1 to W4 came from the layout work. Every row below names the fix and the test or run that covers it. Bench runs are those of tb/ftdmx_tb.sv (listed in tb/README.rst), model tests those of model/test_model.py.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. A second reading of the plan added six cases (S1 to S6). The plan's second revision, which gives each lane its own bank pair in a tile, was reviewed in the same way and gave rows D1 to D4. The arrangement tried at 28%, whose banks face their port 0 sides towards the core edges, was reviewed from the specification and doc/floorplan.rst alone and gave rows P1 to P6. It was not kept (runs/area_recovery.rst), so its rows name what its runs showed. The output FIFO ECO (eco/README.rst) was reviewed from its specification section and its RTL patch before it was laid out, working its cases cycle by cycle and in small simulations of the patched output stage against the sequencer's credit logic, and gave rows E1 to E8. W1 to W4 came from the layout work, W5 and W6 from the ECO's layout. Every row below names the fix and the test or run that covers it. Bench runs are those of tb/ftdmx_tb.sv (listed in tb/README.rst), model tests those of model/test_model.py.
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +157,16 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - ``bin_last`` resets with ``bin_valid``.
      - ``make xcheck`` on the RTL and the synthesized netlist
+   * - W5
+     - Found in the output FIFO ECO's layout (runs 150 to 165). The 17 entries' clock-gate enables took ``store_write``, which holds ``bin_ready`` through ``head_from_beat``, so the late port ran into 17 clock gates that sit early in the tree; after splitting on the port the gates still missed setup by up to 0.89 ns at ss, and the split's cells had to stand in full rows beside the gates.
+     - serious
+     - The ECO's RTL patch enables entry ``i`` on ``beat_valid`` and the write index alone. A beat that goes straight to the head is also written into the entry at the write index, which is free because the store is empty, and the index and count do not move for it (doc/specification.rst, "Output FIFO and credits").
+     - the ECO's bench with its ``fifo`` and ``fifo_resets`` runs, mutants and coverage (run 168), ``make eco-two-lanes``, and equivalence of the routed netlist with the patched RTL at sign-off
+   * - W6
+     - Found in the output FIFO ECO's layout (runs 162 to 165). The head's 128 data bits select on ``store_empty``, which was decoded from the 5-bit store count, and the decode then fanned out to 128 muxes across the FIFO: -1.16 ns at ss after one ECO round.
+     - serious
+     - The empty flag is a register kept with the count, and an assertion in the RTL checks it against the count every cycle.
+     - the ECO's bench (run 168); ``make eco-assert-bad`` runs the output stage's unit bench on a copy of the patched RTL whose flag stays set on the first write and sees the assertion fire first
    * - D1
      - After a core reset alone, the core's synchronizer releases one or two ``core_clk`` cycles before the combined handshake reset register, which is clocked by ``cfg_clk``. A slave that takes "core in reset" from the core's own reset accepts a twiddle write at the last ``cfg_clk`` edge of the combined reset and toggles the request, and that same edge clears it. Request and acknowledge then both read 0, so the write is never answered, or is answered OKAY with no effect.
      - serious

@@ -260,7 +260,9 @@ Output FIFO and credits
 
 The output FIFO holds 17 beats: a 16-entry circular store behind the head register, which drives ``bin_*`` directly. A beat that finds the store empty and the head free goes straight to the head; otherwise it is written into the store, and the head takes the oldest stored beat whenever it is free or its beat moves. A drift-pass beat reaches the FIFO 15 cycles after its last issue. The sequencer keeps a credit count, starting at the FIFO's 17 entries, takes one for every beat it issues and gets one back, registered, for every beat that leaves. It issues only while it holds a credit, so the FIFO never overflows. With ``bin_ready`` high a credit can be used again 17 cycles after the issue that took it, and the 17 credits cover that loop, so the drift pass issues every cycle at both lane counts and waits for credits only while ``bin_ready`` is low. The rescale entries are fetched ahead of the bank reads so that their latency stays out of the loop.
 
-Release 1.2 had a 16-entry FIFO (a 15-entry store behind the head register) and 16 credits. At four lanes, where a beat is one issue, its loop was one cycle longer than the credits covered, so the drift pass waited one cycle after every 16 beats, 31 cycles a frame, and the frame took 4,666 cycles. The 17th entry was added as a functional ECO on release 1.2's routed layouts of both revisions (eco/README.rst); at two lanes, where a beat takes two issues, both versions run the drift pass at full rate.
+Every beat is written into the store entry at the write index, also a beat that goes straight to the head: that entry is free, since the store is empty, and the write index and count move only for a beat that stays in the store. The entries' clock-gate enables therefore depend on the beat and the write index alone, not on ``bin_ready``, which reaches the FIFO late. The store's empty flag is a register of its own, kept with the count (set by reset, cleared by a write that no read meets, set again when a read takes the last beat), so that the head's 128 data selects start at a register; an assertion checks it against the count every cycle.
+
+Release 1.2 had a 16-entry FIFO (a 15-entry store behind the head register) and 16 credits. At four lanes, where a beat is one issue, its loop was one cycle longer than the credits covered, so the drift pass waited one cycle after every 16 beats, 31 cycles a frame, and the frame took 4,666 cycles. The 17th entry was added as a functional ECO on release 1.2's routed layouts of both revisions (eco/README.rst). Release 1.2 wrote a store entry only for a beat that stayed in the store, and decoded the empty flag from the count; at two lanes, where a beat takes two issues, both versions run the drift pass at full rate.
 
 Test structure
 --------------

@@ -23,7 +23,9 @@ We looked at two ways to let the drift pass issue every cycle with ``bin_ready``
 
 We chose the 17th entry. It keeps every path registered, it adds a copy of logic that is already laid out, and the model shows that 17 credits are the least that give full rate (4,703, 4,666, 4,635 and 4,635 cycles for 15 to 18 credits). At two lanes a beat takes two issues, so both versions run the drift pass at full rate there, and the change only moves the point at which the credits run out while ``bin_ready`` is low.
 
-Because synthesis names only the registers, the patch into the layout copies the fan-in cones of every register whose function changed. Those are the 128 head data bits (the whole read mux), the store count, both indices, ``bin_valid`` and ``bin_last``, the enables of all 17 clock gates and bit 0 of the credit count (its reset value), 290 endpoints in all. Before the layout we estimated 1,720 cells copied from the patched netlist, about 1,470 removed with the old cones, some 300 buffers and a clock branch of 26 buffers for the new entry, and 4,000 to 5,000 nets to route again. The ECO's sign-off configurations bound the cells added at 2,500 and the nets rerouted at 6,000, and the frame time at 4,635 cycles (18,540 frame cycles x lanes).
+Because synthesis names only the registers, the patch into the layout copies the fan-in cones of every register whose function changed. Those are the 128 head data bits (the whole read mux), the store count, both indices, ``bin_valid`` and ``bin_last``, the enables of all 17 clock gates and bit 0 of the credit count (its reset value), 290 endpoints in all (291 with the empty flag below).
+
+The layout of the first version showed two paths that the RTL itself made long (doc/design_review.rst, rows W5 and W6), and the patch was revised for them before the layouts of runs 169 and 170. The entries' clock-gate enables took ``bin_ready`` through the test for a beat that goes straight to the head; now every beat is written into the entry at the write index, which is free in that case, and the enables depend on the beat and the index alone. The head's 128 data selects were decoded from the store count; now the empty flag is a register kept with the count, checked against it by an assertion. The functional checks were run again on the revised patch (run 168). Before the layout we estimated 1,720 cells copied from the patched netlist, about 1,470 removed with the old cones, some 300 buffers and a clock branch of 26 buffers for the new entry, and 4,000 to 5,000 nets to route again. The ECO's sign-off configurations bound the cells added at 2,500 and the nets rerouted at 6,000, and the frame time at 4,635 cycles (18,540 frame cycles x lanes).
 
 Files
 -----
@@ -59,8 +61,8 @@ How it is applied
 
 1. The patched RTL is synthesized with release 1.2's script and settings (``build/ftdmx/eco_synth``).
 2. ``netlist_patch.py`` compares the netlist of the routed database with the patched netlist. Register outputs, input ports and macro outputs keep their names through the flow, so both netlists are simulated on the same 4,096 random values of them, with ``scan_en`` and ``test_mode`` low. A register, clock-gate enable or macro input whose value differs, or that only the patched netlist has, takes its cone from the patched netlist. The copy stops at every net whose values the routed netlist already has, and a load of such a net takes the copy nearest to it, so the new loads spread over the old buffer trees. Nets that are nearly constant on random values are never reused. A false match would fail sign-off's equivalence check against the patched netlist, and every net the edit names must be either new or one of the routed netlist's.
-3. ``bin_ready`` reaches the FIFO's clock gates with about 2 ns left once the clock tree's latency is in, and synthesis, which timed with ideal clocks, put it at the head of their enable cones. Every endpoint that ``bin_ready`` reaches (32 of them) is therefore split on it: two copies of its cone, with the port held at 0 and at 1, and a ``mux2`` that selects between them on the first inverted copy of the port, placed beside the endpoint.
-4. ``functional.tcl`` makes the edit. The new clock gate hangs on the clock net of entry 14's gate, and its branch copies that gate's buffers and inverters (26 in rev A, 24 in rev B), so the new flops see the tree of their neighbours. The tree is not rebuilt. The new flops are scan flops like their neighbours and join the core chains by ``scan_plan.py``, which keeps the 15 core chains within one flop of each other (699 or 700 flops). Both revisions take rev A's chain order. Gates that drive nothing are swept. The new cells are spread by the global placer with every routed cell fixed, buffered on placement estimates, and their setup repaired there with every other net and cell held (only the patched endpoints are timed, with a 2.5 ns margin for the estimates' optimism). They are legalized with every other cell locked, and the nets that the edit touched lose their wires and are routed again, every other wire as it was.
-5. Two ECO rounds follow on sign-off's parasitics of the round before (``repair.tcl``: the release flow's round in flow/eco.tcl, with setup repair allowed to rebuild cones), then antenna repair and fill (``finish.tcl``).
+3. ``bin_ready`` reaches the head's clock gate with about 2 ns left once the clock tree's latency is in, and synthesis, which timed with ideal clocks, put it at the head of the enable cones. Every endpoint that ``bin_ready`` reaches (17 of them: the head's clock gate, ``bin_valid``, ``bin_last``, both indices, the store count and its empty flag) is therefore split on it: two copies of its cone, with the port held at 0 and at 1, and a mux of three ``nand2`` beside the endpoint. The mux's select pins take both polarities of the port's first inverted copy from a pair of inverters in the middle of each group of endpoints within 200 um of each other, which also gives the late port a buffer tree of its own. A ``mux2`` takes 0.6 to 0.7 ns from its select at ss, the pair of ``nand2`` about 0.35 ns.
+4. ``functional.tcl`` makes the edit. The new clock gate hangs on the clock net of entry 14's gate, and its branch copies that gate's buffers and inverters (26 in rev A, 24 in rev B), so the new flops see the tree of their neighbours. The tree is not rebuilt. The new flops are scan flops like their neighbours and join the core chains by ``scan_plan.py``, which keeps the 15 core chains within one flop of each other (699 or 700 flops). Both revisions take rev A's chain order. Gates that drive nothing are swept. The new cells are spread by the global placer with every routed cell fixed. The new registers, the new clock gate and the copied branch stay on their templates' places during that placement, so the branch keeps the template's wire lengths (run 162 moved them with the other new cells, and the branch's leaves reached 549 ps of slew at tt). The new cells are buffered on placement estimates, and their setup is repaired there with every other net and cell held (only the patched endpoints are timed, with a 2.5 ns margin for the estimates' optimism). They are legalized with every other cell locked, and in rev A the nets that the edit touched lose their wires and are routed again, every other wire as it was. Rev B stands at its routing floor, and no incremental route of its edit ended clean (116 to 1,778 violations, runs 151 to 166): there every wire is taken off and the whole design is routed again with the release's route settings, and its new cells get one site of room on each side (run 170).
+5. Two ECO rounds follow on sign-off's parasitics of the round before (``repair.tcl``: the release flow's round in flow/eco.tcl, with setup repair allowed to rebuild cones and the router's own repair settings of tools/eco_hooks.tcl), then antenna repair and fill (``finish.tcl``).
 
 ``make signoff`` builds both revisions with the ECO from a clean checkout (release 1.2's layouts first), runs the route gate, the scan flush, the four-state reset check and both ECO sign-offs, compares rev B's pins with rev A's and proves rev B's netlist equal to rev A's. ``make signoff-release-1.2`` still builds and signs off release 1.2.

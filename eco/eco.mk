@@ -65,7 +65,10 @@ $(ECO_DIR)/start.v: $(ECO_START).odb
 # and synthesis, timing with ideal clocks, put it at the start of their enable cones.
 ECO_LATE_PORT = bin_ready
 
-$(ECO_DIR)/patch.tcl: $(ECO_DIR)/start.v $(ECO_NETLIST) eco/netlist_patch.py eco/eco.mk
+$(ECO_DIR)/patch.sha: FORCE
+	$(call stamp,eco/netlist_patch.py,ECO_LATE_PORT=$(ECO_LATE_PORT))
+
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/start.v $(ECO_NETLIST) $(ECO_DIR)/patch.sha
 	python3 eco/netlist_patch.py --old $(ECO_DIR)/start.v --new $(ECO_NETLIST) --liberty $(SLOW_LIB) --late $(ECO_LATE_PORT) \
 	  --def $(ECO_START).def --tcl $@ --summary $(ECO_DIR)/patch.json
 
@@ -93,16 +96,28 @@ ECO_PNR_ENV = $(PNR_ENV) STAGE_DIR=$(ECO_DIR) $(CORNER_ENV)
 # setup repair 116 at 0.3 after ten (runs 151 to 157, runs/eco_fifo.rst).
 ECO_PLACE_DENSITY = $(if $(filter B,$(REV)),0.3,0.62)
 ECO_ROUTE_CALLS = $(if $(filter B,$(REV)),10,3)
-ECO_PLACE_PADDING = 0
+# Rev B's edit and rounds route the whole design again (eco/whole_route.tcl). A whole route of
+# run 166's edit ended with 104 violations after two calls (run 167), at five places where the
+# router found more nets than tracks beside new cells, so rev B's new cells get a site of room
+# on each side; its edit then routed clean in one call (run 170).
+ECO_WHOLE_ROUTE = $(if $(filter B,$(REV)),1,0)
+ECO_PLACE_PADDING = $(if $(filter B,$(REV)),1,0)
 # The edit's setup repair works on placement estimates, which read the clock-gate enables
 # 3.3 ns better than sign-off's extraction of the routed edit did (-0.69 against -4.00 ns).
 ECO_EDIT_SETUP_MARGIN = 2.5
-ECO_EDIT_SETTINGS = ECO_PLACE_DENSITY ECO_PLACE_PADDING ECO_ROUTE_CALLS ECO_EDIT_SETUP_MARGIN
+ECO_EDIT_SETTINGS = ECO_PLACE_DENSITY ECO_PLACE_PADDING ECO_ROUTE_CALLS ECO_EDIT_SETUP_MARGIN ECO_WHOLE_ROUTE
 export $(ECO_EDIT_SETTINGS)
 
-# settings stamp: the edit and the rounds run again when a setting's value changes
+# settings stamps: the edit runs again when its script or a setting that it reads changes, and
+# the rounds and the finish when theirs do
 $(ECO_DIR)/settings.sha: FORCE
-	$(call stamp,eco/functional.tcl eco/finish.tcl eco/repair.tcl flow/eco.tcl,$(foreach v,$(ECO_EDIT_SETTINGS) $(ECO_SETTINGS) ECO_REPAIR_MARGIN,$(v)=$($(v))))
+	$(call stamp,eco/functional.tcl eco/whole_route.tcl,$(foreach v,$(ECO_EDIT_SETTINGS) $(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT,$(v)=$($(v))))
+
+$(ECO_DIR)/rounds.sha: FORCE
+	$(call stamp,eco/repair.tcl eco/whole_route.tcl flow/eco.tcl $(ECO_HOOKS),$(foreach v,$(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT ECO_WHOLE_ROUTE ECO_REPAIR_MARGIN,$(v)=$($(v))))
+
+$(ECO_DIR)/finish.sha: FORCE
+	$(call stamp,eco/finish.tcl,$(foreach v,$(ROUTE_SETTINGS) ECO_FINISH_CALLS ECO_FINISH_REACH,$(v)=$($(v))))
 
 $(ECO_DIR)/edit.odb: $(ECO_DIR)/patch.tcl $(ECO_SCAN_PLAN) $(ECO_DIR)/settings.sha $(FLOW_TCL)
 	$(ECO_PNR_ENV) DB_IN=$(ECO_START).odb ECO_PATCH=$(ECO_DIR)/patch.tcl ECO_SCAN=$(ECO_SCAN_PLAN) ECO_OUT=edit \
@@ -123,7 +138,7 @@ endef
 
 # eco_round STAGE, FROM, MARGIN
 define eco_round
-$(ECO_DIR)/$(1).odb: $(ECO_DIR)/$(2).odb $(ECO_DIR)/$(2)_signoff/parasitics/$(SLOW_CORNER).spef
+$(ECO_DIR)/$(1).odb: $(ECO_DIR)/$(2).odb $(ECO_DIR)/$(2)_signoff/parasitics/$(SLOW_CORNER).spef $(ECO_DIR)/rounds.sha
 	$(ECO_PNR_ENV) DB_IN=$(ECO_DIR)/$(2).odb ECO_SPEF_DIR=$(ECO_DIR)/$(2)_signoff/parasitics SLOW_CORNER=$(SLOW_CORNER) \
 	  FAST_CORNER=$(FAST_CORNER) ECO_OUT=$(1) ECO_SETUP_MARGIN=$(3) \
 	  /usr/bin/time -f '$(1): %e s, %M kB' $(PNR_RUN) -log $(ECO_DIR)/$(1).log eco/repair.tcl \
@@ -142,7 +157,12 @@ $(eval $(call eco_parasitics,repair1))
 $(eval $(call eco_round,repair2,repair1,$(ECO_REPAIR_MARGIN)))
 
 # antenna repair and fill
-$(ECO_DIR)/eco.odb: $(ECO_DIR)/$(ECO_LAST_ROUND).odb
+# Violations that the rounds leave are taken up with the nets around them (eco/finish.tcl).
+ECO_FINISH_CALLS = 3
+ECO_FINISH_REACH = 10
+export ECO_FINISH_CALLS ECO_FINISH_REACH
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/$(ECO_LAST_ROUND).odb $(ECO_DIR)/finish.sha
 	$(ECO_PNR_ENV) DB_IN=$(ECO_DIR)/$(ECO_LAST_ROUND).odb ECO_FROM=$(ECO_LAST_ROUND) ECO_OUT=eco \
 	  /usr/bin/time -f 'eco finish: %e s, %M kB' $(PNR_RUN) -log $(ECO_DIR)/eco.log eco/finish.tcl \
 	  > /dev/null 2> $(ECO_DIR)/eco.time || { grep -E 'Error|ERROR' $(ECO_DIR)/eco.log | tail -5; tail -3 $(ECO_DIR)/eco.time; exit 1; }

@@ -3,6 +3,7 @@
 # placement of the new cells alone and an incremental route of the nets they touch.
 
 source flow/setup.tcl
+source eco/whole_route.tcl
 set db [ord::get_db]
 
 # the cells and nets as routed
@@ -342,7 +343,9 @@ for {set pass 0} {$pass < 6} {incr pass} {
 }
 
 # The new cells are then spread by the global placer, every routed cell fixed, so that the
-# new cones get short wires without piling up where their loads meet.
+# new cones get short wires without piling up where their loads meet. The new registers, the
+# new clock gate and the copy of its clock branch stay on their templates' places, so that
+# the branch keeps the template's wire lengths; the legalizer puts each beside its template.
 set fixed {}
 foreach inst [[block] getInsts] {
     if {[dict exists $before_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -350,6 +353,15 @@ foreach inst [[block] getInsts] {
         lappend fixed $inst
     }
 }
+set on_templates $clock_cells
+foreach entry $new_state {
+    lappend on_templates [lindex $entry 0]
+}
+foreach inst $on_templates {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+}
+puts "eco: [llength $on_templates] registers, clock gates and clock buffers held on their templates' places"
 if {$::env(ECO_PLACE_PADDING) > 0} {
     set_placement_padding -instances $new_insts -left $::env(ECO_PLACE_PADDING) -right $::env(ECO_PLACE_PADDING)
 }
@@ -490,6 +502,11 @@ foreach name [dict keys $touched] {
 }
 puts "eco: $rerouted nets to route"
 global_route -end_incremental
+# At rev B's routing floor every wire is taken off and the whole design routed again
+# (eco/whole_route.tcl).
+if {$::env(ECO_WHOLE_ROUTE)} {
+    eco_whole_route $::env(ECO_OUT)
+}
 if {[info exists ::env(ECO_CHECK_ONLY)] && $::env(ECO_CHECK_ONLY)} {
     write_db $::env(STAGE_DIR)/$::env(ECO_OUT)_groute.odb
     exit

@@ -20,6 +20,9 @@ import numpy as np
 WORDS = 64
 BALANCE = 0.02
 HELD_PORTS = {"scan_en": 0, "test_mode": 0}
+# endpoints of the split within this many DEF units (0.001 um) of a group's first share its
+# select inverters
+SELECT_GROUP_SPAN = 200000
 
 # netlists
 
@@ -321,6 +324,14 @@ def template_of(name, old):
             candidate = name[:match.start()] + f"[{other}]" + name[match.end():]
             if candidate in old.cells:
                 return candidate
+    # a register without an index copies a register of its module of the same kind, the
+    # first by name
+    module, _, rest = name.rpartition(".")
+    kind = rest[rest.find("$"):] if "$" in rest else None
+    if module and kind:
+        like = sorted(n for n in old.cells if n.startswith(module + ".") and n.endswith(kind) and "." not in n[len(module) + 1:])
+        if like:
+            return like[0]
     raise ValueError(f"no existing register or gate like {name}")
 
 
@@ -554,6 +565,7 @@ def main():
                 inverted = next(n for p, n in pins.items() if p in library.outputs(cell))
 
     connections = []
+    muxes = []
     for point in changed:
         name, pin = point
         if name == "port":
@@ -565,15 +577,41 @@ def main():
                 mapping.setdefault(net, template_net)
         if net in late_nets and net != args.late:
             low, high = split_net(net, 0), split_net(net, 1)
-            mux = f"{args.prefix}mux{len(extra)}"
-            inputs = {"A0": high, "A1": low} if swapped else {"A0": low, "A1": high}
-            extra.append((mux, "sky130_fd_sc_hd__mux2_2", {**inputs, "S": inverted, "X": f"{mux}_X"}))
+            mux = f"{args.prefix}mux{len(muxes)}"
+            # the copy to take when the select net is high, and when it is low
+            when_high, when_low = (low, high) if swapped else (high, low)
             spot = places.get(name) or places.get(templates.get(name))
-            if spot:
-                pins_at.append((mux, spot))
-            connections.append((name, pin, f"{mux}_X"))
+            if spot is None:
+                raise ValueError(f"endpoint {name} of the split has no place in the routed DEF")
+            muxes.append((mux, when_high, when_low, spot))
+            connections.append((name, pin, f"{mux}_Y"))
             continue
         connections.append((name, pin, map_net(net)))
+
+    # Each mux is three nand2 beside its endpoint, (high AND s) OR (low AND NOT s), whose select
+    # pins take both polarities of the select net from a pair of inverters at the middle of
+    # each group of endpoints. A mux2 takes 0.6 to 0.7 ns from its select at ss, the nand2
+    # pair about 0.35, and the inverter pairs give the late port a buffer tree of its own.
+    groups = []
+    for mux, when_high, when_low, spot in sorted(muxes, key=lambda m: (m[3][0], m[3][1])):
+        for group in groups:
+            lead = group[0][3]
+            if abs(lead[0] - spot[0]) + abs(lead[1] - spot[1]) <= SELECT_GROUP_SPAN:
+                group.append((mux, when_high, when_low, spot))
+                break
+        else:
+            groups.append([(mux, when_high, when_low, spot)])
+    for number, group in enumerate(groups):
+        middle = (sum(m[3][0] for m in group) // len(group), sum(m[3][1] for m in group) // len(group))
+        select_low, select_high = f"{args.prefix}sel{number}_n", f"{args.prefix}sel{number}_p"
+        extra.append((select_low, "sky130_fd_sc_hd__inv_4", {"A": inverted, "Y": f"{select_low}_Y"}))
+        extra.append((select_high, "sky130_fd_sc_hd__inv_4", {"A": f"{select_low}_Y", "Y": f"{select_high}_Y"}))
+        pins_at += [(select_low, middle), (select_high, middle)]
+        for mux, when_high, when_low, spot in group:
+            extra.append((f"{mux}_h", "sky130_fd_sc_hd__nand2_2", {"A": f"{select_high}_Y", "B": when_high, "Y": f"{mux}_h_Y"}))
+            extra.append((f"{mux}_l", "sky130_fd_sc_hd__nand2_2", {"A": f"{select_low}_Y", "B": when_low, "Y": f"{mux}_l_Y"}))
+            extra.append((mux, "sky130_fd_sc_hd__nand2_2", {"A": f"{mux}_h_Y", "B": f"{mux}_l_Y", "Y": f"{mux}_Y"}))
+            pins_at += [(f"{mux}_h", spot), (f"{mux}_l", spot), (mux, spot)]
     for cell_name in new_cells:
         cell, pins = new.cells[cell_name]
         for pin, net in pins.items():

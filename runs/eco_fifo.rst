@@ -82,9 +82,31 @@ Each run below changed one thing, chosen from the run before it (global route's 
      - the new registers wired to their muxes, a check that every net the edit names is new or the routed netlist's own, and the muxes beside their endpoints on the port's first inverter (rev A) or the end of its buffer chain (rev B, whose chain has no inverter) from the edit on
      - rev A: routed clean and the four-state reset check passes on the edit's netlist; -3.243 ns after the route (the head's data mux, on long wires), -0.533 ns after one round, the clock-gate enables then the limit (``rebuffer4`` into the muxes' selects through a loaded ``buf_4``, 0.6 ns of slew). Rev B: 190 violations after ten calls, -4.990 ns after the route and -1.216 ns on the round's estimates, on the head's data mux, where rev B's flow keeps logic as it stands
 
+Run 162 below signed off run 160's layout. The runs after it (165 to 171) worked on what run 162 left open; their sign-off is run 172 and later.
 
-Sign-off
---------
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rev
+     - Change
+     - Result
+   * - 165
+     - A
+     - the new registers, the new clock gate and the copied branch held on their templates' places during the edit's placement; each split endpoint's ``mux2`` replaced by three ``nand2`` beside it, with both polarities of the select from an inverter pair in the middle of each group of endpoints; the router's own repair price (tools/eco_hooks.tcl) in the edit and the rounds
+     - clock slew at tt on the new flops' clock pins 131 ps at most (549 ps in run 162), on sign-off's parasitics of the edit. Setup -5.492 ns after the edit and -1.164 ns after one round, both on sign-off's parasitics: the head's data selects, decoded from the store count, ran through chains of buffers that the edit's repair had strung on placement estimates at the higher price, and entry 8's clock gate missed by 0.892 ns, its ``nand2`` set 107 to 110 um from it because the rows beside the gates were full. Stopped after two rounds
+   * - 166
+     - B
+     - as 165, at density 0.3 with ten router calls
+     - 551 violations after ten calls (190 in run 161). The router's own mender of leftover markers (``finish_route``, tried by hand) took them to 408 and no further; not kept
+   * - 167
+     - B
+     - run 166's edit with every wire taken off and the whole design routed again with the release's route settings (tried by hand)
+     - 862 violations after the first call, 104 after a second, at five places where the router found more nets than tracks beside new cells. Release 1.2's own route of rev B had ended clean in four minutes
+   * - 168
+     - 
+     - the RTL patch revised (doc/design_review.rst, rows W5 and W6): the entries' clock-gate enables without ``bin_ready``, and the store's empty flag a register kept with the count, checked by an assertion
+     - ``signoff run signoff/ftdmx_eco.toml --only lock,design,bench,mutants,coverage``: all five pass (bench 15 of 15, 76 s; mutants 3 of 3, 187 s; coverage 3 of 3), frame time 4,635 cycles. ``make eco-two-lanes`` passes all eleven runs, and ``make eco-assert-bad`` sees the new assertion fire first on a copy whose flag stays set
 
 Run 162 is the whole sign-off of rev A after the ECO, ``signoff run signoff/ftdmx_eco.toml``, on the layout of run 160 with two ECO rounds and the antenna and fill stage (no antenna repair was needed). It took 21 minutes on eight threads:
 

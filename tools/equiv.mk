@@ -108,6 +108,10 @@ equiv-eco-revisions: $(ECO_DESIGN_JSON)
 	  $(PNR_RUN) -log $(EQUIV_ECO)/write_a.log flow/write_netlist.tcl > /dev/null
 	@MACRO_LEFS="$(EQUIV_LEFS)" DEF_IN=$(BUILD)/eco_B/eco.def NETLIST_OUT=$(EQUIV_ECO)/in/net.v \
 	  $(PNR_RUN) -log $(EQUIV_ECO)/write_b.log flow/write_netlist.tcl > /dev/null
+	@# Antenna diodes have no function, and each revision's antenna repair names its own from
+	@# ANTENNA_1 up, so the checker would pair diodes on different nets by name.
+	@sed -i '/^ *$(DIODE_CELL) /d' $(EQUIV_ECO)/in/ref.v $(EQUIV_ECO)/in/net.v
+	@! grep -q '$(DIODE_CELL)' $(EQUIV_ECO)/in/ref.v $(EQUIV_ECO)/in/net.v || { echo "equiv-eco-revisions: a diode is left in a netlist"; exit 1; }
 	@$(SYNTH) ref --top $(TOP) -G LANES=$(LANES) --threads $(THREADS) $(foreach l,$(EQUIV_LIBS),--lib $(l)) \
 	  --findings $(EQUIV_ECO)/boxes/ref.findings -o $(EQUIV_ECO)/boxes/ref.v $(ECO_RTL_FILES) \
 	  > $(EQUIV_ECO)/ref.log 2>&1 || { tail -5 $(EQUIV_ECO)/ref.log; exit 1; }

@@ -114,7 +114,7 @@ $(ECO_DIR)/settings.sha: FORCE
 	$(call stamp,eco/functional.tcl eco/whole_route.tcl,$(foreach v,$(ECO_EDIT_SETTINGS) $(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT,$(v)=$($(v))))
 
 $(ECO_DIR)/rounds.sha: FORCE
-	$(call stamp,eco/repair.tcl eco/whole_route.tcl flow/eco.tcl $(ECO_HOOKS),$(foreach v,$(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT ECO_WHOLE_ROUTE ECO_REPAIR_MARGIN,$(v)=$($(v))))
+	$(call stamp,eco/repair.tcl eco/whole_route.tcl flow/eco.tcl $(ECO_HOOKS),$(foreach v,$(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT ECO_WHOLE_ROUTE ECO_PLACE_PADDING ECO_REPAIR_MARGIN ECO_ROUND_HOLD_MARGIN,$(v)=$($(v))))
 
 $(ECO_DIR)/finish.sha: FORCE
 	$(call stamp,eco/finish.tcl,$(foreach v,$(ROUTE_SETTINGS) ECO_FINISH_CALLS ECO_FINISH_REACH,$(v)=$($(v))))
@@ -136,11 +136,11 @@ $(ECO_DIR)/$(1)_signoff/parasitics/$(SLOW_CORNER).spef: $(ECO_DIR)/$(1).odb $(EC
 	test -s $$@
 endef
 
-# eco_round STAGE, FROM, MARGIN
+# eco_round STAGE, FROM, MARGIN, ELECTRICAL_ONLY
 define eco_round
 $(ECO_DIR)/$(1).odb: $(ECO_DIR)/$(2).odb $(ECO_DIR)/$(2)_signoff/parasitics/$(SLOW_CORNER).spef $(ECO_DIR)/rounds.sha
 	$(ECO_PNR_ENV) DB_IN=$(ECO_DIR)/$(2).odb ECO_SPEF_DIR=$(ECO_DIR)/$(2)_signoff/parasitics SLOW_CORNER=$(SLOW_CORNER) \
-	  FAST_CORNER=$(FAST_CORNER) ECO_OUT=$(1) ECO_SETUP_MARGIN=$(3) \
+	  FAST_CORNER=$(FAST_CORNER) ECO_OUT=$(1) ECO_SETUP_MARGIN=$(3) ECO_ELECTRICAL_ONLY=$(4) ECO_HOLD_MARGIN=$(ECO_ROUND_HOLD_MARGIN) \
 	  /usr/bin/time -f '$(1): %e s, %M kB' $(PNR_RUN) -log $(ECO_DIR)/$(1).log eco/repair.tcl \
 	  > /dev/null 2> $(ECO_DIR)/$(1).time || { grep -E 'Error|ERROR' $(ECO_DIR)/$(1).log | tail -5; tail -3 $(ECO_DIR)/$(1).time; exit 1; }
 	@cat $(ECO_DIR)/$(1).time
@@ -148,13 +148,23 @@ endef
 
 # The copied cones come from synthesis without the layout's timing repair, so two rounds of
 # the release flow's ECO run on them (eco/repair.tcl), each on sign-off's parasitics of the
-# round before. Each round's detailed route took 15 to 30 minutes on its last violations.
+# round before. Each round's detailed route took 15 to 30 minutes on its last violations. A
+# third round repairs slew and load alone, since the second round's reroute left rev A one net
+# over its load limit and two pins over the slew limit (run 173), and a third round of every
+# repair broke more than it mended (run 174).
 ECO_REPAIR_MARGIN = 0.1
-ECO_LAST_ROUND = repair2
+# Hold repair at a margin of 0 or more also pads ends that meet hold narrowly, for coupling
+# that sign-off does not count (RSZ-9495): rev B's first round found no hold violation and
+# added 387 buffers for 566 such ends, which left 25 router violations beside them (runs 170
+# to 172). Rev B's rounds repair hold just under 0, which leaves that padding out.
+ECO_ROUND_HOLD_MARGIN = $(if $(filter B,$(REV)),-0.001,$(ECO_HOLD_MARGIN))
+ECO_LAST_ROUND = repair3
 $(eval $(call eco_parasitics,edit))
-$(eval $(call eco_round,repair1,edit,$(ECO_REPAIR_MARGIN)))
+$(eval $(call eco_round,repair1,edit,$(ECO_REPAIR_MARGIN),0))
 $(eval $(call eco_parasitics,repair1))
-$(eval $(call eco_round,repair2,repair1,$(ECO_REPAIR_MARGIN)))
+$(eval $(call eco_round,repair2,repair1,$(ECO_REPAIR_MARGIN),0))
+$(eval $(call eco_parasitics,repair2))
+$(eval $(call eco_round,repair3,repair2,$(ECO_REPAIR_MARGIN),1))
 
 # antenna repair and fill
 # Violations that the rounds leave are taken up with the nets around them (eco/finish.tcl).

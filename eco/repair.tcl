@@ -11,6 +11,10 @@ source eco/whole_route.tcl
 rename repair_timing repair_timing_as_released
 set ::eco_hooks_read 0
 proc repair_timing {args} {
+    if {[eco_electrical_only]} {
+        puts "eco: repair_timing $args left out, the round repairs slew and load alone"
+        return
+    }
     if {!$::eco_hooks_read} {
         source $::env(ECO_HOOKS)
         set ::eco_hooks_read 1
@@ -19,6 +23,36 @@ proc repair_timing {args} {
         lappend args -remap
     }
     repair_timing_as_released {*}$args
+}
+
+# Where ECO_PLACE_PADDING is set (rev B), the cells that a round adds or resizes get that
+# many sites of room on each side when they are legalized, as the edit's new cells do: rev
+# B's first round with a whole route left 27 violations beside the 582 cells it had added or
+# resized (run 171). The round's own table of the cells as routed (before) tells them apart.
+rename detailed_placement detailed_placement_as_released
+proc detailed_placement {args} {
+    if {$::env(ECO_PLACE_PADDING) > 0 && [info exists ::before]} {
+        set changed {}
+        foreach inst [[block] getInsts] {
+            set name [$inst getName]
+            if {![dict exists $::before $name] || [dict get $::before $name] ne [[$inst getMaster] getName]} {
+                lappend changed $inst
+            }
+        }
+        if {[llength $changed]} {
+            set_placement_padding -instances $changed -left $::env(ECO_PLACE_PADDING) -right $::env(ECO_PLACE_PADDING)
+        }
+    }
+    detailed_placement_as_released {*}$args
+}
+
+# A round with ECO_ELECTRICAL_ONLY set (the last) repairs slew and load alone: after run 169's
+# second round, sign-off's extraction of its reroute put one net 3.8% over its load limit and
+# two of its pins 5.7% over the slew limit. A third round that also repaired setup and hold,
+# and slew and load with 10% in hand, added 80 buffers, and its reroute broke setup on a
+# lane's path and four other pins (run 174).
+proc eco_electrical_only {} {
+    return [expr {[info exists ::env(ECO_ELECTRICAL_ONLY)] && $::env(ECO_ELECTRICAL_ONLY)}]
 }
 
 rename global_route global_route_as_released

@@ -13,9 +13,10 @@ synth = "build/ftdmx/eco_synth/ftdmx.v"
 def = "$layout/$final.def"
 gds = "$layout/final.gds"
 
-# the ECO's own bounds, set from its estimate before the layout (eco/README.rst)
+# the ECO's own bounds, set from its estimate before the layout (eco/README.rst); the limits
+# already bound frame_lane_cycles at 18,800, so the ECO's tighter bound has a name of its own
 [[goal]]
-figure = "frame_lane_cycles"
+figure = "eco_frame_lane_cycles"
 value = "bench_frame_cycles * bench_lanes"
 max = 18540
 

@@ -114,7 +114,7 @@ $(ECO_DIR)/settings.sha: FORCE
 	$(call stamp,eco/functional.tcl eco/whole_route.tcl,$(foreach v,$(ECO_EDIT_SETTINGS) $(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT,$(v)=$($(v))))
 
 $(ECO_DIR)/rounds.sha: FORCE
-	$(call stamp,eco/repair.tcl eco/whole_route.tcl flow/eco.tcl $(ECO_HOOKS),$(foreach v,$(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT ECO_WHOLE_ROUTE ECO_PLACE_PADDING ECO_REPAIR_MARGIN ECO_ROUND_HOLD_MARGIN,$(v)=$($(v))))
+	$(call stamp,eco/repair.tcl eco/whole_route.tcl flow/eco.tcl $(ECO_HOOKS),$(foreach v,$(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT ECO_WHOLE_ROUTE ECO_PLACE_PADDING ECO_REPAIR_MARGIN ECO_ROUND_HOLD_MARGIN ECO_ROUND_WHOLE_ROUTE,$(v)=$($(v))))
 
 $(ECO_DIR)/finish.sha: FORCE
 	$(call stamp,eco/finish.tcl,$(foreach v,$(ROUTE_SETTINGS) ECO_FINISH_CALLS ECO_FINISH_REACH,$(v)=$($(v))))
@@ -141,6 +141,7 @@ define eco_round
 $(ECO_DIR)/$(1).odb: $(ECO_DIR)/$(2).odb $(ECO_DIR)/$(2)_signoff/parasitics/$(SLOW_CORNER).spef $(ECO_DIR)/rounds.sha
 	$(ECO_PNR_ENV) DB_IN=$(ECO_DIR)/$(2).odb ECO_SPEF_DIR=$(ECO_DIR)/$(2)_signoff/parasitics SLOW_CORNER=$(SLOW_CORNER) \
 	  FAST_CORNER=$(FAST_CORNER) ECO_OUT=$(1) ECO_SETUP_MARGIN=$(3) ECO_ELECTRICAL_ONLY=$(4) ECO_HOLD_MARGIN=$(ECO_ROUND_HOLD_MARGIN) \
+	  ECO_WHOLE_ROUTE=$(ECO_ROUND_WHOLE_ROUTE) \
 	  /usr/bin/time -f '$(1): %e s, %M kB' $(PNR_RUN) -log $(ECO_DIR)/$(1).log eco/repair.tcl \
 	  > /dev/null 2> $(ECO_DIR)/$(1).time || { grep -E 'Error|ERROR' $(ECO_DIR)/$(1).log | tail -5; tail -3 $(ECO_DIR)/$(1).time; exit 1; }
 	@cat $(ECO_DIR)/$(1).time
@@ -158,6 +159,9 @@ ECO_REPAIR_MARGIN = 0.1
 # added 387 buffers for 566 such ends, which left 25 router violations beside them (runs 170
 # to 172). Rev B's rounds repair hold just under 0, which leaves that padding out.
 ECO_ROUND_HOLD_MARGIN = $(if $(filter B,$(REV)),-0.001,$(ECO_HOLD_MARGIN))
+# The rounds route their changed nets alone, also in rev B: a whole route after the first
+# round stood at 604 to 815 violations where the edit's had ended clean (runs 171 and 172).
+ECO_ROUND_WHOLE_ROUTE = 0
 ECO_LAST_ROUND = repair3
 $(eval $(call eco_parasitics,edit))
 $(eval $(call eco_round,repair1,edit,$(ECO_REPAIR_MARGIN),0))
@@ -238,6 +242,6 @@ eco-xcheck: $(ECO_DIR)/eco.v
 
 # hand-off views of the revision after the ECO, by the release's views target on the ECO's layout
 eco-views: $(ECO_DIR)/final.gds
-	$(MAKE) REV=$(REV) views STAGE_DIR=$(ECO_DIR) VIEW_DIR=$(BUILD)/views_eco_$(REV)
+	$(MAKE) REV=$(REV) views STAGE_DIR=$(ECO_DIR) VIEW_DIR=$(BUILD)/views_eco_$(REV) SIGNOFF_CONFIG=$(ECO_CONFIG)
 
 .PHONY: eco-views

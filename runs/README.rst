@@ -1516,6 +1516,106 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - not run
      - 0
      - 618,946
+   * - 165
+     - the ECO's edit with the split's muxes as three nand2, the new registers and copied clock branch held on their templates, two rounds (runs/eco_fifo.rst)
+     - A, 27 / 28.4
+     - clock slew at tt of the new flops 131 ps; setup after one round -1.164 ns on sign-off's parasitics; stopped
+     - -1.164 (round 1)
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+   * - 166, 167
+     - as 165 on rev B, then a whole route of its edit by hand
+     - B, 27 / 28.4
+     - 551 router violations after ten calls; the whole route 104 after two calls
+     - not run
+     - not run
+     - not run
+     - not run
+     - 551, 104
+     - not run
+   * - 168
+     - ``signoff run signoff/ftdmx_eco.toml --only lock,design,bench,mutants,coverage`` on the revised RTL patch
+     - A, 27 / 28.4
+     - 5 checks pass; frame time 4,635 cycles at four lanes
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - 169
+     - ``make REV=A eco-layout``: the revised patch, edit and two rounds
+     - A, 27 / 28.4
+     - routed clean; route gate passes on sign-off's parasitics; scan flush and four-state reset check pass
+     - +0.113
+     - 0.000
+     - +0.045
+     - not run
+     - 0
+     - not run
+   * - 170
+     - ``make REV=B eco-layout``: the revised patch, the edit's whole route, room beside new cells, two rounds with incremental routes
+     - B, 27 / 28.4
+     - the edit routed clean; the rounds left 25 and 22 router violations
+     - -0.110 (round 1)
+     - not run
+     - not run
+     - not run
+     - 22
+     - not run
+   * - 171, 172
+     - rev B's rounds with whole routes (172 also with room beside the rounds' cells and hold repaired just under 0)
+     - B, 27 / 28.4
+     - 27 and 25 router violations after the first round; stopped
+     - not run
+     - not run
+     - not run
+     - not run
+     - 27, 25
+     - not run
+   * - 173
+     - ``signoff run signoff/ftdmx_eco.toml`` on run 169's layout
+     - A, 27 / 28.4
+     - SIGNOFF FAIL, 26 checks pass; slack and clocks met (stale pending rows), one net over slew and load, goals error on a formula name
+     - +0.125
+     - 0.000
+     - +0.042
+     - not run
+     - 0
+     - 619,858
+   * - 174
+     - a third round of every repair, slew and load at 10% margin (sign-off stopped after timing)
+     - A, 27 / 28.4
+     - setup -0.078 ns on a lane's path, 4 slew pins and 2 loads over; not kept
+     - -0.078
+     - -0.222
+     - not run
+     - not run
+     - 0
+     - not run
+   * - 175
+     - ``signoff run signoff/ftdmx_eco.toml`` on rev A after the ECO with the third round on slew and load alone (commit 558dd83)
+     - A, 27 / 28.4
+     - SIGNOFF FAIL, 29 checks pass; failed record; open: goals (die area, cells added 2,859, nets rerouted 10,650)
+     - +0.126
+     - 0.000
+     - +0.042
+     - not run
+     - 0
+     - 619,873
+   * - 176
+     - ``signoff run signoff/ftdmx_eco.toml --only bench,slack,power,placement,routing,exceptions,constrained,size,goals --record`` on run 175's layout
+     - A, 27 / 28.4
+     - figures written to runs/signoff.csv; 8 checks pass, goals open
+     - +0.126
+     - 0.000
+     - +0.042
+     - not run
+     - 0
+     - 619,873
 
 Each run of the tiles took 1 to 2 s of floorplan, 20 to 45 s of placement, 5 to 10 s of global routing, 30 to 75 s of the routability check, about 40 s of clock tree and 70 s of routing when the layout routes (up to 10 minutes when it does not), on two to eight threads with up to three runs side by side. Rev B's seeded runs 91 to 99 took 6 to 7 minutes of routing and 11 to 13 minutes for the first ECO round, whose detailed route is most of it. Runs 98 and 99 took 58 minutes together on eight threads each: rev A's layout 10 minutes, its sign-off 21, and rev B's layout and sign-off 48, beside it. Runs 141 and 142 took 39 minutes together on eight threads each, beside other runs, rev B's route 6.5 minutes of it.
 
@@ -1530,6 +1630,6 @@ Records of the tiles runs:
 - floor_demand.rst: the routing floor, Steiner crossings of every channel and passage cut against the tracks, from release 1.1's routed rev A moved to smaller outlines
 - area_recovery.rst: the specification's strip in rev B, the outline steps and the three attempts below 26%, the sign-off runs at 28% and 29%, 27.5%, and release 1.2 at 27% (runs 100 to 144)
 - mutants.rst: the mutation runs, the simulator's part-select fault and the tests that answered the survivors
-- eco_fifo.rst: the output FIFO ECO on release 1.2's routed layouts, its functional checks and layout runs (runs 145 to 164)
+- eco_fifo.rst: the output FIFO ECO on release 1.2's routed layouts, its functional checks, layout and sign-off runs (runs 145 to 177)
 
 The pictures tiles_a_place.png and tiles_b_place.png are the place.png of runs 141 and 142 that ``make pictures`` draws, and tiles_a_final.png and tiles_b_final.png their final layouts, drawn by flow/draw.tcl from eco.def, as ``make build/ftdmx/tiles_A/eco.png`` (and ``REV=B`` with tiles_B) draws them. Run 71 is rebuilt with ``make route`` at commit c51ab28, and run 72 with ``make route REV=B``.

@@ -107,6 +107,46 @@ Run 162 below signed off run 160's layout. The runs after it (165 to 171) worked
      - 
      - the RTL patch revised (doc/design_review.rst, rows W5 and W6): the entries' clock-gate enables without ``bin_ready``, and the store's empty flag a register kept with the count, checked by an assertion
      - ``signoff run signoff/ftdmx_eco.toml --only lock,design,bench,mutants,coverage``: all five pass (bench 15 of 15, 76 s; mutants 3 of 3, 187 s; coverage 3 of 3), frame time 4,635 cycles. ``make eco-two-lanes`` passes all eleven runs, and ``make eco-assert-bad`` sees the new assertion fire first on a copy whose flag stays set
+   * - 169
+     - A
+     - the revised patch (291 endpoints, 17 of them split on ``bin_ready``); the edit back at the router's default repair price, the rounds at 20
+     - the edit created 1,829 cells and removed 1,475, its repair added 302, and the route of its 4,513 nets left 8 violations after three calls; -2.587 ns after the edit and +0.110 ns after the first round, on sign-off's parasitics. The second round and the finish routed clean; the route gate on sign-off's parasitics: 0 violations, 0 of 64,646 nets unrouted, no antenna net, setup +0.113 ns, hold +0.045 ns. ``make scan-flush`` on its DEF flushed all 16 chains (699 or 700 flops on core_clk, 125 on cfg_clk, 764 shifts) and the four-state reset check passed on its netlist (400 core cycles, no unknown control output)
+   * - 170
+     - B
+     - the revised patch; the edit routes the whole design again with the release's route settings, and rev B's new cells get one site of room on each side; rounds as in 169
+     - the edit's whole route ended clean in one call (943 s for the edit); -4.121 ns after the edit and -0.110 ns after the first round, on sign-off's parasitics. The rounds' incremental routes left 25 and 22 violations at three places beside the cells they had added (387 and 17 hold buffers), and taking up the nets within 10 um of them three times (tried by hand) left 22, 22 and 29
+   * - 171
+     - B
+     - the rounds' route made a whole route too
+     - 671 violations after the first call of round 1 and 27 after the second call and a reroute of the nets in violation; stopped
+   * - 172
+     - B
+     - as 171, with the rounds' new and resized cells also given one site of room on each side, and hold repaired just under 0 ns: the router's repair had padded 566 ends that met hold, for coupling that sign-off does not count (RSZ-9495), with 387 of the first round's 582 new or resized cells
+     - 138 new or resized cells in the first round; its whole route left 604 violations after the first call and 25 after the second and a reroute of the nets in violation, at the same three places near (980, 1050), (1585, 890) and (1685, 1060) um. A whole route of that round's database by hand stood at 815 after six passes; stopped. Rev B's ECO is not routed clean
+   * - 173
+     - A
+     - ``signoff run signoff/ftdmx_eco.toml`` on run 169's layout
+     - SIGNOFF FAIL, 26 passed. Setup at ss +0.125 ns, hold at ff +0.042 ns, clock slew 146.6 ps at tt, all 16 timing items met; slack and clocks failed only on their pending rows, which nothing failed any more. Electrical: two slew pins (1.586 and 1.564 ns) and one load (206.2 fF against 198.7 fF) on one net that the second round's reroute lengthened. Goals: cells added 2,857, nets rerouted 10,619, and the frame-time goal stopped with an error, because the limits already name a figure ``frame_lane_cycles`` (it is now ``eco_frame_lane_cycles``)
+   * - 174
+     - A
+     - a third round of every repair on the second round's parasitics, with slew and load repaired at 10% of each limit in hand
+     - 47 buffers for 50 slew and 20 load ends inside the margin, 33 hold buffers; sign-off (stopped after the timing checks) then read setup -0.078 ns on a lane's ``u_accum`` path that the reroute had lengthened, and four slew pins and two loads over; not kept
+   * - 175
+     - A
+     - the third round on slew and load alone, at the limits (``repair3``: 2 cells resized, 2 buffers, 2 nets rerouted), then ``signoff run signoff/ftdmx_eco.toml``
+     - SIGNOFF FAIL, 29 passed; failed: record; open: goals (below)
+   * - 176
+     - A
+     - ``signoff run signoff/ftdmx_eco.toml --only bench,slack,power,placement,routing,exceptions,constrained,size,goals --record``
+     - runs/signoff.csv renewed for ftdmx_eco; SIGNOFF PARTIAL, 8 passed, open: goals
+   * - 177
+     - B
+     - ``signoff run signoff/ftdmx_b_eco.toml`` on run 170's layout, which keeps 22 router violations
+     - below
+
+
+Sign-off of run 160's layout
+----------------------------
 
 Run 162 is the whole sign-off of rev A after the ECO, ``signoff run signoff/ftdmx_eco.toml``, on the layout of run 160 with two ECO rounds and the antenna and fill stage (no antenna repair was needed). It took 21 minutes on eight threads:
 
@@ -170,9 +210,98 @@ The other 25 checks passed, the bench, mutants, coverage, structure, crossings, 
      - none
      - 10,110
 
-The clock slew miss has one cause. The copy of entry 14's clock branch was set at the template's places, but the global placer of the edit then moved the copied buffers and the new flops with the other new cells, so the branch's last buffers drive long wires (549 ps at tt against 150). The buffers should stay where the template's stand, fixed during that placement. The setup miss is what is left on ``bin_ready`` after the split: the port's first inverter drives the 32 muxes' selects through one ``buf_4`` with 0.6 ns of slew, and the rounds sized but did not rebuffer that net. Both are for a next run of the stage; none was made.
+The clock slew miss has one cause. The copy of entry 14's clock branch was set at the template's places, but the global placer of the edit then moved the copied buffers and the new flops with the other new cells, so the branch's last buffers drive long wires (549 ps at tt against 150). The buffers should stay where the template's stand, fixed during that placement. The setup miss is what is left on ``bin_ready`` after the split: the port's first inverter drives the 32 muxes' selects through one ``buf_4`` with 0.6 ns of slew, and the rounds sized but did not rebuffer that net. Runs 165 and 169 took both up.
 
-The picture eco_a_final.png is run 162's layout, drawn by flow/draw.tcl from its eco.def as the release pictures are. Outside the sign-off command, on the same layout: ``make scan-flush`` with the ECO's DEF flushed all 16 chains (699 or 700 flops on core_clk, 125 on cfg_clk, 764 shifts), and the four-state reset check passed on the netlist written from it (400 core cycles, no unknown control output). Rev A's pins, pin order and outline equal release 1.2's (the frozen check's pins, pin_order and outline items passed).
+Run 162's layout was drawn by flow/draw.tcl from its eco.def as the release pictures are; eco_a_final.png now shows run 175's. Outside the sign-off command, on the same layout: ``make scan-flush`` with the ECO's DEF flushed all 16 chains (699 or 700 flops on core_clk, 125 on cfg_clk, 764 shifts), and the four-state reset check passed on the netlist written from it (400 core cycles, no unknown control output). Rev A's pins, pin order and outline equal release 1.2's (the frozen check's pins, pin_order and outline items passed).
+
+Sign-off after the revised patch
+--------------------------------
+
+Run 175 is ``signoff run signoff/ftdmx_eco.toml`` on the layout of ``make REV=A eco-layout`` with the scripts of commit 558dd83 (run 169's edit and two rounds, and the third round on slew and load alone), with the pending rows of setup, clock slew, slew and load taken out. It took 18 minutes on eight threads. Lines of its report (cut at 190 characters):
+
+::
+
+   PASS  equiv        6 of 6 items passed, 151 s
+   PASS  bench        15 of 15 items passed, 267 s
+   PASS  frozen       6 of 6 items passed, 302 s
+   PASS  electrical   19 of 19 items passed, 331 s
+   PASS  slack        36 of 36 items passed, 332 s
+   PASS  antenna      1 of 1 items passed, 352 s
+   PASS  routing      6 of 6 items passed, 426 s
+   PASS  power        4 of 4 items passed, 428 s
+   PASS  clocks       16 of 16 items passed, 462 s
+   PASS  ir           2 of 2 items passed, 480 s
+   PASS  gatesim      22 of 22 items passed, 486 s
+   PASS  lvs          11 of 11 items passed, 747 s
+   PASS  drc          3 of 3 items passed, 1063 s
+   OPEN  goals        2 of 5 items passed, 0 s
+           fail die_area_um2: 4.8168e+06 (at most 3.89e+06) [open: 4,816,845 um2 against at most 3,890,000: the output FIFO ECO keeps release 1.2's rev A outline (run 141), and its cause and
+           fail cells_added: 2859 (at most 2500) [open: 2,577 against the bound of 2,500 set from the estimate before the layout (run 162): the estimate left out the split on bin_ready (178 
+           fail nets_rerouted: 10650 (at most 6000) [open: 10,110 against the bound of 6,000 (run 162): the edit touched about 4,500 nets, and the router moved the wires of neighbours to mak
+   FAIL  record       8 of 10 items passed, 0 s
+           fail listed: 9 figures are not in runs/signoff.csv (--record writes them): bench_frame_cycles, bench_lanes, eco_frame_lane_cycles, excepted_endpoints, exceptions and 4 more
+           fail setup_slack_ns: 0.12557, recorded as -0.23586 (within 0.192)
+   SIGNOFF FAIL ftdmx_eco (not signed off): 29 passed; failed: record; open: goals; not applicable: rebuilt, levels, faults
+
+The record check failed because runs/signoff.csv still held run 162's figures; run 176 renewed them. The goals are open on their pending rows: the die area (as release 1.2) and the ECO's own bounds on cells added and nets rerouted, which the layout missed (signoff/pending gives the causes). Outside the sign-off command, on the same layout before its third round (run 169): the route gate passed on sign-off's parasitics, ``make scan-flush`` flushed all 16 chains, and the four-state reset check passed on its netlist. The third round changed four cells and two nets.
+
+.. list-table:: Rev A, release 1.2 (run 141), the first ECO layout (run 162) and the ECO as it stands (run 175)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Run 162
+     - Run 175
+   * - setup, func, ss / tt / ff (ns)
+     - +0.020 / +2.250 / +3.187
+     - -0.236 / +2.110 / +3.119
+     - +0.126 / +2.457 / +3.357
+   * - setup, shift, ss / tt / ff (ns)
+     - +8.868 / +9.252 / +9.393
+     - +8.868 / +9.253 / +9.393
+     - +8.868 / +9.253 / +9.393
+   * - hold, func and shift, ss / tt / ff (ns)
+     - +0.217 / +0.104 / +0.044
+     - +0.212 / +0.102 / +0.041
+     - +0.209 / +0.099 / +0.042
+   * - TNS at ss (ns)
+     - 0
+     - -3.621 (31 endpoints)
+     - 0
+   * - worst path at ss
+     - ``bin_ready`` into the output FIFO's clock gates, +0.020
+     - ``bin_ready`` into entry 8's clock gate, -0.236
+     - ``store_empty_q`` into ``bin_data[37]``, +0.126; ``bin_ready`` into the head's clock gate +0.337
+   * - slew and load at ss
+     - met (worst slew 1.388 ns)
+     - 3 slew pins over 1.5 ns (1.582), 1 load over
+     - met (19 of 19 items)
+   * - clock slew at tt (ps)
+     - 149.7
+     - 549.4 (25 pins of the new entry over 150)
+     - 146.6
+   * - power at the workload (mW)
+     - 170.5
+     - 171.3
+     - 171.5
+   * - static IR drop
+     - 0.71% (12.8 mV)
+     - 0.71% (12.8 mV)
+     - 0.71% (12.8 mV)
+   * - frame time at four lanes (cycles)
+     - 4,666
+     - 4,635
+     - 4,635
+   * - cells added, removed, resized, moved
+     - none
+     - 2,577, 1,471, 190, 98
+     - 2,859, 1,471, 223, 115
+   * - nets rerouted
+     - none
+     - 10,110
+     - 10,650
+
+The picture eco_a_final.png is run 175's layout, drawn by flow/draw.tcl from its eco.def; at this scale it looks like release 1.2's, since the ECO's cells stand among the FIFO's in the passage.
 
 What failed or went unchecked
 -----------------------------

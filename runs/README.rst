@@ -1616,6 +1616,36 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - not run
      - 0
      - 619,873
+   * - 177
+     - ``signoff run signoff/ftdmx_b_eco.toml`` on run 170's layout
+     - B, 27 / 28.4
+     - SIGNOFF FAIL, 24 checks pass; failed routing, DRC, LVS (the router's shorts), antenna, electrical, goals (nets rerouted 36,565 after the whole route), record
+     - +0.073
+     - 0.000
+     - +0.078
+     - not run
+     - 40
+     - 599,720
+   * - 178
+     - ``make REV=B eco-layout`` with the committed flow: rounds with incremental routes, room beside their cells, hold just under 0
+     - B, 27 / 28.4
+     - the first round left 26 router violations at the same places; stopped
+     - not run
+     - not run
+     - not run
+     - not run
+     - 26
+     - not run
+   * - 179
+     - ``signoff run signoff/ftdmx_eco.toml --release`` on run 175's layout
+     - A, 27 / 28.4
+     - SIGNOFF FAIL, 30 checks pass (record included); failed: goals (die area, cells added, nets rerouted) alone
+     - +0.126
+     - 0.000
+     - +0.042
+     - not run
+     - 0
+     - 619,873
 
 Each run of the tiles took 1 to 2 s of floorplan, 20 to 45 s of placement, 5 to 10 s of global routing, 30 to 75 s of the routability check, about 40 s of clock tree and 70 s of routing when the layout routes (up to 10 minutes when it does not), on two to eight threads with up to three runs side by side. Rev B's seeded runs 91 to 99 took 6 to 7 minutes of routing and 11 to 13 minutes for the first ECO round, whose detailed route is most of it. Runs 98 and 99 took 58 minutes together on eight threads each: rev A's layout 10 minutes, its sign-off 21, and rev B's layout and sign-off 48, beside it. Runs 141 and 142 took 39 minutes together on eight threads each, beside other runs, rev B's route 6.5 minutes of it.
 

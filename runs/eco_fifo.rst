@@ -142,7 +142,15 @@ Run 162 below signed off run 160's layout. The runs after it (165 to 171) worked
    * - 177
      - B
      - ``signoff run signoff/ftdmx_b_eco.toml`` on run 170's layout, which keeps 22 router violations
-     - below
+     - SIGNOFF FAIL, 24 passed. Setup at ss +0.073 ns, hold +0.078 ns, clock slew 140.9 ps at tt, equivalence, frozen, bench, gate simulation, placement, IR drop (0.73%) and power (170.6 mW) pass; routing (40 markers, 18 shorts), DRC (4 spacing faults), LVS (13 shorts), antenna (4 nets), slew and load (6 pins, 1 load), the goals (cells added 2,816, nets rerouted 36,565 after the whole route) and the record fail
+   * - 178
+     - B
+     - the committed rev B flow: the edit of run 170, rounds with incremental routes, room beside the rounds' cells and hold repaired just under 0 ns
+     - the first round's route left 25 violations, and 26 after a reroute of the nets in violation, at the same places; stopped. The committed flow thus ends rev B's ECO with router violations
+   * - 179
+     - A
+     - ``signoff run signoff/ftdmx_eco.toml --release`` on run 175's layout
+     - SIGNOFF FAIL, 30 passed; failed: goals (die area, cells added 2,859, nets rerouted 10,650), and nothing else
 
 
 Sign-off of run 160's layout
@@ -243,7 +251,7 @@ Run 175 is ``signoff run signoff/ftdmx_eco.toml`` on the layout of ``make REV=A 
            fail setup_slack_ns: 0.12557, recorded as -0.23586 (within 0.192)
    SIGNOFF FAIL ftdmx_eco (not signed off): 29 passed; failed: record; open: goals; not applicable: rebuilt, levels, faults
 
-The record check failed because runs/signoff.csv still held run 162's figures; run 176 renewed them. The goals are open on their pending rows: the die area (as release 1.2) and the ECO's own bounds on cells added and nets rerouted, which the layout missed (signoff/pending gives the causes). Outside the sign-off command, on the same layout before its third round (run 169): the route gate passed on sign-off's parasitics, ``make scan-flush`` flushed all 16 chains, and the four-state reset check passed on its netlist. The third round changed four cells and two nets.
+The record check failed because runs/signoff.csv still held run 162's figures; run 176 renewed them. The goals are open on their pending rows: the die area (as release 1.2) and the ECO's own bounds on cells added and nets rerouted, which the layout missed (signoff/pending gives the causes). Outside the sign-off command, on the same layout: the route gate passed on sign-off's parasitics (``make REV=A eco-route-check``: no router violation, 0 of 64,648 nets unrouted, no antenna net, setup +0.113 ns and hold +0.045 ns by the flow's timer), ``make scan-flush`` flushed all 16 chains and the four-state reset check passed on its netlist. The third round changed four cells and two nets.
 
 .. list-table:: Rev A, release 1.2 (run 141), the first ECO layout (run 162) and the ECO as it stands (run 175)
    :header-rows: 1
@@ -306,7 +314,10 @@ The picture eco_a_final.png is run 175's layout, drawn by flow/draw.tcl from its
 What failed or went unchecked
 -----------------------------
 
-- Rev A after the ECO misses setup at ss by 0.236 ns (31 endpoints), the clock slew limit on the new entry's branch (549 ps at tt), three slew pins and one load at ss, and its own goals on cells added (2,577 against 2,500) and nets rerouted (10,110 against 6,000). The estimate before the layout counted neither the split (178 cells) nor the repair rounds' hold buffers, nor the router's rerouting of neighbours.
-- Rev B after the ECO was not laid out clean: every edit left router violations (116 to 1,778, runs 151 to 161), at the table column's west mouth and bank column B's corner, where release 1.2's rev B stands at its routing floor (runs/floor_demand.rst). Its sign-off configuration was not run on a layout, and neither the pin comparison of rev B against rev A after the ECO nor the equivalence of their netlists (``make equiv-eco-revisions``) was run.
-- ``make eco-views`` was not run, so release 1.3 has no hand-off views, and release 1.3 is not out.
-- Runs 146 to 161 are not rebuilt by make: they are the stages of the scripts as they stood. ``make eco-layout`` builds the stage as it now stands, which is run 160's edit with two rounds; run 162 signed off that layout.
+- Rev A after the ECO (run 175) meets every limit and check but the die area and its own goals: cells added (2,859 against 2,500) and nets rerouted (10,650 against 6,000). The estimate before the layout counted neither the split on ``bin_ready`` nor the rounds' hold buffers, most of which the router's repair adds for ends that meet hold, nor the router's rerouting of about 5,600 neighbours. The bounds stay as set and both rows stand in signoff/pending.
+- Rev B after the ECO is not routed clean. Its edit routed clean once every wire was taken off (run 170), but each set of rounds left 22 to 31 router violations at the same three places by the table column's mouths (runs 170 to 172 and 178), and the whole route of the first round's database stood at 815 (run 172). Rev B's sign-off on run 170's layout (run 177) fails routing, DRC, LVS (the same shorts), antenna (4 nets), slew and load, its goals and the record; each is a row of signoff/pending. The committed rev B flow (run 178's) ends with router violations, so ``make signoff`` stops at rev B's route gate.
+- On run 170's layout, rev B's pins equal rev A's after the ECO (``scripts/compare_pins.py``, 0 differences over 604 pins), and rev B's netlist is proved equal to rev A's (``make equiv-eco-revisions``, exit 0, with the antenna diodes left out of both netlists). The frozen check of each revision passes (pins, pin order, outline, placement and clock tree against release 1.2's DEF of that revision), so the pins of both equal release 1.2's.
+- The scan flush (16 chains, 764 shifts) and the four-state reset check (400 core cycles, no unknown control output) passed on rev A's final layout and netlist after the ECO (run 175's; also on run 169's before its third round); they were not run on rev B's.
+- ``signoff run signoff/ftdmx_eco.toml --release`` on rev A's layout (run 179) gave ``SIGNOFF FAIL ftdmx_eco (not signed off): 30 passed; failed: goals``: the die area, cells added and nets rerouted, each open in signoff/pending, count as failures at a release; the record passed on run 176's figures. Rev B's was not run.
+- ``make eco-views REV=A`` wrote rev A's hand-off views (clock to ``bin_valid`` at ss, tt and ff: 7.77, 4.08 and 2.52 ns, against 7.16, 3.81 and 2.39 ns in release 1.2). Rev B has none.
+- Runs 146 to 178 are not all rebuilt by make: runs 165 to 168 and 171 to 174 are stages of scripts as they then stood, and some of runs 166 to 172 were tried by hand. ``make REV=A eco-layout`` builds run 175's layout with the committed scripts (the layout of run 169 with the third round; the touch of stage stamps between runs kept make from redoing stages whose scripts changed only for rev B or in comments). ``make REV=B eco-layout`` builds run 178's flow.

@@ -45,7 +45,7 @@ Closed: the second revision of the plan in the RTL (bank-pair tiles, one sequenc
 
 Open: utilization is about half the specification's (26.9% against 52%), and with it the die-area goals of both revisions (4,816,845 against 3,890,000 um2, and 4,714,669 against 3,800,000 um2). The routing floor puts the end of met1 to met4 between 30% and 34% in rev A and between 28.4% and 31.8% in rev B, and at 52% the channel mouths need twice the tracks that have routed. At 28% both revisions route, but rev B's setup stayed 0.57 to 2.05 ns short on one lane's multiplier after the ECO rounds. The goals stand in signoff/pending with that cause, so neither revision reaches SIGNOFF PASS and the design is not signed off.
 
-Open in the output FIFO ECO (release 1.3, eco/README.rst and runs/eco_fifo.rst): rev A after the ECO meets every limit and check but the die area and the ECO's own bounds on cells added and nets rerouted (run 175); rev B's ECO rounds never routed clean (22 to 27 router violations, runs 170 to 172), so rev B is not signed off after the ECO. All are listed in signoff/pending or runs/eco_fifo.rst with their causes.
+Open in the output FIFO ECO (release 1.3, eco/README.rst and runs/eco_fifo.rst): rev A after the ECO meets every limit and check but the die area and the ECO's own bounds on cells added and nets rerouted (run 175); rev B's ECO rounds never routed clean (22 to 31 router violations, runs 170 to 178; its sign-off on run 170's layout, run 177, fails routing, DRC, LVS, antenna, slew and load, goals and record), so rev B is not signed off after the ECO. All are listed in signoff/pending or runs/eco_fifo.rst with their causes.
 
 Noticed and not changed: rev A's clock slew at tt is 149.7 ps against 150 ps, at the sequencer's `fft_stage` register, and its setup at ss has 0.020 ns in hand, on `bin_ready` into the output FIFO's clock gates. Rev A's clock to `bin_valid` is 7.16 ns at ss (5.94 ns in release 1.1), because the output FIFO's gated clock reaches its registers 5.5 ns after the clock pin; the 4.3 ns output budget holds with 1.435 ns to spare. Rev B's die is 400 um2 larger than in release 1.1, because the specification's strip is 27.2 um narrower than the one it replaces. Release 1.2's frame time at four lanes is 4,666 cycles, 31 above the plan, because the drift pass's credit loop is 17 cycles against 16 FIFO entries; the output FIFO ECO above removes that wait. The placement estimates read up to 0.8 ns (rev A) and 1.7 ns (rev B) more setup slack than sign-off's extraction did on release 1.0's routes (runs/rc_correlation.rst), so the layout stages keep a 0.6 ns margin and the ECO rounds and the route gate time sign-off's parasitics; the fitted RC was not put into the flow. The ECO rounds resize and reroute cells of a crowded lane, and at 28% each reroute cost that lane up to 1 ns (runs/area_recovery.rst). Four RTL assertions hold by construction and only guard later changes (tb/README.rst).
 
@@ -55,9 +55,9 @@ Release 1.3 is release 1.2 with a functional ECO on both revisions' routed datab
 
 The ECO's functional checks pass on the revised patch: lock, design, bench, mutants and coverage on signoff/ftdmx_eco.toml (run 168), with a frame time of 4,635 cycles at four lanes (18,540 frame cycles x lanes against the ECO's bound of 18,540 and the specification's 18,800; release 1.2 had 4,666), all eleven bench runs at two lanes (`make eco-two-lanes`), and the new assertion fires on its bad input (`make eco-assert-bad`). The host's stall allowance in doc/integration.rst is about 45 cycles a frame (14 in release 1.2).
 
-Rev A (runs 169 and 175, scripts of commit 558dd83): `make REV=A eco-layout` with three ECO rounds, the last on slew and load alone. `signoff run signoff/ftdmx_eco.toml` gives SIGNOFF FAIL with 29 checks passed, failing only the record (figures renewed by run 176) and open on the goals: the die area (as release 1.2) and the ECO's own bounds on cells added (2,859 against 2,500) and nets rerouted (10,650 against 6,000), both listed in signoff/pending with their causes. Setup at ss is +0.126 ns (the head's data selects; `bin_ready` into the head's clock gate +0.337 ns, where release 1.2 had +0.020 ns into the entries' gates), hold at ff +0.042 ns, clock slew 146.6 ps at tt, slew and load within every limit, power 171.5 mW, IR drop 0.71%; equivalence with the resynthesized patched RTL, gate simulation, DRC, LVS, antenna, the frozen pins, pin order, outline, placement and clock tree all pass. The route gate, the scan flush of all 16 chains and the four-state reset check pass on its layout and netlist.
+Rev A (runs 169, 175 and 176, scripts of commit 558dd83, layout drawn in runs/eco_a_final.png): `make REV=A eco-layout` with three ECO rounds, the last on slew and load alone. `signoff run signoff/ftdmx_eco.toml` gives SIGNOFF FAIL with 29 checks passed (run 175), failing only the record, which run 176 renewed, and open on the goals: the die area (as release 1.2) and the ECO's own bounds on cells added (2,859 against 2,500) and nets rerouted (10,650 against 6,000), both in signoff/pending with their causes. `signoff run --release` on the same layout (run 179) gives `SIGNOFF FAIL ftdmx_eco (not signed off): 30 passed; failed: goals`, on those three goals alone. Setup at ss is +0.126 ns (the head's data selects; `bin_ready` into the head's clock gate +0.337 ns, where release 1.2 had +0.020 ns into the entries' gates), hold at ff +0.042 ns, clock slew 146.6 ps at tt, slew and load within every limit, power 171.5 mW, IR drop 0.71%; equivalence with the resynthesized patched RTL, gate simulation, DRC, LVS, antenna and the frozen pins, pin order, outline, placement and clock tree pass. The route gate, the scan flush of all 16 chains and the four-state reset check pass on its final layout and netlist. The views target of `make eco-views REV=A` wrote its hand-off views into build/ftdmx/views_eco_A (clock to `bin_valid` at ss, tt and ff: 7.77, 4.08 and 2.52 ns; release 1.2 had 7.16, 3.81 and 2.39 ns, and the 4.3 ns output budget is met at sign-off).
 
-Rev B (runs 170 to 172): the edit, with a whole route of the design since the incremental route never ended clean at rev B's routing floor, routed clean, but each set of ECO rounds left 22 to 27 router violations at the same three places by the table column's mouths (eco/README.rst, runs/eco_fifo.rst). Rev B's netlist after the ECO is proved equal to rev A's (`make equiv-eco-revisions`) and its pins equal rev A's after the ECO (`scripts/compare_pins.py`, 0 differences over 604 pins), both on run 170's layout; rev B's ECO is not signed off, and release 1.3 has no hand-off views of rev B.
+Rev B (runs 170 to 172, 177 and 178): the edit, with a whole route of the design since no incremental route ended clean at rev B's routing floor, routed clean, but every set of ECO rounds left 22 to 31 router violations at the same three places by the table column's mouths (eco/README.rst, runs/eco_fifo.rst). Its sign-off on run 170's layout (run 177) gives SIGNOFF FAIL with 24 checks passed: setup (+0.073 ns), hold, clocks, equivalence, frozen, bench and power pass; routing, DRC and LVS fail on the router's violations, and antenna, slew and load, the goals and the record fail too (each listed in signoff/pending). On that layout rev B's netlist is proved equal to rev A's after the ECO (`make equiv-eco-revisions`) and its pins equal rev A's (`scripts/compare_pins.py`, 0 differences over 604 pins); both revisions' frozen checks pass against release 1.2's pins. Rev B is not signed off after the ECO and has no hand-off views, so release 1.3 is not out.
 
 ## Release 1.2
 
@@ -73,6 +73,6 @@ The test command, which CI runs through .ci/run, is
 
 It runs the model's tests, checks that the bench's data files match their generator, runs `signoff run signoff/ftdmx.toml --only lock,design,bench,mutants,coverage` and the same on the ECO's configuration signoff/ftdmx_eco.toml (patched RTL and bench, built by `make eco-sources`), the ECO model's tests and the patched bench at two lanes with its bad input (`make eco-two-lanes eco-two-lanes-bad`), makes the ECO's new assertion fire on its bad input (`make eco-assert-bad`) and every RTL assertion fire on its bad input (`make assert-bad`), synthesizes, places, runs `signoff run --early` on the placed DEF, holds the placed design to the floorplan and scan targets (scripts/check_floorplan.py), builds the clock trees, routes, runs the three ECO rounds, holds the routed design to the routing and timing gate (scripts/check_route.py), proves the routed netlist equal to the RTL, and runs the four-state reset check and the scan flush, each of the project's checks also on a bad input that it must reject. It passed in 14.0 minutes on eight threads from a clean clone (empty HOME) at commit 77ec5cf, and in 15.8 minutes at commit c3a640c beside the two release runs of release 1.2. With the ECO's checks added, `.ci/run` passed in 16.1 minutes from a clean clone of commit 5bcc3a2 with an empty HOME, and with the revised ECO patch and `make eco-assert-bad` in 17.7 minutes from a clean clone of commit 558dd83 (with an empty HOME, beside two sign-off runs). The ECO's layout stage runs in `make signoff` alone, since it would take CI well past 30 minutes.
 
-`make signoff` builds release 1.3: both revisions of release 1.2 from the RTL to GDS, then the output FIFO ECO on each (`make REV=A eco-layout`, eco/README.rst), the route gate, scan flush and four-state reset check on the ECO's netlists, the sign-off of signoff/ftdmx_eco.toml and signoff/ftdmx_b_eco.toml, the pin comparison of rev B against rev A after the ECO and the equivalence of their netlists. `make signoff-release-1.2` builds and signs off release 1.2 as before, with its pin comparison (`make pin-compare`), and `make eco-views REV=A` writes the ECO's hand-off views into build/ftdmx/views_eco_A. `make views REV=A` (or `REV=B`) writes the hand-off views into build/ftdmx/views_A: GDS, LEF, Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the netlist, SPEF of each corner and the SDC of each mode. Single stages are `make synth`, `make floorplan`, `make place`, `make groute`, `make cts`, `make route`, `make eco1`, `make eco2`, `make eco`, `make route-report`, `make gds`, `make early`, `make check-floorplan`, `make routability` and `make pictures`, each with `REV=A` or `REV=B`.
+`make signoff` builds release 1.3: both revisions of release 1.2 from the RTL to GDS, then the output FIFO ECO on each (`make REV=A eco-layout`, eco/README.rst), the route gate, scan flush and four-state reset check on the ECO's netlists, the sign-off of signoff/ftdmx_eco.toml and signoff/ftdmx_b_eco.toml, the pin comparison of rev B against rev A after the ECO and the equivalence of their netlists. As the ECO stands it stops at rev B's route gate, since rev B's ECO rounds leave router violations (runs/eco_fifo.rst); `make REV=A eco-signoff-revision` builds and signs off rev A alone. `make signoff-release-1.2` builds and signs off release 1.2 as before, with its pin comparison (`make pin-compare`), and `make eco-views REV=A` writes the ECO's hand-off views into build/ftdmx/views_eco_A. `make views REV=A` (or `REV=B`) writes the hand-off views into build/ftdmx/views_A: GDS, LEF, Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the netlist, SPEF of each corner and the SDC of each mode. Single stages are `make synth`, `make floorplan`, `make place`, `make groute`, `make cts`, `make route`, `make eco1`, `make eco2`, `make eco`, `make route-report`, `make gds`, `make early`, `make check-floorplan`, `make routability` and `make pictures`, each with `REV=A` or `REV=B`.
 
 The project needs the installed sign-off command `signoff` and the tools named in tools/README.rst, which also says which tool runs each step. The PDK is sky130A under $PDK_ROOT. build/ is a link to a folder outside the checkout and is never committed.

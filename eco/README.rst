@@ -48,7 +48,9 @@ Files
    * - ``functional.tcl``
      - the edit of a routed database: the patch, the new entry's clock branch, the scan insertions, placement and repair of the new cells alone, and the route of the nets they touch
    * - ``repair.tcl``, ``finish.tcl``
-     - the ECO rounds and the final antenna repair and fill
+     - the ECO rounds (the last on slew and load alone) and the final antenna repair, the nets around any violation left, and fill
+   * - ``whole_route.tcl``
+     - rev B's whole route of the design, in its edit (and in its rounds where ``ECO_ROUND_WHOLE_ROUTE`` is set)
    * - ``frozen_table.py``
      - the [frozen] table of each revision's ECO configuration, from the start and final DEFs
    * - ``eco.mk``
@@ -63,7 +65,7 @@ How it is applied
 2. ``netlist_patch.py`` compares the netlist of the routed database with the patched netlist. Register outputs, input ports and macro outputs keep their names through the flow, so both netlists are simulated on the same 4,096 random values of them, with ``scan_en`` and ``test_mode`` low. A register, clock-gate enable or macro input whose value differs, or that only the patched netlist has, takes its cone from the patched netlist. The copy stops at every net whose values the routed netlist already has, and a load of such a net takes the copy nearest to it, so the new loads spread over the old buffer trees. Nets that are nearly constant on random values are never reused. A false match would fail sign-off's equivalence check against the patched netlist, and every net the edit names must be either new or one of the routed netlist's.
 3. ``bin_ready`` reaches the head's clock gate with about 2 ns left once the clock tree's latency is in, and synthesis, which timed with ideal clocks, put it at the head of the enable cones. Every endpoint that ``bin_ready`` reaches (17 of them: the head's clock gate, ``bin_valid``, ``bin_last``, both indices, the store count and its empty flag) is therefore split on it: two copies of its cone, with the port held at 0 and at 1, and a mux of three ``nand2`` beside the endpoint. The mux's select pins take both polarities of the port's first inverted copy from a pair of inverters in the middle of each group of endpoints within 200 um of each other, which also gives the late port a buffer tree of its own. A ``mux2`` takes 0.6 to 0.7 ns from its select at ss, the pair of ``nand2`` about 0.35 ns.
 4. ``functional.tcl`` makes the edit. The new clock gate hangs on the clock net of entry 14's gate, and its branch copies that gate's buffers and inverters (26 in rev A, 24 in rev B), so the new flops see the tree of their neighbours. The tree is not rebuilt. The new flops are scan flops like their neighbours and join the core chains by ``scan_plan.py``, which keeps the 15 core chains within one flop of each other (699 or 700 flops). Both revisions take rev A's chain order. Gates that drive nothing are swept. The new cells are spread by the global placer with every routed cell fixed. The new registers, the new clock gate and the copied branch stay on their templates' places during that placement, so the branch keeps the template's wire lengths (run 162 moved them with the other new cells, and the branch's leaves reached 549 ps of slew at tt). The new cells are buffered on placement estimates, and their setup is repaired there with every other net and cell held (only the patched endpoints are timed, with a 2.5 ns margin for the estimates' optimism). They are legalized with every other cell locked, and in rev A the nets that the edit touched lose their wires and are routed again, every other wire as it was. Rev B stands at its routing floor, and no incremental route of its edit ended clean (116 to 1,778 violations, runs 151 to 166): there every wire is taken off and the whole design is routed again with the release's route settings, and its new cells get one site of room on each side (run 170).
-5. Three ECO rounds follow, each on sign-off's parasitics of the round before (``repair.tcl``: the release flow's round in flow/eco.tcl, with setup repair allowed to rebuild cones and the router's own repair price of tools/eco_hooks.tcl). The third repairs slew and load alone, since the second round's reroute left one net over its load limit in rev A (run 173) and a third round of every repair broke more than it mended (run 174). In rev B the rounds route the whole design again too, their new cells get a site of room on each side, and hold is repaired just under 0 ns, so that the router's repair does not pad ends that meet hold for coupling that sign-off does not count (it had added 387 buffers for them). Antenna repair and fill end the stage (``finish.tcl``), which also takes up the nets around any violation that the rounds left.
+5. Three ECO rounds follow, each on sign-off's parasitics of the round before (``repair.tcl``: the release flow's round in flow/eco.tcl, with setup repair allowed to rebuild cones and the router's own repair price of tools/eco_hooks.tcl). The third repairs slew and load alone, since the second round's reroute left one net over its load limit in rev A (run 173) and a third round of every repair broke more than it mended (run 174). In rev B the rounds' new cells get a site of room on each side, and hold is repaired just under 0 ns so that the router's repair does not pad ends that meet hold for coupling that sign-off does not count (it had added 387 buffers for them); whole routes in the rounds, tried in runs 171 and 172, did no better than incremental ones. Antenna repair and fill end the stage (``finish.tcl``), which also takes up the nets around any violation that the rounds left.
 
 Rev A's layout (runs 169 and 175) meets every limit and check of its sign-off but the die area and the ECO's own bounds on cells added and nets rerouted. Rev B's edit routed clean with the whole route, but every set of rounds left 22 to 27 violations at three places by the table column's mouths (runs 170 to 172), so rev B's ECO is open (runs/eco_fifo.rst).
 

@@ -71,7 +71,7 @@ The test command, which CI runs through .ci/run, is
 
     make ci
 
-It runs the model's tests, checks that the bench's data files match their generator, runs `signoff run signoff/ftdmx.toml --only lock,design,bench,mutants,coverage` and the same on the ECO's configuration signoff/ftdmx_eco.toml (patched RTL and bench, built by `make eco-sources`), the ECO model's tests and the patched bench at two lanes with its bad input (`make eco-two-lanes eco-two-lanes-bad`), makes the ECO's new assertion fire on its bad input (`make eco-assert-bad`) and every RTL assertion fire on its bad input (`make assert-bad`), synthesizes, places, runs `signoff run --early` on the placed DEF, holds the placed design to the floorplan and scan targets (scripts/check_floorplan.py), builds the clock trees, routes, runs the three ECO rounds, holds the routed design to the routing and timing gate (scripts/check_route.py), proves the routed netlist equal to the RTL, and runs the four-state reset check and the scan flush, each of the project's checks also on a bad input that it must reject. It passed in 14.0 minutes on eight threads from a clean clone (empty HOME) at commit 77ec5cf, and in 15.8 minutes at commit c3a640c beside the two release runs of release 1.2. With the ECO's checks added, `.ci/run` passed in 16.1 minutes from a clean clone of commit 5bcc3a2 with an empty HOME, and with the revised ECO patch and `make eco-assert-bad` in 17.7 minutes from a clean clone of commit 558dd83 (with an empty HOME, beside two sign-off runs). The ECO's layout stage runs in `make signoff` alone, since it would take CI well past 30 minutes.
+It runs the model's tests, checks that the bench's data files match their generator, runs `signoff run signoff/ftdmx.toml --only lock,design,bench,mutants,coverage` and the same on the ECO's configuration signoff/ftdmx_eco.toml (patched RTL and bench, built by `make eco-sources`), the ECO model's tests and the patched bench at two lanes with its bad input (`make eco-two-lanes eco-two-lanes-bad`), makes the ECO's new assertion fire on its bad input (`make eco-assert-bad`) and every RTL assertion fire on its bad input (`make assert-bad`), synthesizes, places, runs `signoff run --early` on the placed DEF, holds the placed design to the floorplan and scan targets (scripts/check_floorplan.py), builds the clock trees, routes, runs the three ECO rounds, holds the routed design to the routing and timing gate (scripts/check_route.py), proves the routed netlist equal to the RTL, and runs the four-state reset check and the scan flush, each of the project's checks also on a bad input that it must reject. It passed in 14.0 minutes on eight threads from a clean clone (empty HOME) at commit 77ec5cf, and in 15.8 minutes at commit c3a640c beside the two release runs of release 1.2. With the ECO's checks added, `.ci/run` passed in 16.1 minutes from a clean clone of commit 5bcc3a2 with an empty HOME, and with the revised ECO patch and `make eco-assert-bad` in 17.7 minutes from a clean clone of commit 558dd83 and in 16.9 minutes from a clean clone of commit 18887d2 (each with an empty HOME, beside other runs). The ECO's layout stage runs in `make signoff` alone, since it would take CI well past 30 minutes.
 
 `make signoff` builds release 1.3: both revisions of release 1.2 from the RTL to GDS, then the output FIFO ECO on each (`make REV=A eco-layout`, eco/README.rst), the route gate, scan flush and four-state reset check on the ECO's netlists, the sign-off of signoff/ftdmx_eco.toml and signoff/ftdmx_b_eco.toml, the pin comparison of rev B against rev A after the ECO and the equivalence of their netlists. As the ECO stands it stops at rev B's route gate, since rev B's ECO rounds leave router violations (runs/eco_fifo.rst); `make REV=A eco-signoff-revision` builds and signs off rev A alone. `make signoff-release-1.2` builds and signs off release 1.2 as before, with its pin comparison (`make pin-compare`), and `make eco-views REV=A` writes the ECO's hand-off views into build/ftdmx/views_eco_A. `make views REV=A` (or `REV=B`) writes the hand-off views into build/ftdmx/views_A: GDS, LEF, Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the netlist, SPEF of each corner and the SDC of each mode. Single stages are `make synth`, `make floorplan`, `make place`, `make groute`, `make cts`, `make route`, `make eco1`, `make eco2`, `make eco`, `make route-report`, `make gds`, `make early`, `make check-floorplan`, `make routability` and `make pictures`, each with `REV=A` or `REV=B`.
 

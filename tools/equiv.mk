@@ -119,3 +119,43 @@ equiv-eco-revisions: $(ECO_DESIGN_JSON)
 	@sed -e "s|@TOP@|$(TOP)|" -e "s|@LIBERTY@|$(call yaml_list,$(EQUIV_LIBS))|" \
 	  -e "s|@CLOCKS@|$(call yaml_list,$(EQUIV_CLOCKS))|" -e "s|@THREADS@|$(THREADS)|" $(EQUIV_NETLISTS_JOB) > $(EQUIV_ECO)/in/job.yaml
 	@$(call equiv_run,$(EQUIV_ECO)); exit $$status
+
+# Rev B's start netlist after the ECO (eco/start_b.tcl) against the resynthesized patched RTL,
+# before it is laid out, with the job of two netlists. Its chains drive scan_out, which the
+# patched RTL ties low, so the port comes off both netlists (the synthesized one after its
+# header comment, which the port edit does not pass), and scan_en and test_mode are held low,
+# as sign-off's [[inserted]] holds them: the patch's simulation holds them so too
+# (eco/netlist_patch.py). With test_mode free the proof was not reached (exit 2, with the core
+# reset synchronizer, whose test bypass feeds the FIFO's reset, as the suspect).
+EQUIV_ECO_START_B = $(EQUIV_DIR)/eco_start_b
+EQUIV_SCAN_HELD = constants: {scan_en: 0, test_mode: 0}
+
+# equiv_start_b DIR, SED: the check on the start netlist, passed through SED
+define equiv_start_b
+	@rm -rf $(1) && mkdir -p $(1)/in $(1)/boxes
+	@sed '1{/^\/\*/d}' $(ECO_NETLIST) | $(call remove_port,$(EQUIV_SCAN_OUT)) > $(1)/in/ref.v
+	@sed $(2) $(ECO_B_START) | $(call remove_port,$(EQUIV_SCAN_OUT)) > $(1)/in/net.v
+	@! grep -q 'output.*\b$(EQUIV_SCAN_OUT)\b' $(1)/in/ref.v $(1)/in/net.v || { echo "equiv: $(EQUIV_SCAN_OUT) is still a port"; exit 1; }
+	@$(SYNTH) ref --top $(TOP) -G LANES=$(LANES) --threads $(THREADS) $(foreach l,$(EQUIV_LIBS),--lib $(l)) \
+	  --findings $(1)/boxes/ref.findings -o $(1)/boxes/ref.v $(ECO_RTL_FILES) \
+	  > $(1)/ref.log 2>&1 || { tail -5 $(1)/ref.log; exit 1; }
+	@cp $(1)/boxes/ref.v.boxes $(1)/in/ref.v.boxes
+	@sed -e "s|@TOP@|$(TOP)|" -e "s|@LIBERTY@|$(call yaml_list,$(EQUIV_LIBS))|" \
+	  -e "s|@CLOCKS@|$(call yaml_list,$(EQUIV_CLOCKS))|" -e "s|@THREADS@|$(THREADS)|" $(EQUIV_NETLISTS_JOB) > $(1)/in/job.yaml
+	@echo '$(EQUIV_SCAN_HELD)' >> $(1)/in/job.yaml
+endef
+
+# (eco/eco.mk gives both targets their inputs)
+.PHONY: equiv-eco-start-b equiv-eco-start-b-bad
+equiv-eco-start-b:
+	$(call equiv_start_b,$(EQUIV_ECO_START_B),-e '')
+	@$(call equiv_run,$(EQUIV_ECO_START_B)); exit $$status
+
+# The check must fail on the start netlist with its first nand2 turned into a nor2.
+equiv-eco-start-b-bad:
+	$(call equiv_start_b,$(EQUIV_ECO_START_B)_bad,-f tests/cases/equiv_swap.sed)
+	@! sed '1{/^\/\*/d}' $(ECO_B_START) | $(call remove_port,$(EQUIV_SCAN_OUT)) | cmp -s - $(EQUIV_ECO_START_B)_bad/in/net.v \
+	  || { echo "equiv-eco-start-b-bad: tests/cases/equiv_swap.sed no longer changes the netlist"; exit 1; }
+	@$(call equiv_run,$(EQUIV_ECO_START_B)_bad); \
+	[ $$status = 1 ] || { echo "equiv-eco-start-b-bad: exit $$status, where the swapped gate must give 1 (not equivalent)"; exit 1; }
+	@echo "equiv-eco-start-b-bad: the check failed on the swapped gate, as it must"

@@ -93,8 +93,12 @@ SCAN_NETLIST_A = $(BUILD)/$(CANDIDATE)_A/scan.v
 LAYOUT_NETLIST = $(if $(filter B,$(REV)),$(SCAN_NETLIST_A),$(NETLIST))
 SCAN_STITCHED = $(if $(filter B,$(REV)),1,0)
 
+# Rev B after the output FIFO ECO runs this flow in a sub-make of its own stage folder
+# (eco/eco.mk), which must not make rev A's stages.
+ifeq ($(ECO_B_SUBMAKE),)
 $(SCAN_NETLIST_A): $(NETLIST)
 	$(MAKE) REV=A place
+endif
 
 PNR_ENV = MACRO_LEFS="$(SRAM_LEFS)" MACRO_LIBS="$(SRAM_LIBS)" NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) \
 	STAGE_DIR=$(STAGE_DIR) CANDIDATE=$(CANDIDATE) REV=$(REV) SCAN_STITCHED=$(SCAN_STITCHED)
@@ -108,17 +112,19 @@ define run_stage
 endef
 
 FLOORPLAN_TCL = flow/floorplan.tcl flow/macros_$(CANDIDATE).tcl flow/pins.tcl flow/regions.tcl flow/pdn.tcl flow/scan_swap.tcl
-$(STAGE_DIR)/floorplan.sha: FORCE $(LAYOUT_NETLIST) $(SRAM_LEFS)
-	$(call stamp,$(LAYOUT_NETLIST) $(FLOW_TCL) $(FLOORPLAN_TCL) flow/floorplan.mk flow/platform.mk $(LAYOUT_SDC) $(SRAM_LEFS) $(SRAM_LIBS),$(CANDIDATE) $(REV) $(foreach v,$(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS),$(v)=$($(v))))
+$(STAGE_DIR)/floorplan.sha: FORCE $(LAYOUT_NETLIST) $(SRAM_LEFS) $(OUTLINE_DEF)
+	$(call stamp,$(LAYOUT_NETLIST) $(OUTLINE_DEF) $(FLOW_TCL) $(FLOORPLAN_TCL) flow/floorplan.mk flow/platform.mk $(LAYOUT_SDC) $(SRAM_LEFS) $(SRAM_LIBS),$(CANDIDATE) $(REV) $(foreach v,$(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS),$(v)=$($(v))))
 
 $(STAGE_DIR)/floorplan.odb: $(STAGE_DIR)/floorplan.sha
 	$(call run_stage,floorplan)
 
 floorplan: $(STAGE_DIR)/floorplan.odb
 
-# Rev B starts from rev A's placement when PLACE_SEED_B is 1 (flow/seed_place.tcl).
-SEED_DEF = $(if $(and $(filter B,$(REV)),$(filter 1,$(PLACE_SEED_B))),$(BUILD)/$(CANDIDATE)_A/global_place.def)
-ifneq ($(SEED_DEF),)
+# Rev B starts from rev A's placement when PLACE_SEED_B is 1 (flow/seed_place.tcl). Rev B after
+# the output FIFO ECO gives its own seed (eco/eco.mk).
+SEED_A = $(BUILD)/$(CANDIDATE)_A/global_place.def
+SEED_DEF = $(if $(and $(filter B,$(REV)),$(filter 1,$(PLACE_SEED_B))),$(SEED_A))
+ifeq ($(SEED_DEF),$(SEED_A))
 $(SEED_DEF): $(SCAN_NETLIST_A)
 endif
 
@@ -143,8 +149,9 @@ early: $(STAGE_DIR)/place.odb
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --early $(STAGE_DIR)/place.def
 
 # floorplan and scan targets on the placed design; misses listed in signoff/pending print as PEND
+FLOORPLAN_CHECK_NETLIST = $(NETLIST)
 CHECK_ARGS = --def $(STAGE_DIR)/place.def --lef $(TECH_LEF) --lef $(SC_LEF) $(foreach l,$(SRAM_LEFS),--lef $(l)) \
-	--settings flow/floorplan.mk --settings flow/scan.mk --settings flow/place.mk --netlist $(NETLIST) --rev $(REV)
+	--settings flow/floorplan.mk --settings flow/scan.mk --settings flow/place.mk --netlist $(FLOORPLAN_CHECK_NETLIST) --rev $(REV)
 check-floorplan: $(STAGE_DIR)/place.odb
 	python3 scripts/check_floorplan.py $(CHECK_ARGS) $(if $(wildcard signoff/pending),--pending signoff/pending)
 
@@ -238,8 +245,9 @@ route-report: $(STAGE_DIR)/eco.odb $(REPORT_SPEF_DIR)/$(SLOW_CORNER).spef
 # routed-design gate: router violations, unrouted nets, antennas and slack on sign-off's parasitics;
 # misses listed in signoff/pending print as PEND
 ROUTE_CHECK_ARGS = --drc $(STAGE_DIR)/eco_drc.rpt --def $(STAGE_DIR)/eco.def --report $(STAGE_DIR)/route_report.log
+ROUTE_CHECK_NAME = check_route$(if $(filter B,$(REV)),_b)
 route-check: route-report
-	python3 scripts/check_route.py $(ROUTE_CHECK_ARGS) --name check_route$(if $(filter B,$(REV)),_b) \
+	python3 scripts/check_route.py $(ROUTE_CHECK_ARGS) --name $(ROUTE_CHECK_NAME) \
 	  $(if $(wildcard signoff/pending),--pending signoff/pending)
 
 # the gate must fail on a route with a violation, an open net, no antenna report and a hold miss

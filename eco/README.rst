@@ -1,7 +1,7 @@
 Output FIFO ECO
 ===============
 
-Release 1.2's drift pass waits 31 cycles a frame at four lanes, because a credit comes back 17 cycles after the issue that took it and the output FIFO has 16 entries (doc/specification.rst, section "Output FIFO and credits"). This ECO removes the wait on the routed layouts of release 1.2. The RTL, testbench and layout scripts of release 1.2 stay as they are, so make still rebuilds release 1.2 byte for byte, and the ECO is a set of patches and a scripted stage on each revision's routed database.
+Release 1.2's drift pass waits 31 cycles a frame at four lanes, because a credit comes back 17 cycles after the issue that took it and the output FIFO has 16 entries (doc/specification.rst, section "Output FIFO and credits"). This ECO removes the wait. The RTL, testbench and layout scripts of release 1.2 stay as they are, so make still rebuilds release 1.2, and the ECO is a set of patches and scripted stages: rev A takes the change on its routed database of release 1.2, and rev B is laid out again from rev A's netlist after the ECO, as release 1.2's rev B is laid out from rev A's netlist.
 
 The change
 ----------
@@ -46,13 +46,17 @@ Files
    * - ``scan_plan.py``
      - where the new flops join the scan chains
    * - ``functional.tcl``
-     - the edit of a routed database: the patch, the new entry's clock branch, the scan insertions, placement and repair of the new cells alone, and the route of the nets they touch
+     - rev A's edit of its routed database: the patch, the new entry's clock branch, the scan insertions, placement and repair of the new cells alone, and the route of the nets they touch
    * - ``repair.tcl``, ``finish.tcl``
-     - the ECO rounds (the last on slew and load alone) and the final antenna repair, the nets around any violation left, and fill
-   * - ``whole_route.tcl``
-     - rev B's whole route of the design, in its edit (and in its rounds where ``ECO_ROUND_WHOLE_ROUTE`` is set)
+     - rev A's ECO rounds (the last on slew and load alone) and the final antenna repair, the nets around any violation left, and fill
+   * - ``hold_wires.tcl``
+     - the routes of rev A's edit, rounds and finish, with the wires of the nets they do not change held where the router allows
+   * - ``start_b.tcl``
+     - rev B's start netlist: rev A's netlist with its scan chains, patched as rev A's database was, as logic alone
+   * - ``seed_def.py``
+     - rev B's seed placement: rev A's placement after the ECO, for the cells of rev B's start netlist
    * - ``frozen_table.py``
-     - the [frozen] table of each revision's ECO configuration, from the start and final DEFs
+     - the [frozen] table of rev A's ECO configuration, from the start and final DEFs
    * - ``eco.mk``
      - the make targets
 

@@ -1,7 +1,7 @@
-# Functional ECO on release 1.2's routed databases: a 17th output FIFO entry and 17 credits
-# (eco/README.rst). rtl/, tb/ and model/ stay as release 1.2 has them; the patches apply to
-# copies in $(ECO_SRC), and the layout stage edits each revision's routed database.
-
+# Functional ECO of release 1.2: a 17th output FIFO entry and 17 credits (eco/README.rst).
+# rtl/, tb/ and model/ stay as release 1.2 has them; the patches apply to copies in $(ECO_SRC).
+# Rev A takes the change on its routed database of release 1.2; rev B is laid out again from
+# rev A's netlist after the ECO, as release 1.2's rev B is laid out from rev A's netlist.
 ECO_SRC = $(BUILD)/eco_src
 ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch
 ECO_RUNS = eco/bench_plusargs.txt
@@ -47,19 +47,13 @@ $(ECO_NETLIST): $(ECO_SYNTH_DIR)/synth.sha
 
 eco-synth: $(ECO_NETLIST)
 
-# layout: each revision's routed database of release 1.2 is the start
+# Rev A: its routed database of release 1.2 is the start
 ECO_DIR = $(BUILD)/eco_$(REV)
 ECO_START = $(STAGE_DIR)/eco
 ECO_CONFIG = signoff/$(SIGNOFF_NAME)_eco.toml
 ECO_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
 
 .PHONY: eco-netlist eco-edit eco-layout eco-gds eco-signoff-revision eco-signoff
-
-# the netlist of the routed start and the patch against the resynthesized netlist
-$(ECO_DIR)/start.v: $(ECO_START).odb
-	@mkdir -p $(ECO_DIR)
-	MACRO_LEFS="$(ECO_LEFS)" DEF_IN=$(ECO_START).def NETLIST_OUT=$@ \
-	  $(PNR_RUN) -log $(ECO_DIR)/start_netlist.log flow/write_netlist.tcl > /dev/null
 
 # bin_ready reaches the FIFO's clock gates with about 2 ns left once the tree's latency is in,
 # and synthesis, timing with ideal clocks, put it at the start of their enable cones.
@@ -68,22 +62,29 @@ ECO_LATE_PORT = bin_ready
 $(ECO_DIR)/patch.sha: FORCE
 	$(call stamp,eco/netlist_patch.py,ECO_LATE_PORT=$(ECO_LATE_PORT))
 
+# Both revisions take rev A's chain insertions, so that their netlists stay equal.
+ECO_SCAN_PLAN = $(BUILD)/eco_A/scan.tcl
+
+# rev B's start netlist after the ECO (eco/start_b.tcl)
+ECO_B_START = $(BUILD)/eco_B/patched.v
+
+ifneq ($(REV),B)
+
+# the netlist of the routed start and the patch against the resynthesized netlist
+$(ECO_DIR)/start.v: $(ECO_START).odb
+	@mkdir -p $(ECO_DIR)
+	MACRO_LEFS="$(ECO_LEFS)" DEF_IN=$(ECO_START).def NETLIST_OUT=$@ \
+	  $(PNR_RUN) -log $(ECO_DIR)/start_netlist.log flow/write_netlist.tcl > /dev/null
+
 $(ECO_DIR)/patch.tcl: $(ECO_DIR)/start.v $(ECO_NETLIST) $(ECO_DIR)/patch.sha
 	python3 eco/netlist_patch.py --old $(ECO_DIR)/start.v --new $(ECO_NETLIST) --liberty $(SLOW_LIB) --late $(ECO_LATE_PORT) \
 	  --def $(ECO_START).def --tcl $@ --summary $(ECO_DIR)/patch.json
 
-# Both revisions take rev A's chain insertions, so that their netlists stay equal.
-ECO_SCAN_PLAN = $(BUILD)/eco_A/scan.tcl
 $(BUILD)/eco_A/scan.tcl: $(BUILD)/eco_A/patch.tcl eco/scan_plan.py
 	$(SCAN_CHAIN_RUN) --def $(BUILD)/$(CANDIDATE)_A/eco.def $(SCAN_DOMAINS) \
 	  --json $(BUILD)/eco_A/start_chains.json --table $(BUILD)/eco_A/start_chains.txt > $(BUILD)/eco_A/start_chains.log
 	python3 eco/scan_plan.py --chains $(BUILD)/eco_A/start_chains.json --patch $(BUILD)/eco_A/patch.json \
 	  --def $(BUILD)/$(CANDIDATE)_A/eco.def --tcl $@
-
-ifeq ($(REV),B)
-$(BUILD)/eco_A/patch.tcl:
-	$(MAKE) REV=A $@
-endif
 
 eco-netlist: $(ECO_DIR)/patch.tcl $(ECO_SCAN_PLAN)
 
@@ -91,33 +92,28 @@ eco-netlist: $(ECO_DIR)/patch.tcl $(ECO_SCAN_PLAN)
 ECO_PNR_ENV = $(PNR_ENV) STAGE_DIR=$(ECO_DIR) $(CORNER_ENV)
 
 # Target density of the new cells' placement, and the detailed router's calls on the edit.
-# Rev B's passage is fuller, and its edit left fewer violations the lower the density: 1,778
-# at 0.62 and 1,281 at 0.5 after five calls, 597 at 0.4 after eight, and with the edit's
-# setup repair 116 at 0.3 after ten (runs 151 to 157, runs/eco_fifo.rst).
-ECO_PLACE_DENSITY = $(if $(filter B,$(REV)),0.3,0.62)
-ECO_ROUTE_CALLS = $(if $(filter B,$(REV)),10,3)
-# Rev B's edit and rounds route the whole design again (eco/whole_route.tcl). A whole route of
-# run 166's edit ended with 104 violations after two calls (run 167), at five places where the
-# router found more nets than tracks beside new cells, so rev B's new cells get a site of room
-# on each side; its edit then routed clean in one call (run 170).
-ECO_WHOLE_ROUTE = $(if $(filter B,$(REV)),1,0)
-ECO_PLACE_PADDING = $(if $(filter B,$(REV)),1,0)
+ECO_PLACE_DENSITY = 0.62
+ECO_ROUTE_CALLS = 3
 # The edit's setup repair works on placement estimates, which read the clock-gate enables
 # 3.3 ns better than sign-off's extraction of the routed edit did (-0.69 against -4.00 ns).
 ECO_EDIT_SETUP_MARGIN = 2.5
-ECO_EDIT_SETTINGS = ECO_PLACE_DENSITY ECO_PLACE_PADDING ECO_ROUTE_CALLS ECO_EDIT_SETUP_MARGIN ECO_WHOLE_ROUTE
+# The edit's and the rounds' routes hold the wires of the nets that they do not change, where
+# the router allows (eco/hold_wires.tcl): run 175 rerouted 10,650 nets, about 5,600 of them
+# neighbours that the router moved.
+ECO_HOLD_WIRES = 1
+ECO_EDIT_SETTINGS = ECO_PLACE_DENSITY ECO_ROUTE_CALLS ECO_EDIT_SETUP_MARGIN ECO_HOLD_WIRES
 export $(ECO_EDIT_SETTINGS)
 
 # settings stamps: the edit runs again when its script or a setting that it reads changes, and
 # the rounds and the finish when theirs do
 $(ECO_DIR)/settings.sha: FORCE
-	$(call stamp,eco/functional.tcl eco/whole_route.tcl,$(foreach v,$(ECO_EDIT_SETTINGS) $(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT,$(v)=$($(v))))
+	$(call stamp,eco/functional.tcl eco/hold_wires.tcl,$(foreach v,$(ECO_EDIT_SETTINGS) $(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT,$(v)=$($(v))))
 
 $(ECO_DIR)/rounds.sha: FORCE
-	$(call stamp,eco/repair.tcl eco/whole_route.tcl flow/eco.tcl $(ECO_HOOKS),$(foreach v,$(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT ECO_WHOLE_ROUTE ECO_PLACE_PADDING ECO_REPAIR_MARGIN ECO_ROUND_HOLD_MARGIN ECO_ROUND_WHOLE_ROUTE,$(v)=$($(v))))
+	$(call stamp,eco/repair.tcl eco/hold_wires.tcl flow/eco.tcl $(ECO_HOOKS),$(foreach v,$(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT ECO_HOLD_WIRES ECO_REPAIR_MARGIN ECO_ROUND_HOLD_MARGIN,$(v)=$($(v))))
 
 $(ECO_DIR)/finish.sha: FORCE
-	$(call stamp,eco/finish.tcl,$(foreach v,$(ROUTE_SETTINGS) ECO_FINISH_CALLS ECO_FINISH_REACH,$(v)=$($(v))))
+	$(call stamp,eco/finish.tcl eco/hold_wires.tcl,$(foreach v,$(ROUTE_SETTINGS) ECO_HOLD_WIRES ECO_FINISH_CALLS ECO_FINISH_REACH,$(v)=$($(v))))
 
 $(ECO_DIR)/edit.odb: $(ECO_DIR)/patch.tcl $(ECO_SCAN_PLAN) $(ECO_DIR)/settings.sha $(FLOW_TCL)
 	$(ECO_PNR_ENV) DB_IN=$(ECO_START).odb ECO_PATCH=$(ECO_DIR)/patch.tcl ECO_SCAN=$(ECO_SCAN_PLAN) ECO_OUT=edit \
@@ -141,7 +137,6 @@ define eco_round
 $(ECO_DIR)/$(1).odb: $(ECO_DIR)/$(2).odb $(ECO_DIR)/$(2)_signoff/parasitics/$(SLOW_CORNER).spef $(ECO_DIR)/rounds.sha
 	$(ECO_PNR_ENV) DB_IN=$(ECO_DIR)/$(2).odb ECO_SPEF_DIR=$(ECO_DIR)/$(2)_signoff/parasitics SLOW_CORNER=$(SLOW_CORNER) \
 	  FAST_CORNER=$(FAST_CORNER) ECO_OUT=$(1) ECO_SETUP_MARGIN=$(3) ECO_ELECTRICAL_ONLY=$(4) ECO_HOLD_MARGIN=$(ECO_ROUND_HOLD_MARGIN) \
-	  ECO_WHOLE_ROUTE=$(ECO_ROUND_WHOLE_ROUTE) \
 	  /usr/bin/time -f '$(1): %e s, %M kB' $(PNR_RUN) -log $(ECO_DIR)/$(1).log eco/repair.tcl \
 	  > /dev/null 2> $(ECO_DIR)/$(1).time || { grep -E 'Error|ERROR' $(ECO_DIR)/$(1).log | tail -5; tail -3 $(ECO_DIR)/$(1).time; exit 1; }
 	@cat $(ECO_DIR)/$(1).time
@@ -149,19 +144,15 @@ endef
 
 # The copied cones come from synthesis without the layout's timing repair, so two rounds of
 # the release flow's ECO run on them (eco/repair.tcl), each on sign-off's parasitics of the
-# round before. Each round's detailed route took 15 to 30 minutes on its last violations. A
-# third round repairs slew and load alone, since the second round's reroute left rev A one net
-# over its load limit and two pins over the slew limit (run 173), and a third round of every
-# repair broke more than it mended (run 174).
+# round before. A third round repairs slew and load alone, since the second round's reroute
+# left rev A one net over its load limit and two pins over the slew limit (run 173), and a
+# third round of every repair broke more than it mended (run 174).
 ECO_REPAIR_MARGIN = 0.1
-# Hold repair at a margin of 0 or more also pads ends that meet hold narrowly, for coupling
-# that sign-off does not count (RSZ-9495): rev B's first round found no hold violation and
-# added 387 buffers for 566 such ends, which left 25 router violations beside them (runs 170
-# to 172). Rev B's rounds repair hold just under 0, which leaves that padding out.
-ECO_ROUND_HOLD_MARGIN = $(if $(filter B,$(REV)),-0.001,$(ECO_HOLD_MARGIN))
-# The rounds route their changed nets alone, also in rev B: a whole route after the first
-# round stood at 604 to 815 violations where the edit's had ended clean (runs 171 and 172).
-ECO_ROUND_WHOLE_ROUTE = 0
+# Hold is repaired against sign-off's own check, whose margin is the SDC's 50 ps of hold
+# uncertainty, just under 0: at 0.02 ns the router's repair also padded ends that met hold for
+# coupling that sign-off does not count (RSZ-9495), and run 175's rounds added 677 hold
+# buffers, 3 of them for ends that missed hold.
+ECO_ROUND_HOLD_MARGIN = -0.001
 ECO_LAST_ROUND = repair3
 $(eval $(call eco_parasitics,edit))
 $(eval $(call eco_round,repair1,edit,$(ECO_REPAIR_MARGIN),0))
@@ -184,8 +175,6 @@ $(ECO_DIR)/eco.odb: $(ECO_DIR)/$(ECO_LAST_ROUND).odb $(ECO_DIR)/finish.sha
 
 $(eval $(call eco_parasitics,eco))
 
-eco-layout: $(ECO_DIR)/eco.odb
-
 # final checks of the ECO'd layout: the route gate, the GDS and the frozen table
 ECO_REPORT_SPEF_DIR = $(ECO_DIR)/eco_signoff/parasitics
 
@@ -195,7 +184,7 @@ eco-route-report: $(ECO_DIR)/eco.odb $(ECO_REPORT_SPEF_DIR)/$(SLOW_CORNER).spef
 
 eco-route-check: eco-route-report
 	python3 scripts/check_route.py --drc $(ECO_DIR)/eco_drc.rpt --def $(ECO_DIR)/eco.def --report $(ECO_DIR)/route_report.log \
-	  --name check_route_eco$(if $(filter B,$(REV)),_b) $(if $(wildcard signoff/pending),--pending signoff/pending)
+	  --name check_route_eco $(if $(wildcard signoff/pending),--pending signoff/pending)
 
 ECO_GDS_ARGS = $(subst --def $(STAGE_DIR)/eco.def,--def $(ECO_DIR)/eco.def,$(GDS_ARGS))
 $(ECO_DIR)/final.gds: $(ECO_DIR)/eco.odb flow/gds.py
@@ -211,37 +200,129 @@ $(ECO_FROZEN): $(ECO_DIR)/eco.odb eco/frozen_table.py
 
 eco-layout: $(ECO_DIR)/eco.odb $(ECO_DIR)/final.gds $(ECO_FROZEN)
 
-eco-signoff-revision: eco-layout $(ECO_NETLIST)
-	$(MAKE) REV=$(REV) eco-route-check eco-scan-flush eco-xcheck
-	$(SIGNOFF_RUN) $(ECO_CONFIG) --out build/signoff/$(SIGNOFF_NAME)_eco
+# the layout's own checks: the route gate, the scan flush and the four-state reset check
+eco-layout-checks: eco-layout
+	$(MAKE) REV=A eco-route-check eco-scan-flush eco-xcheck
 
-# Both revisions with the ECO, their sign-offs, the pin comparison of rev B against rev A and
-# the equivalence of the two netlists.
-ECO_PIN_REPORT = $(BUILD)/pin_compare_eco.txt
-eco-pin-compare:
-	$(MAKE) pin-compare PIN_DEF_A=$(BUILD)/eco_A/eco.def PIN_DEF_B=$(BUILD)/eco_B/eco.def PIN_REPORT=$(ECO_PIN_REPORT)
+eco-scan-flush: $(ECO_DIR)/eco.odb
+	$(MAKE) REV=A scan-flush SCAN_DEF=$(ECO_DIR)/eco.def SCAN_DIR=$(CHECKS_DIR)/scan_eco_A
 
-signoff-eco:
-	$(MAKE) REV=A eco-signoff-revision
-	$(MAKE) REV=B eco-signoff-revision
-	$(MAKE) eco-pin-compare
-	$(MAKE) equiv-eco-revisions
-
-# the scan flush through every chain and the four-state reset check on the netlist after the ECO
 $(ECO_DIR)/eco.v: $(ECO_DIR)/eco.odb
 	MACRO_LEFS="$(ECO_LEFS)" DEF_IN=$(ECO_DIR)/eco.def NETLIST_OUT=$@ \
 	  $(PNR_RUN) -log $(ECO_DIR)/eco_netlist.log flow/write_netlist.tcl > /dev/null
 
-eco-scan-flush: $(ECO_DIR)/eco.odb
-	$(MAKE) REV=$(REV) scan-flush SCAN_DEF=$(ECO_DIR)/eco.def SCAN_DIR=$(CHECKS_DIR)/scan_eco_$(REV)
-
 eco-xcheck: $(ECO_DIR)/eco.v
-	$(MAKE) REV=$(REV) xcheck-netlist XCHECK_NETLIST=$(ECO_DIR)/eco.v XCHECK_DIR=$(CHECKS_DIR)/xcheck_eco_$(REV)
+	$(MAKE) REV=A xcheck-netlist XCHECK_NETLIST=$(ECO_DIR)/eco.v XCHECK_DIR=$(CHECKS_DIR)/xcheck_eco_A
 
-.PHONY: eco-route-report eco-route-check eco-pin-compare eco-scan-flush eco-xcheck
-
-# hand-off views of the revision after the ECO, by the release's views target on the ECO's layout
+# hand-off views of rev A after the ECO, by the release's views target on the ECO's layout
 eco-views: $(ECO_DIR)/final.gds
-	$(MAKE) REV=$(REV) views STAGE_DIR=$(ECO_DIR) VIEW_DIR=$(BUILD)/views_eco_$(REV) SIGNOFF_CONFIG=$(ECO_CONFIG)
+	$(MAKE) REV=A views STAGE_DIR=$(ECO_DIR) VIEW_DIR=$(BUILD)/views_eco_A SIGNOFF_CONFIG=$(ECO_CONFIG)
 
-.PHONY: eco-views
+else ifeq ($(ECO_B_SUBMAKE),)
+
+# Rev B: rev A's netlist with its scan chains (the start of release 1.2's rev B), patched as
+# rev A's database was (eco/start_b.tcl), then rev B's release flow from the floorplan, at
+# release 1.2's rev B outline and seeded from rev A's placement after the ECO. The scan
+# outputs' assignments are left out of the patch's copy of the netlist, since the patch
+# changes no port; the patch's places are rev A's global placement.
+ECO_B_SEED = $(ECO_DIR)/seed.def
+ECO_B_OUTLINE = $(BUILD)/$(CANDIDATE)_B/floorplan.def
+
+$(ECO_DIR)/patch_old.v: $(SCAN_NETLIST_A)
+	@mkdir -p $(ECO_DIR)
+	sed '/^ *assign scan_out/d' $< > $@
+
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch_old.v $(ECO_NETLIST) $(ECO_DIR)/patch.sha
+	python3 eco/netlist_patch.py --old $(ECO_DIR)/patch_old.v --new $(ECO_NETLIST) --liberty $(SLOW_LIB) --late $(ECO_LATE_PORT) \
+	  --def $(SEED_A) --tcl $@ --summary $(ECO_DIR)/patch.json
+
+$(BUILD)/eco_A/patch.tcl $(BUILD)/eco_A/scan.tcl:
+	$(MAKE) REV=A $@
+
+$(ECO_DIR)/start.sha: FORCE
+	$(call stamp,eco/start_b.tcl,start_b)
+
+$(ECO_B_START): $(ECO_DIR)/patch.tcl $(ECO_SCAN_PLAN) $(SCAN_NETLIST_A) $(ECO_DIR)/start.sha
+	MACRO_LEFS="$(ECO_LEFS)" MACRO_LIBS="$(SRAM_LIBS)" NETLIST=$(SCAN_NETLIST_A) ECO_PATCH=$(ECO_DIR)/patch.tcl \
+	  ECO_SCAN=$(ECO_SCAN_PLAN) NETLIST_OUT=$@.tmp $(PNR_RUN) -log $(ECO_DIR)/patched.log eco/start_b.tcl > /dev/null \
+	  || { grep -E 'start_b|Error|ERROR' $(ECO_DIR)/patched.log | tail -5; exit 1; }
+	@grep '^start_b:' $(ECO_DIR)/patched.log
+	mv $@.tmp $@
+
+eco-netlist: $(ECO_B_START)
+
+# the start netlist proved equal to the patched synthesis (tools/equiv.mk), and the proof seen
+# to fail on a bad copy
+equiv-eco-start-b equiv-eco-start-b-bad: $(ECO_B_START) $(ECO_NETLIST) $(ECO_DESIGN_JSON)
+
+# the seed: rev A's placement after the ECO, for the cells of the start netlist
+$(BUILD)/eco_A/eco.odb:
+	$(MAKE) REV=A eco-layout
+
+$(ECO_B_SEED): $(ECO_B_START) $(BUILD)/eco_A/eco.odb eco/seed_def.py
+	python3 eco/seed_def.py --def $(BUILD)/eco_A/eco.def --fallback $(SEED_A) --netlist $(ECO_B_START) \
+	  --patch-a $(BUILD)/eco_A/patch.tcl --patch-b $(ECO_DIR)/patch.tcl --out $@
+
+# release 1.2's rev B floorplan, whose outline the layout keeps
+$(ECO_B_OUTLINE): $(SCAN_NETLIST_A)
+	$(MAKE) REV=B floorplan
+
+# rev B's release flow in $(ECO_DIR), with the patched netlist checked against the patched
+# synthesis, the ECO's sign-off configuration for the rounds' parasitics, and names of its own
+# for the route gate. The sub-make has none of the rules above or of rev A's netlist, so that
+# none of them can run with its stage folder.
+ECO_B_LAYOUT = $(MAKE) REV=B ECO_B_SUBMAKE=1 STAGE_DIR=$(ECO_DIR) LAYOUT_NETLIST=$(ECO_B_START) SEED_DEF=$(ECO_B_SEED) \
+	OUTLINE_DEF=$(ECO_B_OUTLINE) SIGNOFF_CONFIG=$(ECO_CONFIG) FLOORPLAN_CHECK_NETLIST=$(ECO_NETLIST) \
+	ROUTE_CHECK_NAME=check_route_eco_b
+
+eco-layout: $(ECO_B_START) $(ECO_B_SEED) $(ECO_B_OUTLINE) $(ECO_NETLIST)
+	$(ECO_B_LAYOUT) gds
+
+eco-gds: eco-layout
+
+# Only the placed layout, to judge it before the clock tree and route
+eco-place: $(ECO_B_START) $(ECO_B_SEED) $(ECO_B_OUTLINE)
+	$(ECO_B_LAYOUT) place groute
+
+eco-layout-checks: eco-layout
+	$(ECO_B_LAYOUT) check-floorplan route-check
+	$(ECO_B_LAYOUT) scan-flush SCAN_DEF=$(ECO_DIR)/eco.def SCAN_DIR=$(CHECKS_DIR)/scan_eco_B
+	MACRO_LEFS="$(ECO_LEFS)" DEF_IN=$(ECO_DIR)/eco.def NETLIST_OUT=$(ECO_DIR)/eco.v \
+	  $(PNR_RUN) -log $(ECO_DIR)/eco_netlist.log flow/write_netlist.tcl > /dev/null
+	$(MAKE) REV=B xcheck-netlist XCHECK_NETLIST=$(ECO_DIR)/eco.v XCHECK_DIR=$(CHECKS_DIR)/xcheck_eco_B -o $(ECO_DIR)/eco.v
+
+# hand-off views of rev B after the ECO
+eco-views: eco-layout
+	$(ECO_B_LAYOUT) views VIEW_DIR=$(BUILD)/views_eco_B
+
+endif
+
+.PHONY: eco-route-report eco-route-check eco-scan-flush eco-xcheck eco-layout-checks eco-place eco-views
+
+eco-signoff-revision: eco-layout-checks $(ECO_NETLIST)
+	$(SIGNOFF_RUN) $(ECO_CONFIG) --out build/signoff/$(SIGNOFF_NAME)_eco
+
+# Release 1.3: both revisions with the ECO, their sign-offs, the pin comparisons of rev B
+# against rev A after the ECO and against release 1.2's rev B, and the equivalence of the two
+# netlists. Rev A's checks and sign-off, and release 1.2's rev B layout, run beside rev B's
+# layout, and the two sign-offs one after the other.
+ECO_PIN_REPORT = $(BUILD)/pin_compare_eco.txt
+ECO_PIN_REPORT_RELEASE = $(BUILD)/pin_compare_eco_release.txt
+eco-pin-compare:
+	$(MAKE) pin-compare PIN_DEF_A=$(BUILD)/eco_A/eco.def PIN_DEF_B=$(BUILD)/eco_B/eco.def PIN_REPORT=$(ECO_PIN_REPORT)
+	$(MAKE) REV=B eco
+	$(MAKE) pin-compare PIN_DEF_A=$(BUILD)/$(CANDIDATE)_B/eco.def PIN_DEF_B=$(BUILD)/eco_B/eco.def PIN_REPORT=$(ECO_PIN_REPORT_RELEASE)
+
+.PHONY: eco-signoff-a eco-layout-b
+eco-signoff-a:
+	$(MAKE) REV=A eco-signoff-revision
+	$(MAKE) REV=B eco
+eco-layout-b:
+	$(MAKE) REV=B eco-layout-checks
+
+signoff-eco:
+	$(MAKE) REV=A eco-layout
+	$(MAKE) -j2 eco-signoff-a eco-layout-b
+	$(MAKE) REV=B eco-signoff-revision
+	$(MAKE) eco-pin-compare
+	$(MAKE) equiv-eco-revisions

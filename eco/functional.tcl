@@ -1,9 +1,10 @@
 # Functional ECO on a routed database: the patch of eco/netlist_patch.py, the new flops on a
 # copy of their template entry's clock branch, the scan insertions of eco/scan_plan.py, then
-# placement of the new cells alone and an incremental route of the nets they touch.
+# placement of the new cells alone and an incremental route of the nets they touch, which holds
+# the other nets' wires where the router allows (eco/hold_wires.tcl).
 
 source flow/setup.tcl
-source eco/whole_route.tcl
+source eco/hold_wires.tcl
 set db [ord::get_db]
 
 # the cells and nets as routed
@@ -362,9 +363,6 @@ foreach inst $on_templates {
     lappend fixed $inst
 }
 puts "eco: [llength $on_templates] registers, clock gates and clock buffers held on their templates' places"
-if {$::env(ECO_PLACE_PADDING) > 0} {
-    set_placement_padding -instances $new_insts -left $::env(ECO_PLACE_PADDING) -right $::env(ECO_PLACE_PADDING)
-}
 global_placement -incremental -routability_driven -density $::env(ECO_PLACE_DENSITY)
 foreach inst $fixed {
     $inst setPlacementStatus PLACED
@@ -502,11 +500,6 @@ foreach name [dict keys $touched] {
 }
 puts "eco: $rerouted nets to route"
 global_route -end_incremental
-# At rev B's routing floor every wire is taken off and the whole design routed again
-# (eco/whole_route.tcl).
-if {$::env(ECO_WHOLE_ROUTE)} {
-    eco_whole_route $::env(ECO_OUT)
-}
 if {[info exists ::env(ECO_CHECK_ONLY)] && $::env(ECO_CHECK_ONLY)} {
     write_db $::env(STAGE_DIR)/$::env(ECO_OUT)_groute.odb
     exit

@@ -23,6 +23,28 @@ if {$aspect < $::env(ASPECT_MIN) - 0.005 || $aspect > $::env(ASPECT_MAX) + 0.005
     error [format "core %.2f x %.2f um has aspect %.3f, outside %s to %s" $width $height_a $aspect $::env(ASPECT_MIN) $::env(ASPECT_MAX)]
 }
 set height [expr {$::env(REV) eq "B" ? $height_b : $height_a}]
+
+# A layout may keep the outline of another (OUTLINE_DEF, flow/floorplan.mk): its die, less the
+# margins, gives the core, whatever this netlist's cell area would give.
+if {[info exists ::env(OUTLINE_DEF)] && $::env(OUTLINE_DEF) ne ""} {
+    set fh [open $::env(OUTLINE_DEF)]
+    set found [regexp -line {^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} [read $fh] -> die_x die_y]
+    close $fh
+    if {!$found} {
+        error "floorplan: $::env(OUTLINE_DEF) has no die area from the origin"
+    }
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set width [expr {$die_x / double($dbu) - 2 * $::env(CORE_MARGIN_X)}]
+    set height [expr {$die_y / double($dbu) - 2 * $::env(CORE_MARGIN_Y)}]
+    if {$::env(REV) eq "B"} {
+        set height_b $height
+        set height_a [expr {$height + $strip}]
+    } else {
+        set height_a $height
+        set height_b [expr {$height - $strip}]
+    }
+    puts [format "floorplan: outline of %s" $::env(OUTLINE_DEF)]
+}
 puts [format "floorplan: cells %.0f um2 with scan flops, macros %.0f um2" $cell_area $macro_area]
 puts [format "floorplan: core %.2f x %.2f um (rev A %.2f, rev B %.2f, strip %.2f for the specification's %.2f), aspect %.3f" \
     $width $height $height_a $height_b $strip $spec_strip $aspect]

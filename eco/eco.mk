@@ -318,6 +318,7 @@ eco-signoff-a:
 	$(MAKE) REV=A eco-signoff-revision
 	$(MAKE) REV=B eco
 eco-layout-b:
+	$(MAKE) REV=B equiv-eco-start-b
 	$(MAKE) REV=B eco-layout-checks
 
 signoff-eco:

@@ -130,7 +130,7 @@ endif
 
 PLACE_TCL = flow/place.tcl flow/scan_stitch.tcl flow/pin_registers.tcl flow/seed_place.tcl
 $(STAGE_DIR)/place.sha: FORCE $(STAGE_DIR)/floorplan.odb $(SEED_DEF)
-	$(call stamp,$(STAGE_DIR)/floorplan.odb $(SEED_DEF) $(FLOW_TCL) $(PLACE_TCL) flow/place.mk flow/scan.mk $(LAYOUT_SDC),$(foreach v,$(PLACE_SETTINGS) $(SCAN_SETTINGS),$(v)=$($(v))) SEED_DEF=$(SEED_DEF))
+	$(call stamp,$(STAGE_DIR)/floorplan.odb $(SEED_DEF) $(FLOW_TCL) $(PLACE_TCL) flow/place.mk flow/scan.mk $(LAYOUT_SDC),$(foreach v,$(PLACE_SETTINGS) $(SCAN_SETTINGS),$(v)=$($(v))) SEED_DEF=$(SEED_DEF) SEED_SPREAD=$(SEED_SPREAD))
 
 $(STAGE_DIR)/place.odb: $(STAGE_DIR)/place.sha
 	$(call run_stage,place,DB_IN=$(STAGE_DIR)/floorplan.odb SEED_DEF=$(SEED_DEF))

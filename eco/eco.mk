@@ -255,13 +255,21 @@ eco-netlist: $(ECO_B_START)
 # to fail on a bad copy
 equiv-eco-start-b equiv-eco-start-b-bad: $(ECO_B_START) $(ECO_NETLIST) $(ECO_DESIGN_JSON)
 
-# the seed: rev A's placement after the ECO, for the cells of the start netlist
+# the seed: rev A's global placement for the cells of rev A's netlist, and rev A's placement
+# after the ECO for the ECO's cells
 $(BUILD)/eco_A/eco.odb:
 	$(MAKE) REV=A eco-layout
 
 $(ECO_B_SEED): $(ECO_B_START) $(BUILD)/eco_A/eco.odb eco/seed_def.py
-	python3 eco/seed_def.py --def $(BUILD)/eco_A/eco.def --fallback $(SEED_A) --netlist $(ECO_B_START) \
+	python3 eco/seed_def.py --global $(SEED_A) --eco $(BUILD)/eco_A/eco.def --netlist $(ECO_B_START) \
 	  --patch-a $(BUILD)/eco_A/patch.tcl --patch-b $(ECO_DIR)/patch.tcl --out $@
+
+# The patch's cells are spread by incremental global placement from their seeds, every other
+# cell held (flow/place.tcl), as rev A's edit spreads them: seeded at rev A's places and only
+# legalized, they doubled the global-route overflow of release 1.2's rev B over the output
+# FIFO (1,892 gcell-edge tracks against 647 at (1500 to 1650, 850 to 1050) um), and spread,
+# 1,364 (run 183).
+ECO_B_SPREAD = eco_*
 
 # release 1.2's rev B floorplan, whose outline the layout keeps
 $(ECO_B_OUTLINE): $(SCAN_NETLIST_A)
@@ -271,7 +279,7 @@ $(ECO_B_OUTLINE): $(SCAN_NETLIST_A)
 # synthesis, the ECO's sign-off configuration for the rounds' parasitics, and names of its own
 # for the route gate. The sub-make has none of the rules above or of rev A's netlist, so that
 # none of them can run with its stage folder.
-ECO_B_LAYOUT = $(MAKE) REV=B ECO_B_SUBMAKE=1 STAGE_DIR=$(ECO_DIR) LAYOUT_NETLIST=$(ECO_B_START) SEED_DEF=$(ECO_B_SEED) \
+ECO_B_LAYOUT = $(MAKE) REV=B ECO_B_SUBMAKE=1 STAGE_DIR=$(ECO_DIR) LAYOUT_NETLIST=$(ECO_B_START) SEED_DEF=$(ECO_B_SEED) SEED_SPREAD='$(ECO_B_SPREAD)' \
 	OUTLINE_DEF=$(ECO_B_OUTLINE) SIGNOFF_CONFIG=$(ECO_CONFIG) FLOORPLAN_CHECK_NETLIST=$(ECO_NETLIST) \
 	ROUTE_CHECK_NAME=check_route_eco_b
 
@@ -302,20 +310,20 @@ endif
 eco-signoff-revision: eco-layout-checks $(ECO_NETLIST)
 	$(SIGNOFF_RUN) $(ECO_CONFIG) --out build/signoff/$(SIGNOFF_NAME)_eco
 
-# Release 1.3: both revisions with the ECO, their sign-offs, the pin comparisons of rev B
-# against rev A after the ECO and against release 1.2's rev B, and the equivalence of the two
-# netlists. Rev A's checks and sign-off, and release 1.2's rev B layout, run beside rev B's
-# layout, and the two sign-offs one after the other.
+# Release 1.3: both revisions with the ECO, their layouts' own checks, the pin comparisons of
+# rev B against rev A after the ECO and against release 1.2's rev B, the equivalence of the
+# two netlists, and the two sign-offs. Rev A's checks and release 1.2's rev B layout run beside
+# rev B's start netlist, its proof and its layout; the sign-offs come last, one at a time, so
+# that a sign-off's verdict leaves the rest of the release built.
 ECO_PIN_REPORT = $(BUILD)/pin_compare_eco.txt
 ECO_PIN_REPORT_RELEASE = $(BUILD)/pin_compare_eco_release.txt
 eco-pin-compare:
 	$(MAKE) pin-compare PIN_DEF_A=$(BUILD)/eco_A/eco.def PIN_DEF_B=$(BUILD)/eco_B/eco.def PIN_REPORT=$(ECO_PIN_REPORT)
-	$(MAKE) REV=B eco
 	$(MAKE) pin-compare PIN_DEF_A=$(BUILD)/$(CANDIDATE)_B/eco.def PIN_DEF_B=$(BUILD)/eco_B/eco.def PIN_REPORT=$(ECO_PIN_REPORT_RELEASE)
 
-.PHONY: eco-signoff-a eco-layout-b
-eco-signoff-a:
-	$(MAKE) REV=A eco-signoff-revision
+.PHONY: eco-checks-a eco-layout-b
+eco-checks-a:
+	$(MAKE) REV=A eco-layout-checks
 	$(MAKE) REV=B eco
 eco-layout-b:
 	$(MAKE) REV=B equiv-eco-start-b
@@ -323,7 +331,8 @@ eco-layout-b:
 
 signoff-eco:
 	$(MAKE) REV=A eco-layout
-	$(MAKE) -j2 eco-signoff-a eco-layout-b
-	$(MAKE) REV=B eco-signoff-revision
+	$(MAKE) -j2 eco-checks-a eco-layout-b
 	$(MAKE) eco-pin-compare
 	$(MAKE) equiv-eco-revisions
+	$(MAKE) REV=A eco-signoff-revision
+	$(MAKE) REV=B eco-signoff-revision

@@ -21,6 +21,12 @@ PADDED_CELLS = sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
 # Not a member of PLACE_SETTINGS, so that it reaches only rev B's stamp (by SEED_DEF).
 PLACE_SEED_B = 1
 
+# Cells spread by incremental global placement after the seed, every other cell held (name
+# patterns; rev B after the output FIFO ECO names the patch's cells, eco/eco.mk). Empty for
+# release 1.2.
+SEED_SPREAD =
+export SEED_SPREAD
+
 # SRAM registers held beside their pins: read (the read registers), or read write (the
 # write-data and mask registers too). With port 0 facing the core edges, write registers left
 # to the placer stood on the far side of their bank, and their nets ran round it

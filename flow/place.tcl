@@ -29,6 +29,27 @@ if {$seeded} {
     foreach register $pin_registers {
         $register setPlacementStatus PLACED
     }
+    # Cells named by SEED_SPREAD (patterns) are spread by incremental global placement, with
+    # every other cell held at its seed, as an ECO's edit spreads its new cells.
+    if {[info exists ::env(SEED_SPREAD)] && $::env(SEED_SPREAD) ne ""} {
+        set held {}
+        set spread 0
+        foreach inst [[block] getInsts] {
+            if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+            set name [$inst getName]
+            if {[llength [lmap pattern $::env(SEED_SPREAD) { expr {[string match $pattern $name] ? 1 : [continue]} }]]} {
+                incr spread
+            } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend held $inst
+            }
+        }
+        puts "seed: $spread cells spread, [llength $held] held at their seeds"
+        global_placement -incremental -routability_driven -density $::env(PLACE_DENSITY)
+        foreach inst $held {
+            $inst setPlacementStatus PLACED
+        }
+    }
     detailed_placement
     seed_report_moves $seed
 } else {

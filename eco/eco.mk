@@ -215,8 +215,11 @@ eco-xcheck: $(ECO_DIR)/eco.v
 	$(MAKE) REV=A xcheck-netlist XCHECK_NETLIST=$(ECO_DIR)/eco.v XCHECK_DIR=$(CHECKS_DIR)/xcheck_eco_A
 
 # hand-off views of rev A after the ECO, by the release's views target on the ECO's layout
+# The sub-make takes the ECO's database as made: with its stage folder, the release flow's rules
+# would make it again from a floorplan.
 eco-views: $(ECO_DIR)/final.gds
-	$(MAKE) REV=A views STAGE_DIR=$(ECO_DIR) VIEW_DIR=$(BUILD)/views_eco_A SIGNOFF_CONFIG=$(ECO_CONFIG)
+	$(MAKE) REV=A views STAGE_DIR=$(ECO_DIR) VIEW_DIR=$(BUILD)/views_eco_A SIGNOFF_CONFIG=$(ECO_CONFIG) \
+	  -o $(ECO_DIR)/eco.odb -o $(ECO_DIR)/final.gds
 
 else ifeq ($(ECO_B_SUBMAKE),)
 
@@ -314,7 +317,8 @@ eco-signoff-revision: eco-layout-checks $(ECO_NETLIST)
 # rev B against rev A after the ECO and against release 1.2's rev B, the equivalence of the
 # two netlists, and the two sign-offs. Rev A's checks and release 1.2's rev B layout run beside
 # rev B's start netlist, its proof and its layout; the sign-offs come last, one at a time, so
-# that a sign-off's verdict leaves the rest of the release built.
+# that a sign-off's verdict leaves the rest of the release built, and both run before the
+# target fails on either.
 ECO_PIN_REPORT = $(BUILD)/pin_compare_eco.txt
 ECO_PIN_REPORT_RELEASE = $(BUILD)/pin_compare_eco_release.txt
 eco-pin-compare:
@@ -334,5 +338,7 @@ signoff-eco:
 	$(MAKE) -j2 eco-checks-a eco-layout-b
 	$(MAKE) eco-pin-compare
 	$(MAKE) equiv-eco-revisions
-	$(MAKE) REV=A eco-signoff-revision
-	$(MAKE) REV=B eco-signoff-revision
+	status=0; \
+	$(MAKE) REV=A eco-signoff-revision || status=1; \
+	$(MAKE) REV=B eco-signoff-revision || status=1; \
+	exit $$status

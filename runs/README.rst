@@ -1646,6 +1646,136 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - not run
      - 0
      - 619,873
+   * - 180
+     - first ECO round on run 175's edit with hold repaired just under 0 and the other nets' wires held (eco/hold_wires.tcl), by hand
+     - A, 27 / 28.4
+     - 93 cells changed, 2 hold buffers; routed clean in two calls; 1,073 neighbours' wires moved
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+   * - 181
+     - as run 180 without the held wires
+     - A, 27 / 28.4
+     - routed clean in a third call; 2,148 neighbours' wires moved
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+   * - 182
+     - rev B laid out again from rev A's netlist after the ECO, seeded from rev A's final placement (commit 358e0d5)
+     - B, 27 / 28.4
+     - route clean; the rounds left 10 and 9 router violations, the third stopped at 32
+     - +0.894 at placement
+     - 0.000 at placement
+     - not run
+     - 22,185 tracks at the route stage
+     - 9
+     - not run
+   * - 183
+     - rev B's seeds and the spread of the patch's cells, global route of the legalized seed (no repair)
+     - B, 27 / 28.4
+     - placed; overflow 17,229, 16,071, 15,142 and 14,379 tracks against 9,695 for release 1.2's rev B
+     - not run
+     - not run
+     - not run
+     - 14,379 tracks (committed seed)
+     - not run
+     - not run
+   * - 184
+     - ``make signoff`` from a clean clone of commit 027e059
+     - A, 27 / 28.4
+     - release 1.2's rev A byte for byte; rev A's ECO routed clean; route gate failed setup -0.017 ns (the SDC read before the parasitics); stopped
+     - -0.017 (flow)
+     - not run
+     - +0.019 (flow)
+     - not run
+     - 0
+     - not run
+   * - 185
+     - rev B with the committed seed and spread (commit 36f372b's flow), eight threads
+     - B, 27 / 28.4
+     - route clean; the first round's two calls left 50 and 25 violations; stopped
+     - +0.799 at placement
+     - 0.000 at placement
+     - not run
+     - 20,662 tracks at the route stage
+     - 25
+     - not run
+   * - 186
+     - run 185 with the rounds' hold repaired just under 0
+     - B, 27 / 28.4
+     - the first round's first call stood at 48 violations at the three places; stopped
+     - -0.111 before the round
+     - not run
+     - -0.005 before the round
+     - not run
+     - 48
+     - not run
+   * - 187
+     - run 184's rev A with both rounds repairing setup to 0.2 ns
+     - A, 27 / 28.4
+     - route gate -0.004 ns (the SDC read before the parasitics); not kept
+     - -0.004 (flow)
+     - not run
+     - +0.016 (flow)
+     - not run
+     - 0
+     - not run
+   * - 188
+     - run 184's rev A with a third round that also repairs setup; ``signoff run --only slack,electrical,clocks``
+     - A, 27 / 28.4
+     - sign-off passes the three; the route gate -0.014 ns, +0.114 ns with the SDC read after the parasitics; not kept
+     - +0.116
+     - 0.000
+     - +0.019
+     - not run
+     - 0
+     - not run
+   * - 189
+     - run 186 with the other nets' wires held in the rounds, then the ECO's finish
+     - B, 27 / 28.4
+     - the first round's calls left 26, 20 and 19 violations; the finish stood at 23 to 31; stopped
+     - not run
+     - not run
+     - not run
+     - not run
+     - 19
+     - not run
+   * - 190 (A)
+     - ``make signoff`` from a clean clone of commit 36f372b: release 1.2's rev A, then its ECO with held wires and hold repaired just under 0
+     - A, 27 / 28.4
+     - routed clean; route gate, scan flush and reset check pass
+     - +0.106 (flow)
+     - 0.000
+     - +0.019 (flow)
+     - not run
+     - 0
+     - 616,938
+   * - 190 (B)
+     - the same run: rev B laid out again from rev A's netlist after the ECO, seeded and spread, release 1.2's rounds
+     - B, 27 / 28.4
+     - route clean; rounds left 21, 16, then 0; route gate, floorplan and scan targets, scan flush, reset check and pins pass
+     - +0.405 (flow)
+     - 0.000
+     - +0.067 (flow)
+     - 20,066 tracks at the route stage
+     - 0
+     - 589,622
+   * - 191
+     - ``signoff run signoff/ftdmx_eco.toml --release`` on run 190's rev A, after ``--record``
+     - A, 27 / 28.4
+     - SIGNOFF FAIL, 29 checks pass; failed: goals (die area, nets rerouted 8,036, the met row of cells added)
+     - +0.108
+     - 0.000
+     - +0.018
+     - not run
+     - 0
+     - 616,938
 
 Each run of the tiles took 1 to 2 s of floorplan, 20 to 45 s of placement, 5 to 10 s of global routing, 30 to 75 s of the routability check, about 40 s of clock tree and 70 s of routing when the layout routes (up to 10 minutes when it does not), on two to eight threads with up to three runs side by side. Rev B's seeded runs 91 to 99 took 6 to 7 minutes of routing and 11 to 13 minutes for the first ECO round, whose detailed route is most of it. Runs 98 and 99 took 58 minutes together on eight threads each: rev A's layout 10 minutes, its sign-off 21, and rev B's layout and sign-off 48, beside it. Runs 141 and 142 took 39 minutes together on eight threads each, beside other runs, rev B's route 6.5 minutes of it.
 
@@ -1660,6 +1790,6 @@ Records of the tiles runs:
 - floor_demand.rst: the routing floor, Steiner crossings of every channel and passage cut against the tracks, from release 1.1's routed rev A moved to smaller outlines
 - area_recovery.rst: the specification's strip in rev B, the outline steps and the three attempts below 26%, the sign-off runs at 28% and 29%, 27.5%, and release 1.2 at 27% (runs 100 to 144)
 - mutants.rst: the mutation runs, the simulator's part-select fault and the tests that answered the survivors
-- eco_fifo.rst: the output FIFO ECO on release 1.2's routed layouts, its functional checks, layout and sign-off runs (runs 145 to 177)
+- eco_fifo.rst: the output FIFO ECO, its functional checks, the ECO on release 1.2's routed layouts, rev A's footprint, rev B laid out again from rev A's netlist after the ECO, and release 1.3's runs (runs 145 to 190)
 
 The pictures tiles_a_place.png and tiles_b_place.png are the place.png of runs 141 and 142 that ``make pictures`` draws, and tiles_a_final.png and tiles_b_final.png their final layouts, drawn by flow/draw.tcl from eco.def, as ``make build/ftdmx/tiles_A/eco.png`` (and ``REV=B`` with tiles_B) draws them. Run 71 is rebuilt with ``make route`` at commit c51ab28, and run 72 with ``make route REV=B``.

@@ -311,13 +311,171 @@ The record check failed because runs/signoff.csv still held run 162's figures; r
 
 The picture eco_a_final.png is run 175's layout, drawn by flow/draw.tcl from its eco.def; at this scale it looks like release 1.2's, since the ECO's cells stand among the FIFO's in the passage.
 
+Rev A's footprint and rev B from rev A's netlist
+------------------------------------------------
+
+Runs 180 to 189 prepared release 1.3: one attempt at each cause of rev A's footprint, and rev B laid out again from rev A's netlist after the ECO instead of an ECO on its routed database.
+
+Cells added. Run 175's rounds added 677 hold buffers: the first round found 3 ends that missed hold and inserted 573 buffers and resized 212 cells, for ends short of the release's 0.02 ns margin and for coupling that sign-off does not count (RSZ-9495). The rounds now repair hold just under 0 ns, against sign-off's own check, whose margin is the SDC's 50 ps of hold uncertainty (``ECO_ROUND_HOLD_MARGIN``). On run 175's edit, a first round so set found 1 end at -0.014 ns and inserted 2 buffers, and changed 93 cells where run 175's changed 816 (runs 180 and 181).
+
+Nets rerouted. Comparing the DEFs of run 175 stage by stage, the edit changed the wires of 5,360 nets of release 1.2 and made 2,157 new ones, the first round changed 3,672 more, the second 1,655 and the third 276. In the first round, 2,769 of the changed nets had no pin on a new, resized or moved cell, and 2,667 of those (96%) lay within 30 um of one: the router takes up the wires around the changed cells' pins to make way, and its incremental global route also took parts of 123 nets' wires off, to lead new nets round gcells over the ECO's adjusted capacity that still had free tracks (GRT-0752, GRT-9010, DRT-9862). The router's ``-first_nets`` makes the named nets give way last; eco/hold_wires.tcl gives it every net that still has its wires, in the edit, the rounds and the finish. On the same first round (runs 180 and 181, hold just under 0 in both):
+
+.. list-table:: First round on run 175's edit
+   :header-rows: 1
+
+   * - Run
+     - Wires held
+     - Nets changed (new)
+     - Neighbours moved
+     - Within 30 um of a changed cell
+     - Route
+   * - 181
+     - no
+     - 2,314 (25)
+     - 2,148
+     - 1,520
+     - 47 nets left after two calls, routed in a third; 840 s
+   * - 180
+     - yes
+     - 1,276 (25)
+     - 1,073
+     - 990
+     - clean after two calls; 806 s
+
+``-allow_congestion`` on the incremental global route, tried with it, changed nothing (the same 552 tracks of overflow and the same reroute of the nets around it), and was dropped.
+
+Rev B. Rev B's start netlist (eco/start_b.tcl) has 44,805 cells and 10,373 scan flops against 44,285 and 10,242 in release 1.2, and is proved equal to the patched synthesis with ``scan_en`` and ``test_mode`` low (``make REV=B equiv-eco-start-b``, EQUIVALENT in 6 s; the same proof fails with exit 1 on a copy with its first nand2 made a nor2, ``make REV=B equiv-eco-start-b-bad``). With ``test_mode`` free, the proof against the patched RTL and against the patched synthesis ended undecided (exit 2), with the core reset synchronizer, whose test bypass feeds the FIFO's reset, as the checker's suspect: the patch reuses nets whose values it simulated with ``test_mode`` low, so the patched netlists (rev A's too) may differ from the patched RTL in test mode, which sign-off holds off.
+
+Run 182 laid it out with the flow of commit 358e0d5, seeded from rev A's final placement after the ECO. Placement met setup (+0.894 ns against +0.889 in release 1.2's rev B), and the route stage routed clean, but its global route needed 53.02% of the tracks against 51.15% in release 1.2's rev B (22,185 gcell-edge tracks of overflow against 15,810), and the ECO rounds left 10 and 9 router violations after the first and second rounds; the third was stopped in its first call at 32. Run 183 compared seeds on the legalized seed alone (global route, no repair):
+
+.. list-table:: Overflow at placement, gcell-edge tracks (run 183)
+   :header-rows: 1
+
+   * - Seed
+     - Demand
+     - Overflow
+     - Output FIFO (1500 to 1650, 850 to 1050 um)
+     - Mouth at (1690, 1055) um
+   * - release 1.2's rev B (rev A's global placement)
+     - 47.34%
+     - 9,695
+     - 647
+     - 321
+   * - rev A's placement after the ECO
+     - 50.20%
+     - 17,229
+     - 2,162
+     - 739
+   * - the same, the patch's cells spread
+     - 49.72%
+     - 16,071
+     - 1,549
+     - 640
+   * - rev A's global placement, the ECO's cells after the ECO
+     - 49.37%
+     - 15,142
+     - 1,892
+     - 683
+   * - the same, the patch's cells spread
+     - 48.78%
+     - 14,379
+     - 1,364
+     - 614
+
+The last is the committed seed (commit 36f372b). Run 185 laid it out: the route stage needed 52.52% (20,662 tracks of overflow) and routed clean, but the first round inserted 1,503 hold buffers and changed 2,024 cells, and its two route calls left 50 and 25 violations. With hold repaired just under 0 (run 186) the first round changed 466 cells and its first call stood at 48; with the other nets' wires held as well (run 189) its calls left 26, 20 and 19, and the ECO's finish (eco/finish.tcl) on that database stood at 23 to 31 in its antenna round's route when it was stopped. Every one of these left its violations at the three places that the ECO on rev B's routed database had left them: 22 at the south-west corner of tile 3's upper bank (1675 to 1700, 1050 to 1061 um), 19 in the table column's crossing with the passage (1075 to 1125, 875 to 900 um) and 2 at (975, 1050) um (run 186). Runs 186 and 189 changed release 1.2's settings of the rounds, and since neither routed clean, the committed flow keeps release 1.2's.
+
+Rev A's route gate. Run 184, ``make signoff`` from a clean clone of commit 027e059, rebuilt release 1.2's rev A byte for byte (its tiles_A/eco.def equals the one of release 1.2's build), and the edit with held wires took 354 s where run 175's took about 22 minutes. Its route gate failed setup at -0.017 ns, on ``bin_ready`` into the head's clock gate. Runs 187 (both rounds repairing to 0.2 ns) and 188 (a third round that also repaired setup) read -0.004 and -0.014 ns there. Sign-off's timing of run 188's layout read +0.116 ns worst (``--only slack,electrical,clocks``: pass). The port budgets count from the mean clock arrival at the registers, and the SDC picks the reference pins from the parasitics loaded when it is read; flow/route_report.tcl read it before sign-off's parasitics. Read again after them, the gate reads +0.114 ns on run 188's layout (commit 36f372b). The rounds read the SDC the same way, and read the head gate's enable short where sign-off did not: they upsized the select inverter ``eco_sel0_p`` in each round, and the legalizer, with every other cell held, moved it 110 and 65 um away from the mux it drives (runs 184 and 188), and run 188's third round 50 um more. The changes of runs 187 and 188 were not kept, and the rounds' reading of the SDC stays as released (flow/eco.tcl).
+
+Release 1.3 from a clean checkout
+---------------------------------
+
+Run 190 is ``make signoff`` from a clean clone of commit 36f372b, with build/ a link to an empty folder, on eight threads. It rebuilt release 1.2's rev A byte for byte, and rev A's ECO with the committed flow: the edit (435 s) and the three rounds routed clean. Stage by stage, the edit changed the wires of 4,323 nets of release 1.2 and made 2,172, the first round changed 1,001 (2 hold buffers), the second 903 and the third 16. Rev A's route gate passed on sign-off's parasitics (no router violation, 0 of 63,977 nets unrouted, no antenna net, setup +0.106 ns, hold +0.019 ns), the scan flush passed on all 16 chains (764 shifts) and the four-state reset check on its netlist (400 core cycles, no unknown control sample). Rev B's start netlist was proved equal to the patched synthesis (EQUIVALENT, 7 s) before its layout.
+
+Run 191 is ``signoff run signoff/ftdmx_eco.toml --release`` on run 190's rev A, after ``--only bench,slack,power,placement,routing,exceptions,constrained,size,goals --record`` had written its figures to runs/signoff.csv. It took 22 minutes on eight threads. Lines of its report:
+
+::
+
+   PASS  equiv        6 of 6 items passed, 202 s
+   PASS  electrical   19 of 19 items passed, 449 s
+   PASS  slack        36 of 36 items passed, 465 s
+   PASS  frozen       6 of 6 items passed, 522 s
+   PASS  routing      6 of 6 items passed, 551 s
+   PASS  clocks       16 of 16 items passed, 667 s
+   PASS  gatesim      22 of 22 items passed, 681 s
+   PASS  ir           2 of 2 items passed, 720 s
+   PASS  lvs          11 of 11 items passed, 981 s
+   PASS  drc          3 of 3 items passed, 1323 s
+   FAIL  goals        3 of 6 items passed, 0 s
+           fail pending/cells_added: nothing fails under the pending row ftdmx_eco:goals:cells_added: remove the row
+           fail die_area_um2: 4.8168e+06 (at most 3.89e+06) [open: ...]
+           fail nets_rerouted: 8036 (at most 6000) [open: ...]
+   SIGNOFF FAIL ftdmx_eco (not signed off): 29 passed; failed: goals; not applicable: lock, rebuilt, levels, faults
+
+Every check passed but the goals. Cells added came to 2,187, within the ECO's bound of 2,500, so its pending row went; nets rerouted came to 8,036, over the bound of 6,000, and its row stands with the new figure. The lock check is not applicable in the clone, which has no locked limits beside it. Against run 175:
+
+.. list-table:: Rev A: release 1.2 (run 141), the ECO of run 175 and release 1.3 (run 191)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Run 175
+     - Run 191
+   * - setup, func, ss / tt / ff (ns)
+     - +0.020 / +2.250 / +3.187
+     - +0.126 / +2.457 / +3.357
+     - +0.108 / +2.267 / +3.219
+   * - setup, shift, ss / tt / ff (ns)
+     - +8.868 / +9.252 / +9.393
+     - +8.868 / +9.253 / +9.393
+     - +8.868 / +9.252 / +9.393
+   * - hold, func and shift, ss / tt / ff (ns)
+     - +0.217 / +0.104 / +0.044
+     - +0.209 / +0.099 / +0.042
+     - +0.107 / +0.019 / +0.018
+   * - TNS at ss (ns)
+     - 0
+     - 0
+     - 0
+   * - worst slew at ss (ns, limit 1.5)
+     - 1.388
+     - met
+     - 1.489 (a bank's address pin)
+   * - clock slew at tt (ps)
+     - 149.7
+     - 146.6
+     - 147.1
+   * - power at the workload (mW)
+     - 170.5
+     - 171.5
+     - 171.5
+   * - static IR drop
+     - 0.71% (12.8 mV)
+     - 0.71% (12.8 mV)
+     - 0.71% (12.8 mV)
+   * - frame time at four lanes (cycles)
+     - 4,666
+     - 4,635
+     - 4,635
+   * - cells added (bound 2,500)
+     - none
+     - 2,859
+     - 2,187
+   * - nets rerouted (bound 6,000)
+     - none
+     - 10,650
+     - 8,036
+
+Hold at tt and ff now has 19 and 18 ps in hand beyond the SDC's 50 ps of uncertainty, where run 175's rounds had padded it to 99 and 42 ps with 677 buffers.
+
+In the same run, rev B was laid out from its start netlist with the committed seed and spread, beside rev A's checks. Placement met setup (+0.873 ns), the route stage routed clean in 12.5 minutes (52.26% of the tracks at its global route, 20,066 gcell-edge tracks of overflow), and release 1.2's three ECO rounds followed: the first added 954 hold buffers and changed 1,186 cells and left 21 router violations, the second changed 201 cells and left 16, and the third, whose route goes on from the violations left, changed 37 cells and ended clean in its third call, after 2 were left in each of the first two. The rounds took 22, 14 and 19 minutes. Run 182's rounds, from the seed of rev A's final placement, had left 10 and 9 violations after the first two; this layout's first two left more, and its third closed, so whether rev B closes at its routing floor after the ECO rests on the router's last calls, at the same three places. Rev B's route gate passed (0 violations, 0 of 56,604 nets unrouted, no antenna net, setup +0.405 ns, hold +0.067 ns), and so did its floorplan and scan targets (15 core chains of 699 or 700 flops and the cfg_clk chain of 125), the scan flush (16 chains, 764 shifts) and the four-state reset check. Its pins equal rev A's after the ECO and release 1.2's rev B's (604 pins, 0 differences each, ``make eco-pin-compare``). ``signoff run --only bench,slack,power,placement,routing,exceptions,constrained,size,goals --record`` on it passed the eight checks, open only on the die area, with setup +0.406 ns, hold +0.067 ns and 169.3 mW.
+
 What failed or went unchecked
 -----------------------------
 
-- Rev A after the ECO (run 175) meets every limit and check but the die area and its own goals: cells added (2,859 against 2,500) and nets rerouted (10,650 against 6,000). The estimate before the layout counted neither the split on ``bin_ready`` nor the rounds' hold buffers, most of which the router's repair adds for ends that meet hold, nor the router's rerouting of about 5,600 neighbours. The bounds stay as set and both rows stand in signoff/pending.
-- Rev B after the ECO is not routed clean. Its edit routed clean once every wire was taken off (run 170), but each set of rounds left 22 to 31 router violations at the same three places by the table column's mouths (runs 170 to 172 and 178), and the whole route of the first round's database stood at 815 (run 172). Rev B's sign-off on run 170's layout (run 177) fails routing, DRC, LVS (the same shorts), antenna (4 nets), slew and load, its goals and the record; each is a row of signoff/pending. The committed rev B flow (run 178's) ends with router violations, so ``make signoff`` stops at rev B's route gate.
-- On run 170's layout, rev B's pins equal rev A's after the ECO (``scripts/compare_pins.py``, 0 differences over 604 pins), and rev B's netlist is proved equal to rev A's (``make equiv-eco-revisions``, exit 0, with the antenna diodes left out of both netlists). The frozen check of each revision passes (pins, pin order, outline, placement and clock tree against release 1.2's DEF of that revision), so the pins of both equal release 1.2's.
-- The scan flush (16 chains, 764 shifts) and the four-state reset check (400 core cycles, no unknown control output) passed on rev A's final layout and netlist after the ECO (run 175's; also on run 169's before its third round); they were not run on rev B's.
-- ``signoff run signoff/ftdmx_eco.toml --release`` on rev A's layout (run 179) gave ``SIGNOFF FAIL ftdmx_eco (not signed off): 30 passed; failed: goals``: the die area, cells added and nets rerouted, each open in signoff/pending, count as failures at a release; the record passed on run 176's figures. Rev B's was not run.
-- ``make eco-views REV=A`` wrote rev A's hand-off views (clock to ``bin_valid`` at ss, tt and ff: 7.77, 4.08 and 2.52 ns, against 7.16, 3.81 and 2.39 ns in release 1.2). Rev B has none.
-- Runs 146 to 178 are not all rebuilt by make: runs 165 to 168 and 171 to 174 are stages of scripts as they then stood, and some of runs 166 to 172 were tried by hand. ``make REV=A eco-layout`` builds run 175's layout with the committed scripts (the layout of run 169 with the third round; the touch of stage stamps between runs kept make from redoing stages whose scripts changed only for rev B or in comments). ``make REV=B eco-layout`` builds run 178's flow.
+- Rev A after the ECO (run 191) meets every limit and check but the die area and the ECO's bound on nets rerouted (8,036 against 6,000). Held wires and hold repaired against sign-off's check cut the count from 10,650 (run 175), but the edit's own route changes 4,323 nets of release 1.2 besides the 2,172 it makes. The bound stays as set and the row stands in signoff/pending. Cells added (2,187 against 2,500) now meet their bound.
+- Each of rev A's causes got one attempt in the committed flow, and the two were not separated in a whole layout: runs 180 and 181 measure the held wires on one round alone, and run 175 against run 191 measures both together.
+- Rev B after the ECO routed clean in run 190 only in its third round's third call; runs 182 and 185 to 189, with other seeds and round settings, were stopped with 9 to 50 violations left at the same three places. A rebuild at another thread count, or any change upstream of rev B's rounds, may end with router violations there.
+- The patch is simulated with ``test_mode`` low, and with ``test_mode`` free the proof of rev B's start netlist against the patched RTL and against its synthesis ended undecided (exit 2). The patched netlists of both revisions are proved equal with ``scan_en`` and ``test_mode`` low, as sign-off holds them; scan capture in test mode was not checked against the RTL.
+- The ECO rounds (flow/eco.tcl, as released) read the SDC before sign-off's parasitics, so their port budgets count from reference pins chosen on estimates. The route gate now reads the SDC again after the parasitics (commit 36f372b); the rounds were left as released, since release 1.2 rebuilds from them.
+- The lock check is not applicable in a clone without the locked limits beside it (run 191); in the project's own checkout it compares them.
+- Runs 146 to 189 are not all rebuilt by make: runs 165 to 168, 171 to 174 and 180 to 189 are stages of scripts as they then stood or tried by hand, and runs 184, 187 and 188 shared one clone's build. ``make signoff`` builds release 1.3 as run 190 did.

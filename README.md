@@ -45,19 +45,35 @@ Closed: the second revision of the plan in the RTL (bank-pair tiles, one sequenc
 
 Open: utilization is about half the specification's (26.9% against 52%), and with it the die-area goals of both revisions (4,816,845 against 3,890,000 um2, and 4,714,669 against 3,800,000 um2). The routing floor puts the end of met1 to met4 between 30% and 34% in rev A and between 28.4% and 31.8% in rev B, and at 52% the channel mouths need twice the tracks that have routed. At 28% both revisions route, but rev B's setup stayed 0.57 to 2.05 ns short on one lane's multiplier after the ECO rounds. The goals stand in signoff/pending with that cause, so neither revision reaches SIGNOFF PASS and the design is not signed off.
 
-Open in the output FIFO ECO (release 1.3, eco/README.rst and runs/eco_fifo.rst): rev A after the ECO meets every limit and check but the die area and the ECO's own bounds on cells added and nets rerouted (run 175); rev B's ECO rounds never routed clean (22 to 31 router violations, runs 170 to 178; its sign-off on run 170's layout, run 177, fails routing, DRC, LVS, antenna, slew and load, goals and record), so rev B is not signed off after the ECO. All are listed in signoff/pending or runs/eco_fifo.rst with their causes.
+Open in the output FIFO ECO (release 1.3, eco/README.rst and runs/eco_fifo.rst): both revisions after the ECO route clean and pass their route gates, scan flush and reset check (run 190); rev A's sign-off passes every check but its goals (run 191), which miss on the die area and on the ECO's bound on nets rerouted (8,036 against 6,000). Rev B is laid out again from rev A's netlist after the ECO; its sign-off is in the release 1.3 section below. Both revisions fail the die-area goal, so release 1.3 is not signed off.
 
 Noticed and not changed: rev A's clock slew at tt is 149.7 ps against 150 ps, at the sequencer's `fft_stage` register, and its setup at ss has 0.020 ns in hand, on `bin_ready` into the output FIFO's clock gates. Rev A's clock to `bin_valid` is 7.16 ns at ss (5.94 ns in release 1.1), because the output FIFO's gated clock reaches its registers 5.5 ns after the clock pin; the 4.3 ns output budget holds with 1.435 ns to spare. Rev B's die is 400 um2 larger than in release 1.1, because the specification's strip is 27.2 um narrower than the one it replaces. Release 1.2's frame time at four lanes is 4,666 cycles, 31 above the plan, because the drift pass's credit loop is 17 cycles against 16 FIFO entries; the output FIFO ECO above removes that wait. The placement estimates read up to 0.8 ns (rev A) and 1.7 ns (rev B) more setup slack than sign-off's extraction did on release 1.0's routes (runs/rc_correlation.rst), so the layout stages keep a 0.6 ns margin and the ECO rounds and the route gate time sign-off's parasitics; the fitted RC was not put into the flow. The ECO rounds resize and reroute cells of a crowded lane, and at 28% each reroute cost that lane up to 1 ns (runs/area_recovery.rst). Four RTL assertions hold by construction and only guard later changes (tb/README.rst).
 
-## Release 1.3 (output FIFO ECO, rev A laid out, rev B open)
+## Release 1.3 (output FIFO ECO on both revisions, not signed off: die area)
 
-Release 1.3 is release 1.2 with a functional ECO on both revisions' routed databases: a 17th output FIFO entry and 17 output credits, so that the drift pass issues every cycle with `bin_ready` high (eco/README.rst gives the choice, its estimate and how it is applied, doc/specification.rst the design after it, doc/design_review.rst rows E1 to E8 its review and W5 and W6 the two RTL changes that its layout called for). The RTL, bench and model changes are patches in eco/ on copies, so rtl/, tb/ and the bench's data files stay as locked, and `make signoff-release-1.2` still rebuilds release 1.2 (rev A's release DEFs of this session's build were equal to those of a clean build of release 1.2).
+<img src="runs/eco_a_final.png" width="440" alt="rev A after the ECO, final layout"> <img src="runs/eco_b_final.png" width="440" alt="rev B after the ECO, final layout">
+
+Release 1.3 is release 1.2 with a functional ECO: a 17th output FIFO entry and 17 output credits, so that the drift pass issues every cycle with `bin_ready` high (eco/README.rst gives the choice, its estimate and how it is applied, doc/specification.rst the design after it, doc/design_review.rst rows E1 to E8 its review and W5 and W6 the two RTL changes that its layout called for). The RTL, bench and model changes are patches in eco/ on copies, so rtl/, tb/ and the bench's data files stay as locked, and `make signoff-release-1.2` still builds release 1.2 (run 190 rebuilt its rev A byte for byte). Rev A takes the change on its routed database of release 1.2. Rev B is laid out again from rev A's netlist after the ECO, as release 1.2's rev B is from rev A's netlist: rev A's netlist with its scan chains, patched as rev A's database was but as logic alone, proved equal to the patched synthesis, seeded from rev A's placement and laid out by rev B's release flow at release 1.2's rev B outline (eco/README.rst). The pictures are the final layouts of run 190, rev A (left) and rev B (right), drawn by flow/draw.tcl from their eco.def.
 
 The ECO's functional checks pass on the revised patch: lock, design, bench, mutants and coverage on signoff/ftdmx_eco.toml (run 168), with a frame time of 4,635 cycles at four lanes (18,540 frame cycles x lanes against the ECO's bound of 18,540 and the specification's 18,800; release 1.2 had 4,666), all eleven bench runs at two lanes (`make eco-two-lanes`), and the new assertion fires on its bad input (`make eco-assert-bad`). The host's stall allowance in doc/integration.rst is about 45 cycles a frame (14 in release 1.2).
 
-Rev A (runs 169, 175 and 176, scripts of commit 558dd83, layout drawn in runs/eco_a_final.png): `make REV=A eco-layout` with three ECO rounds, the last on slew and load alone. `signoff run signoff/ftdmx_eco.toml` gives SIGNOFF FAIL with 29 checks passed (run 175), failing only the record, which run 176 renewed, and open on the goals: the die area (as release 1.2) and the ECO's own bounds on cells added (2,859 against 2,500) and nets rerouted (10,650 against 6,000), both in signoff/pending with their causes. `signoff run --release` on the same layout (run 179) gives `SIGNOFF FAIL ftdmx_eco (not signed off): 30 passed; failed: goals`, on those three goals alone. Setup at ss is +0.126 ns (the head's data selects; `bin_ready` into the head's clock gate +0.337 ns, where release 1.2 had +0.020 ns into the entries' gates), hold at ff +0.042 ns, clock slew 146.6 ps at tt, slew and load within every limit, power 171.5 mW, IR drop 0.71%; equivalence with the resynthesized patched RTL, gate simulation, DRC, LVS, antenna and the frozen pins, pin order, outline, placement and clock tree pass. The route gate, the scan flush of all 16 chains and the four-state reset check pass on its final layout and netlist. The views target of `make eco-views REV=A` wrote its hand-off views into build/ftdmx/views_eco_A (clock to `bin_valid` at ss, tt and ff: 7.77, 4.08 and 2.52 ns; release 1.2 had 7.16, 3.81 and 2.39 ns, and the 4.3 ns output budget is met at sign-off).
+Release 1.3 was built by run 190, `make signoff` from a clean clone of commit 36f372b with build/ a link to an empty folder, on eight threads (figures below are from that build; runs/eco_fifo.rst has the record):
 
-Rev B (runs 170 to 172, 177 and 178): the edit, with a whole route of the design since no incremental route ended clean at rev B's routing floor, routed clean, but every set of ECO rounds left 22 to 31 router violations at the same three places by the table column's mouths (eco/README.rst, runs/eco_fifo.rst). Its sign-off on run 170's layout (run 177) gives SIGNOFF FAIL with 24 checks passed: setup (+0.073 ns), hold, clocks, equivalence, frozen, bench and power pass; routing, DRC and LVS fail on the router's violations, and antenna, slew and load, the goals and the record fail too (each listed in signoff/pending). On that layout rev B's netlist is proved equal to rev A's after the ECO (`make equiv-eco-revisions`) and its pins equal rev A's (`scripts/compare_pins.py`, 0 differences over 604 pins); both revisions' frozen checks pass against release 1.2's pins. Rev B is not signed off after the ECO and has no hand-off views, so release 1.3 is not out.
+| | Rev A after the ECO | Rev B after the ECO |
+| --- | --- | --- |
+| layout | the edit and three ECO rounds on release 1.2's routed database, routed clean | from the start netlist: routed clean at the route stage and after release 1.2's three ECO rounds |
+| route gate (flow's timer, sign-off's parasitics) | pass: 0 violations, 0 of 63,977 nets unrouted, no antenna net, setup +0.106 ns, hold +0.019 ns | pass: 0 violations, 0 of 56,604 nets unrouted, no antenna net, setup +0.405 ns, hold +0.067 ns |
+| scan flush, four-state reset check | pass (16 chains, 764 shifts; 400 cycles) | pass (16 chains, 764 shifts; 400 cycles) |
+| setup at ss / hold at ff (sign-off) | +0.108 / +0.018 ns | +0.406 / +0.067 ns |
+| power at the workload | 171.5 mW | 169.3 mW |
+| cells added, nets rerouted | 2,187 (bound 2,500), 8,036 (bound 6,000: missed, listed) | not bounded: rev B is laid out again |
+| pins | | 604, 0 differences against rev A after the ECO and against release 1.2's rev B |
+
+`signoff run --release signoff/ftdmx_eco.toml` on run 190's rev A (run 191, after `--record` wrote its figures) gives `SIGNOFF FAIL ftdmx_eco (not signed off): 29 passed; failed: goals`: every check passes but the goals, which fail on the die area, on nets rerouted (8,036 against 6,000) and on the pending row of cells added, which the layout now meets and which is removed. Hold at tt and ff has 19 and 18 ps in hand over the SDC's 50 ps of uncertainty, clock slew is 147.1 ps at tt, the worst slew 1.489 ns at ss (limit 1.5), IR drop 0.71%.
+
+Rev B's start netlist is proved equal to the patched synthesis with `scan_en` and `test_mode` held low (`make REV=B equiv-eco-start-b`); with `test_mode` free the proof was not reached (runs/eco_fifo.rst, "Rev A's footprint and rev B from rev A's netlist"). `make equiv-eco-revisions` proves rev B's final netlist equal to rev A's.
+
+What is open in release 1.3: both revisions' die-area goals (as in release 1.2), rev A's bound on nets rerouted (8,036 against 6,000, in signoff/pending with its cause), and what the status lines below say about the sign-off of run 190's rev B and the views.
 
 ## Release 1.2
 

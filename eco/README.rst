@@ -87,6 +87,8 @@ The specification makes rev B the frozen rev A netlist, placed and routed again.
 3. ``seed_def.py`` seeds each cell of rev A's netlist at its place in rev A's global placement, which release 1.2's rev B is seeded from, and each cell that the ECO added at its place in rev A's layout after the ECO, where rev A's final DEF has it under the same name and master family (a copied gate only where rev A's patch made the same gate under that name). Seeded from rev A's final placement alone, where the clock tree, repair and legalization had moved the cells, the start netlist came to 17,229 gcell-edge tracks of global-route overflow, and from rev A's global placement to 15,142 (run 183).
 4. Rev B's release flow runs on the start netlist in ``build/ftdmx/eco_B`` with release 1.2's settings: the floorplan at release 1.2's rev B outline (``OUTLINE_DEF``, since the patched netlist's cell area would give a larger one), placement from the seed, clock tree, route, the three ECO rounds of flow/eco.tcl, antenna repair and fill. One setting is its own: the patch's cells (``SEED_SPREAD = eco_*``) are spread by incremental global placement from their seeds with every other cell held, as rev A's edit spreads them, since seeded and only legalized they doubled the overflow over the output FIFO against release 1.2's rev B (1,892 tracks against 647 at 1500 to 1650, 850 to 1050 um; spread, 1,364; run 183).
 
+In run 190 the route stage routed clean and the rounds left 21, then 16 router violations, at the three places where the ECO on rev B's database had left them, and the third round closed in its last call; layouts from other seeds and round settings had been stopped with 9 to 50 left (runs/eco_fifo.rst).
+
 Its sign-off configuration, signoff/ftdmx_b_eco.toml, keeps logic against the start netlist, as release 1.2's rev B keeps it against rev A's netlist, and bounds the frame time. The ECO's bounds on cells added and nets rerouted belong to an edit of a routed database, and rev B has none.
 
 Release 1.3

@@ -467,7 +467,9 @@ Every check passed but the goals. Cells added came to 2,187, within the ECO's bo
 
 Hold at tt and ff now has 19 and 18 ps in hand beyond the SDC's 50 ps of uncertainty, where run 175's rounds had padded it to 99 and 42 ps with 677 buffers.
 
-In the same run, rev B was laid out from its start netlist with the committed seed and spread, beside rev A's checks. Placement met setup (+0.873 ns), the route stage routed clean in 12.5 minutes (52.26% of the tracks at its global route, 20,066 gcell-edge tracks of overflow), and release 1.2's three ECO rounds followed: the first added 954 hold buffers and changed 1,186 cells and left 21 router violations, the second changed 201 cells and left 16, and the third, whose route goes on from the violations left, changed 37 cells and ended clean in its third call, after 2 were left in each of the first two. The rounds took 22, 14 and 19 minutes. Run 182's rounds, from the seed of rev A's final placement, had left 10 and 9 violations after the first two; this layout's first two left more, and its third closed, so whether rev B closes at its routing floor after the ECO rests on the router's last calls, at the same three places. Rev B's route gate passed (0 violations, 0 of 56,604 nets unrouted, no antenna net, setup +0.405 ns, hold +0.067 ns), and so did its floorplan and scan targets (15 core chains of 699 or 700 flops and the cfg_clk chain of 125), the scan flush (16 chains, 764 shifts) and the four-state reset check. Its pins equal rev A's after the ECO and release 1.2's rev B's (604 pins, 0 differences each, ``make eco-pin-compare``). ``signoff run --only bench,slack,power,placement,routing,exceptions,constrained,size,goals --record`` on it passed the eight checks, open only on the die area, with setup +0.406 ns, hold +0.067 ns and 169.3 mW.
+Run 192 is the sign-off of rev A inside run 190's ``make signoff``, after the pending row of cells added had gone: ``SIGNOFF OPEN ftdmx_eco (not signed off): 29 passed; open: goals``, with the record passing on the figures of the ``--record`` run. Its rtl check notes that 920 of 32,781 compare points rest on 20,000 random cycles, not on a proof.
+
+In the same run, rev B was laid out from its start netlist with the committed seed and spread, beside rev A's checks. Placement met setup (+0.873 ns), the route stage routed clean in 12.5 minutes (52.26% of the tracks at its global route, 20,066 gcell-edge tracks of overflow), and release 1.2's three ECO rounds followed: the first added 954 hold buffers and changed 1,186 cells and left 21 router violations, the second changed 201 cells and left 16, and the third, whose route goes on from the violations left, changed 37 cells and ended clean in its third call, after 2 were left in each of the first two. The rounds took 22, 14 and 19 minutes. Run 182's rounds, from the seed of rev A's final placement, had left 10 and 9 violations after the first two; this layout's first two left more, and its third closed, so whether rev B closes at its routing floor after the ECO rests on the router's last calls, at the same three places. Rev B's route gate passed (0 violations, 0 of 56,604 nets unrouted, no antenna net, setup +0.405 ns, hold +0.067 ns), and so did its floorplan and scan targets (15 core chains of 699 or 700 flops and the cfg_clk chain of 125), the scan flush (16 chains, 764 shifts) and the four-state reset check. Its pins equal rev A's after the ECO and release 1.2's rev B's (604 pins, 0 differences each, ``make eco-pin-compare``). ``signoff run --only bench,slack,power,placement,routing,exceptions,constrained,size,goals --record`` on it passed the eight checks, open only on the die area, with setup +0.406 ns, hold +0.067 ns and 169.3 mW. ``make equiv-eco-revisions`` proved its final netlist equal to rev A's (exit 0, 3 s). ``make eco-views REV=A`` and ``REV=B`` wrote the hand-off views of both from run 190's layouts, each corner's timing view in a session of its own: clock to ``bin_valid`` at ss, tt and ff 7.52, 4.00 and 2.50 ns in rev A and 6.68, 3.53 and 2.22 ns in rev B (the first entry of each table).
 
 What failed or went unchecked
 -----------------------------

@@ -41,7 +41,7 @@ The RTL is frozen at commit 6fc4398 (the bank-pair tiles): 44,285 cells, of them
 
 ## Closed and open
 
-Closed: the second revision of the plan in the RTL (bank-pair tiles, one sequencer stream, the parity bank map) with its specification, reference model and conflict test, and the review rows D1 to D4 with their tests; the testbench with the D1 cases, mutants and coverage over their bars, and every RTL assertion seen to fail on a bad input; the floorplan study of the tiles; a flow through floorplan, scan, placement, clock tree, routing, three scripted ECO rounds on the routed database, GDS and hand-off views (`make views`); rev B laid out from rev A's netlist with its chains and from rev A's placement, in rev A's outline less the specification's strip, routed clean, frozen logic proved by sign-off, and every pin in rev A's place; timing, slew, load and clock limits met at both revisions; static IR drop within 1% at both revisions with the plan's edge feed points; the routing floor measured (runs/floor_demand.rst) and three attempts below the outline of release 1.1 (runs/area_recovery.rst), with the arrangement that faces port 0 to the core edges reviewed (rows P1 to P6); CI at full size through detailed routing and the three ECO rounds; release 1.2 from a clean checkout at 27%, with hand-off views of both revisions.
+Closed: the second revision of the plan in the RTL (bank-pair tiles, one sequencer stream, the parity bank map) with its specification, reference model and conflict test, and the review rows D1 to D4 with their tests; the testbench with the D1 cases, mutants and coverage over their bars, and every RTL assertion seen to fail on a bad input; the floorplan study of the tiles; a flow through floorplan, scan, placement, clock tree, routing, three scripted ECO rounds on the routed database, GDS and hand-off views (`make views`); rev B laid out from rev A's netlist with its chains and from rev A's placement, in rev A's outline less the specification's strip, routed clean, frozen logic proved by sign-off, and every pin in rev A's place; timing, slew, load and clock limits met at both revisions; static IR drop within 1% at both revisions with the plan's edge feed points; the routing floor measured (runs/floor_demand.rst) and three attempts below the outline of release 1.1 (runs/area_recovery.rst), with the arrangement that faces port 0 to the core edges reviewed (rows P1 to P6); CI at full size through detailed routing and the three ECO rounds; release 1.2 from a clean checkout at 27%, with hand-off views of both revisions; the output FIFO ECO of release 1.3 on rev A's routed database and in rev B laid out again from rev A's netlist after it, both routed clean and built from a clean checkout by `make signoff` (run 190), with hand-off views of both.
 
 Open: utilization is about half the specification's (26.9% against 52%), and with it the die-area goals of both revisions (4,816,845 against 3,890,000 um2, and 4,714,669 against 3,800,000 um2). The routing floor puts the end of met1 to met4 between 30% and 34% in rev A and between 28.4% and 31.8% in rev B, and at 52% the channel mouths need twice the tracks that have routed. At 28% both revisions route, but rev B's setup stayed 0.57 to 2.05 ns short on one lane's multiplier after the ECO rounds. The goals stand in signoff/pending with that cause, so neither revision reaches SIGNOFF PASS and the design is not signed off.
 
@@ -71,9 +71,9 @@ Release 1.3 was built by run 190, `make signoff` from a clean clone of commit 36
 
 `signoff run --release signoff/ftdmx_eco.toml` on run 190's rev A (run 191, after `--record` wrote its figures) gives `SIGNOFF FAIL ftdmx_eco (not signed off): 29 passed; failed: goals`: every check passes but the goals, which fail on the die area, on nets rerouted (8,036 against 6,000) and on the pending row of cells added, which the layout now meets and which is removed. Hold at tt and ff has 19 and 18 ps in hand over the SDC's 50 ps of uncertainty, clock slew is 147.1 ps at tt, the worst slew 1.489 ns at ss (limit 1.5), IR drop 0.71%.
 
-Rev B's start netlist is proved equal to the patched synthesis with `scan_en` and `test_mode` held low (`make REV=B equiv-eco-start-b`); with `test_mode` free the proof was not reached (runs/eco_fifo.rst, "Rev A's footprint and rev B from rev A's netlist"). `make equiv-eco-revisions` proves rev B's final netlist equal to rev A's.
+Rev B's start netlist is proved equal to the patched synthesis with `scan_en` and `test_mode` held low (`make REV=B equiv-eco-start-b`); with `test_mode` free the proof was not reached (runs/eco_fifo.rst, "Rev A's footprint and rev B from rev A's netlist"). `make equiv-eco-revisions` proves rev B's final netlist equal to rev A's after the ECO (exit 0, run 190). `make eco-views REV=A` and `REV=B` wrote both revisions' hand-off views after the ECO from run 190's layouts, one corner a session (clock to `bin_valid` at ss, tt and ff: 7.52, 4.00 and 2.50 ns rev A, 6.68, 3.53 and 2.22 ns rev B, the first entry of each table; release 1.2 had 7.16, 3.81 and 2.39 ns and 5.77, 3.11 and 1.95 ns).
 
-What is open in release 1.3: both revisions' die-area goals (as in release 1.2), rev A's bound on nets rerouted (8,036 against 6,000, in signoff/pending with its cause), and what the status lines below say about the sign-off of run 190's rev B and the views.
+What is open in release 1.3: both revisions' die-area goals (as in release 1.2) and rev A's bound on nets rerouted (8,036 against 6,000), each in signoff/pending with its cause. Rev B closed its route only in the last call of its third ECO round, at the places where its routing floor has no tracks to spare (runs/eco_fifo.rst).
 
 ## Release 1.2
 
@@ -87,8 +87,8 @@ The test command, which CI runs through .ci/run, is
 
     make ci
 
-It runs the model's tests, checks that the bench's data files match their generator, runs `signoff run signoff/ftdmx.toml --only lock,design,bench,mutants,coverage` and the same on the ECO's configuration signoff/ftdmx_eco.toml (patched RTL and bench, built by `make eco-sources`), the ECO model's tests and the patched bench at two lanes with its bad input (`make eco-two-lanes eco-two-lanes-bad`), makes the ECO's new assertion fire on its bad input (`make eco-assert-bad`) and every RTL assertion fire on its bad input (`make assert-bad`), synthesizes, places, runs `signoff run --early` on the placed DEF, holds the placed design to the floorplan and scan targets (scripts/check_floorplan.py), builds the clock trees, routes, runs the three ECO rounds, holds the routed design to the routing and timing gate (scripts/check_route.py), proves the routed netlist equal to the RTL, and runs the four-state reset check and the scan flush, each of the project's checks also on a bad input that it must reject. It passed in 14.0 minutes on eight threads from a clean clone (empty HOME) at commit 77ec5cf, and in 15.8 minutes at commit c3a640c beside the two release runs of release 1.2. With the ECO's checks added, `.ci/run` passed in 16.1 minutes from a clean clone of commit 5bcc3a2 with an empty HOME, and with the revised ECO patch and `make eco-assert-bad` in 17.7 minutes from a clean clone of commit 558dd83 and in 16.9 minutes from a clean clone of commit 18887d2 (each with an empty HOME, beside other runs). The ECO's layout stage runs in `make signoff` alone, since it would take CI well past 30 minutes.
+It runs the model's tests, checks that the bench's data files match their generator, runs `signoff run signoff/ftdmx.toml --only lock,design,bench,mutants,coverage` and the same on the ECO's configuration signoff/ftdmx_eco.toml (patched RTL and bench, built by `make eco-sources`), the ECO model's tests and the patched bench at two lanes with its bad input (`make eco-two-lanes eco-two-lanes-bad`), makes the ECO's new assertion fire on its bad input (`make eco-assert-bad`) and every RTL assertion fire on its bad input (`make assert-bad`), synthesizes, places, runs `signoff run --early` on the placed DEF, holds the placed design to the floorplan and scan targets (scripts/check_floorplan.py), builds the clock trees, routes, runs the three ECO rounds, holds the routed design to the routing and timing gate (scripts/check_route.py), proves the routed netlist equal to the RTL, and runs the four-state reset check and the scan flush, each of the project's checks also on a bad input that it must reject. It passed in 14.0 minutes on eight threads from a clean clone (empty HOME) at commit 77ec5cf, and in 15.8 minutes at commit c3a640c beside the two release runs of release 1.2. With the ECO's checks added, `.ci/run` passed in 16.1 minutes from a clean clone of commit 5bcc3a2 with an empty HOME, and with the revised ECO patch and `make eco-assert-bad` in 17.7 minutes from a clean clone of commit 558dd83 and in 16.9 minutes from a clean clone of commit 18887d2, and with release 1.3's flow in 21 minutes from a clean clone of commit 36f372b (each with an empty HOME, beside other runs). The ECO's layout stage runs in `make signoff` alone, since it would take CI well past 30 minutes.
 
-`make signoff` builds release 1.3: both revisions of release 1.2 from the RTL to GDS, then the output FIFO ECO on each (`make REV=A eco-layout`, eco/README.rst), the route gate, scan flush and four-state reset check on the ECO's netlists, the sign-off of signoff/ftdmx_eco.toml and signoff/ftdmx_b_eco.toml, the pin comparison of rev B against rev A after the ECO and the equivalence of their netlists. As the ECO stands it stops at rev B's route gate, since rev B's ECO rounds leave router violations (runs/eco_fifo.rst); `make REV=A eco-signoff-revision` builds and signs off rev A alone. `make signoff-release-1.2` builds and signs off release 1.2 as before, with its pin comparison (`make pin-compare`), and `make eco-views REV=A` writes the ECO's hand-off views into build/ftdmx/views_eco_A. `make views REV=A` (or `REV=B`) writes the hand-off views into build/ftdmx/views_A: GDS, LEF, Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the netlist, SPEF of each corner and the SDC of each mode. Single stages are `make synth`, `make floorplan`, `make place`, `make groute`, `make cts`, `make route`, `make eco1`, `make eco2`, `make eco`, `make route-report`, `make gds`, `make early`, `make check-floorplan`, `make routability` and `make pictures`, each with `REV=A` or `REV=B`.
+`make signoff` builds release 1.3: rev A of release 1.2 from the RTL to GDS and its output FIFO ECO (`make REV=A eco-layout`, eco/README.rst); then, side by side, rev A's route gate, scan flush and four-state reset check and release 1.2's rev B layout, and rev B's start netlist after the ECO, its proof (`make REV=B equiv-eco-start-b`), its layout (`make REV=B eco-layout`) and the same checks; then the pin comparisons of rev B after the ECO against rev A after the ECO and against release 1.2's rev B, the equivalence of the two revisions' netlists, and the sign-offs of signoff/ftdmx_eco.toml and signoff/ftdmx_b_eco.toml, both of which run before the target fails on either. `make signoff-release-1.2` builds and signs off release 1.2 as before, with its pin comparison (`make pin-compare`), and `make eco-views REV=A` (or `REV=B`) writes the ECO's hand-off views into build/ftdmx/views_eco_A (or views_eco_B). `make views REV=A` (or `REV=B`) writes the hand-off views into build/ftdmx/views_A: GDS, LEF, Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the netlist, SPEF of each corner and the SDC of each mode. Single stages are `make synth`, `make floorplan`, `make place`, `make groute`, `make cts`, `make route`, `make eco1`, `make eco2`, `make eco`, `make route-report`, `make gds`, `make early`, `make check-floorplan`, `make routability` and `make pictures`, each with `REV=A` or `REV=B`.
 
 The project needs the installed sign-off command `signoff` and the tools named in tools/README.rst, which also says which tool runs each step. The PDK is sky130A under $PDK_ROOT. build/ is a link to a folder outside the checkout and is never committed.

@@ -389,7 +389,7 @@ Rev A's route gate. Run 184, ``make signoff`` from a clean clone of commit 027e0
 Release 1.3 from a clean checkout
 ---------------------------------
 
-Run 190 is ``make signoff`` from a clean clone of commit 36f372b, with build/ a link to an empty folder, on eight threads. It rebuilt release 1.2's rev A byte for byte, and rev A's ECO with the committed flow: the edit (435 s) and the three rounds routed clean. Stage by stage, the edit changed the wires of 4,323 nets of release 1.2 and made 2,172, the first round changed 1,001 (2 hold buffers), the second 903 and the third 16. Rev A's route gate passed on sign-off's parasitics (no router violation, 0 of 63,977 nets unrouted, no antenna net, setup +0.106 ns, hold +0.019 ns), the scan flush passed on all 16 chains (764 shifts) and the four-state reset check on its netlist (400 core cycles, no unknown control sample). Rev B's start netlist was proved equal to the patched synthesis (EQUIVALENT, 7 s) before its layout.
+Run 190 is ``make signoff`` from a clean clone of commit 36f372b, with build/ a link to an empty folder, on eight threads. While it ran, signoff/pending, runs/signoff.csv and the generated signoff/ftdmx_eco_frozen.toml of its checkout took the content that commit e4731bc holds (the row of cells added removed, the row of nets rerouted renewed, the recorded figures, and make's own table), before the steps that read them; the hand-off views were written afterwards with e4731bc's eco/eco.mk. It rebuilt release 1.2's rev A byte for byte, and rev A's ECO with the committed flow: the edit (435 s) and the three rounds routed clean. Stage by stage, the edit changed the wires of 4,323 nets of release 1.2 and made 2,172, the first round changed 1,001 (2 hold buffers), the second 903 and the third 16. Rev A's route gate passed on sign-off's parasitics (no router violation, 0 of 63,977 nets unrouted, no antenna net, setup +0.106 ns, hold +0.019 ns), the scan flush passed on all 16 chains (764 shifts) and the four-state reset check on its netlist (400 core cycles, no unknown control sample). Rev B's start netlist was proved equal to the patched synthesis (EQUIVALENT, 7 s) before its layout.
 
 Run 191 is ``signoff run signoff/ftdmx_eco.toml --release`` on run 190's rev A, after ``--only bench,slack,power,placement,routing,exceptions,constrained,size,goals --record`` had written its figures to runs/signoff.csv. It took 22 minutes on eight threads. Lines of its report:
 
@@ -471,11 +471,67 @@ Run 192 is the sign-off of rev A inside run 190's ``make signoff``, after the pe
 
 In the same run, rev B was laid out from its start netlist with the committed seed and spread, beside rev A's checks. Placement met setup (+0.873 ns), the route stage routed clean in 12.5 minutes (52.26% of the tracks at its global route, 20,066 gcell-edge tracks of overflow), and release 1.2's three ECO rounds followed: the first added 954 hold buffers and changed 1,186 cells and left 21 router violations, the second changed 201 cells and left 16, and the third, whose route goes on from the violations left, changed 37 cells and ended clean in its third call, after 2 were left in each of the first two. The rounds took 22, 14 and 19 minutes. Run 182's rounds, from the seed of rev A's final placement, had left 10 and 9 violations after the first two; this layout's first two left more, and its third closed, so whether rev B closes at its routing floor after the ECO rests on the router's last calls, at the same three places. Rev B's route gate passed (0 violations, 0 of 56,604 nets unrouted, no antenna net, setup +0.405 ns, hold +0.067 ns), and so did its floorplan and scan targets (15 core chains of 699 or 700 flops and the cfg_clk chain of 125), the scan flush (16 chains, 764 shifts) and the four-state reset check. Its pins equal rev A's after the ECO and release 1.2's rev B's (604 pins, 0 differences each, ``make eco-pin-compare``). ``signoff run --only bench,slack,power,placement,routing,exceptions,constrained,size,goals --record`` on it passed the eight checks, open only on the die area, with setup +0.406 ns, hold +0.067 ns and 169.3 mW. ``make equiv-eco-revisions`` proved its final netlist equal to rev A's (exit 0, 3 s). ``make eco-views REV=A`` and ``REV=B`` wrote the hand-off views of both from run 190's layouts, each corner's timing view in a session of its own: clock to ``bin_valid`` at ss, tt and ff 7.52, 4.00 and 2.50 ns in rev A and 6.68, 3.53 and 2.22 ns in rev B (the first entry of each table).
 
+Run 193 is the sign-off of rev B inside run 190's ``make signoff`` (``signoff run signoff/ftdmx_b_eco.toml``, 17 minutes): ``SIGNOFF FAIL ftdmx_b_eco (not signed off): 28 passed; failed: clocks; open: goals``. Lines of its report:
+
+::
+
+   PASS  frozen       1 of 1 items passed, 65 s
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        36 of 36 items passed
+   FAIL  clocks       14 of 16 items passed, 571 s
+           fail slew/func/tt_025C_1v80: 162.74 ps (at most 150), u_out.g_entry[11].data[11]$_DFF_P_/CLK; 27 of 10613 pins over
+           fail slew/shift/tt_025C_1v80: 162.74 ps (at most 150), u_out.g_entry[11].data[11]$_DFF_P_/CLK; 27 of 10613 pins over
+   PASS  lvs          11 of 11 items passed, 858 s
+   PASS  drc          3 of 3 items passed, 987 s
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail die_area_um2: 4.7147e+06 (at most 3.8e+06) [open: ...]
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL ftdmx_b_eco (not signed off): 28 passed; failed: clocks; open: goals; not applicable: lock, rebuilt, levels, faults
+
+Rev B's frozen logic against its start netlist, the equivalence with the patched synthesis, DRC, LVS, antenna, timing, slew and load pass. The clock slew at tt fails on one leaf of the output FIFO's entry 11, ``clknet_leaf_4__000732_``: 8 registers over 256 x 133 um behind one buf_16, 162.74 ps against 150 ps, 27 of 10,613 clock pins over. Release 1.2's rev B had 120.8 ps with the same leaf span limit (``CLOCK_LEAF_SPAN`` of 300 um). It was found at the end of the session and not attempted; it stands in signoff/pending with that cause, so ``make signoff`` of run 190 ended with rev B's sign-off failing on a check that the pending list did not then hold (exit 2), and with the row now listed the same sign-off gives SIGNOFF OPEN.
+
+.. list-table:: Rev B: release 1.2 (run 142) and release 1.3 (run 193)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Run 193
+   * - setup, func, ss / tt / ff (ns)
+     - +0.224 / n.r. / n.r.
+     - +0.406 / +2.697 / +3.547
+   * - setup, shift, ss / tt / ff (ns)
+     - n.r.
+     - +8.888 / +9.266 / +9.398
+   * - hold, func and shift, ss / tt / ff (ns)
+     - n.r. / n.r. / +0.072
+     - +0.274 / +0.131 / +0.067
+   * - TNS at ss (ns)
+     - 0
+     - 0
+   * - worst slew at ss (ns, limit 1.5)
+     - 1.231
+     - 1.358 (a bank's address pin)
+   * - clock slew at tt (ps, limit 150)
+     - 120.8
+     - 162.7 (fails, listed)
+   * - power at the workload (mW)
+     - 169.2
+     - 169.3
+   * - static IR drop
+     - 0.72% (13.0 mV)
+     - 0.72% (13.0 mV)
+   * - frame time at four lanes (cycles)
+     - 4,666
+     - 4,635
+
+The release 1.2 figures are those of the README's table of release 1.2 (n.r.: not in that record). Rev B is not an edit of a routed database, so cells added and nets rerouted are not bounded for it.
+
 What failed or went unchecked
 -----------------------------
 
 - Rev A after the ECO (run 191) meets every limit and check but the die area and the ECO's bound on nets rerouted (8,036 against 6,000). Held wires and hold repaired against sign-off's check cut the count from 10,650 (run 175), but the edit's own route changes 4,323 nets of release 1.2 besides the 2,172 it makes. The bound stays as set and the row stands in signoff/pending. Cells added (2,187 against 2,500) now meet their bound.
 - Each of rev A's causes got one attempt in the committed flow, and the two were not separated in a whole layout: runs 180 and 181 measure the held wires on one round alone, and run 175 against run 191 measures both together.
+- Rev B after the ECO (run 193) fails its clock slew at tt on one leaf of the output FIFO (162.74 ps against 150 ps, 27 pins), listed in signoff/pending and not attempted; rev B is not signed off after the ECO on that count as well as its die area.
 - Rev B after the ECO routed clean in run 190 only in its third round's third call; runs 182 and 185 to 189, with other seeds and round settings, were stopped with 9 to 50 violations left at the same three places. A rebuild at another thread count, or any change upstream of rev B's rounds, may end with router violations there.
 - The patch is simulated with ``test_mode`` low, and with ``test_mode`` free the proof of rev B's start netlist against the patched RTL and against its synthesis ended undecided (exit 2). The patched netlists of both revisions are proved equal with ``scan_en`` and ``test_mode`` low, as sign-off holds them; scan capture in test mode was not checked against the RTL.
 - The ECO rounds (flow/eco.tcl, as released) read the SDC before sign-off's parasitics, so their port budgets count from reference pins chosen on estimates. The route gate now reads the SDC again after the parasitics (commit 36f372b); the rounds were left as released, since release 1.2 rebuilds from them.

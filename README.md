@@ -45,11 +45,11 @@ Closed: the second revision of the plan in the RTL (bank-pair tiles, one sequenc
 
 Open: utilization is about half the specification's (26.9% against 52%), and with it the die-area goals of both revisions (4,816,845 against 3,890,000 um2, and 4,714,669 against 3,800,000 um2). The routing floor puts the end of met1 to met4 between 30% and 34% in rev A and between 28.4% and 31.8% in rev B, and at 52% the channel mouths need twice the tracks that have routed. At 28% both revisions route, but rev B's setup stayed 0.57 to 2.05 ns short on one lane's multiplier after the ECO rounds. The goals stand in signoff/pending with that cause, so neither revision reaches SIGNOFF PASS and the design is not signed off.
 
-Open in the output FIFO ECO (release 1.3, eco/README.rst and runs/eco_fifo.rst): both revisions after the ECO route clean and pass their route gates, scan flush and reset check (run 190); rev A's sign-off passes every check but its goals (run 191), which miss on the die area and on the ECO's bound on nets rerouted (8,036 against 6,000). Rev B is laid out again from rev A's netlist after the ECO; its sign-off is in the release 1.3 section below. Both revisions fail the die-area goal, so release 1.3 is not signed off.
+Open in the output FIFO ECO (release 1.3, eco/README.rst and runs/eco_fifo.rst): both revisions after the ECO route clean and pass their route gates, scan flush and reset check (run 190); rev A's sign-off passes every check but its goals (run 191), which miss on the die area and on the ECO's bound on nets rerouted (8,036 against 6,000). Rev B, laid out again from rev A's netlist after the ECO, passes every check of its sign-off but the clock slew at tt on one output FIFO leaf (162.74 ps against 150 ps) and its die-area goal (run 193). Both revisions fail the die-area goal, so release 1.3 is not signed off.
 
 Noticed and not changed: rev A's clock slew at tt is 149.7 ps against 150 ps, at the sequencer's `fft_stage` register, and its setup at ss has 0.020 ns in hand, on `bin_ready` into the output FIFO's clock gates. Rev A's clock to `bin_valid` is 7.16 ns at ss (5.94 ns in release 1.1), because the output FIFO's gated clock reaches its registers 5.5 ns after the clock pin; the 4.3 ns output budget holds with 1.435 ns to spare. Rev B's die is 400 um2 larger than in release 1.1, because the specification's strip is 27.2 um narrower than the one it replaces. Release 1.2's frame time at four lanes is 4,666 cycles, 31 above the plan, because the drift pass's credit loop is 17 cycles against 16 FIFO entries; the output FIFO ECO above removes that wait. The placement estimates read up to 0.8 ns (rev A) and 1.7 ns (rev B) more setup slack than sign-off's extraction did on release 1.0's routes (runs/rc_correlation.rst), so the layout stages keep a 0.6 ns margin and the ECO rounds and the route gate time sign-off's parasitics; the fitted RC was not put into the flow. The ECO rounds resize and reroute cells of a crowded lane, and at 28% each reroute cost that lane up to 1 ns (runs/area_recovery.rst). Four RTL assertions hold by construction and only guard later changes (tb/README.rst).
 
-## Release 1.3 (output FIFO ECO on both revisions, not signed off: die area)
+## Release 1.3 (output FIFO ECO on both revisions; not signed off: die area, and rev B's clock slew)
 
 <img src="runs/eco_a_final.png" width="440" alt="rev A after the ECO, final layout"> <img src="runs/eco_b_final.png" width="440" alt="rev B after the ECO, final layout">
 
@@ -68,12 +68,13 @@ Release 1.3 was built by run 190, `make signoff` from a clean clone of commit 36
 | power at the workload | 171.5 mW | 169.3 mW |
 | cells added, nets rerouted | 2,187 (bound 2,500), 8,036 (bound 6,000: missed, listed) | not bounded: rev B is laid out again |
 | pins | | 604, 0 differences against rev A after the ECO and against release 1.2's rev B |
+| sign-off in `make signoff` | SIGNOFF OPEN, 29 passed, open: goals (run 192) | SIGNOFF FAIL, 28 passed, failed: clocks (slew 162.7 ps at tt on one output FIFO leaf, against 150 ps; now listed), open: goals (run 193) |
 
 `signoff run --release signoff/ftdmx_eco.toml` on run 190's rev A (run 191, after `--record` wrote its figures) gives `SIGNOFF FAIL ftdmx_eco (not signed off): 29 passed; failed: goals`: every check passes but the goals, which fail on the die area, on nets rerouted (8,036 against 6,000) and on the pending row of cells added, which the layout now meets and which is removed. Hold at tt and ff has 19 and 18 ps in hand over the SDC's 50 ps of uncertainty, clock slew is 147.1 ps at tt, the worst slew 1.489 ns at ss (limit 1.5), IR drop 0.71%.
 
 Rev B's start netlist is proved equal to the patched synthesis with `scan_en` and `test_mode` held low (`make REV=B equiv-eco-start-b`); with `test_mode` free the proof was not reached (runs/eco_fifo.rst, "Rev A's footprint and rev B from rev A's netlist"). `make equiv-eco-revisions` proves rev B's final netlist equal to rev A's after the ECO (exit 0, run 190). `make eco-views REV=A` and `REV=B` wrote both revisions' hand-off views after the ECO from run 190's layouts, one corner a session (clock to `bin_valid` at ss, tt and ff: 7.52, 4.00 and 2.50 ns rev A, 6.68, 3.53 and 2.22 ns rev B, the first entry of each table; release 1.2 had 7.16, 3.81 and 2.39 ns and 5.77, 3.11 and 1.95 ns).
 
-What is open in release 1.3: both revisions' die-area goals (as in release 1.2) and rev A's bound on nets rerouted (8,036 against 6,000), each in signoff/pending with its cause. Rev B closed its route only in the last call of its third ECO round, at the places where its routing floor has no tracks to spare (runs/eco_fifo.rst).
+What is open in release 1.3: both revisions' die-area goals (as in release 1.2), rev A's bound on nets rerouted (8,036 against 6,000), and rev B's clock slew at tt: one leaf of the output FIFO's entry 11 (8 registers over 256 x 133 um) reaches 162.74 ps against 150 ps at 27 of 10,613 clock pins (run 193), not attempted. Each is in signoff/pending with its cause. `make signoff` (run 190, 152 minutes beside the runs named here) ended with exit 2 on rev B's sign-off, whose clock slew was not then listed; with the row listed that sign-off is SIGNOFF OPEN. Rev B closed its route only in the last call of its third ECO round, at the places where its routing floor has no tracks to spare (runs/eco_fifo.rst).
 
 ## Release 1.2
 

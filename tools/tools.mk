@@ -11,8 +11,10 @@ SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 PNR = laypnr
 PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
 PNR_HOOKS = tools/pnr_hooks.tcl
-# the output FIFO ECO's own settings (eco/eco.mk), apart so that the release's stages keep theirs
+# the output FIFO ECO's own settings (eco/eco.mk), apart so that the release's stages keep theirs,
+# and the routes of rev A's ECO steps that hold the other nets' wires
 ECO_HOOKS = tools/eco_hooks.tcl
+ECO_WIRE_HOOKS = tools/eco_hold_wires.tcl
 
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. At 28% rev A's
 # tree came to 0.76 ns of skew, and the port registers of core_clk to 0.57 to 1.13 ns at
@@ -29,5 +31,5 @@ VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -threads $(THREADS) -no_splash 
 SIGNOFF = signoff
 SIGNOFF_RUN = $(SIGNOFF) run -j $(THREADS)
 
-export PNR_HOOKS ECO_HOOKS CTS_TOOL_OPTIONS
+export PNR_HOOKS ECO_HOOKS ECO_WIRE_HOOKS CTS_TOOL_OPTIONS
 

@@ -49,8 +49,6 @@ Files
      - rev A's edit of its routed database: the patch, the new entry's clock branch, the scan insertions, placement and repair of the new cells alone, and the route of the nets they touch
    * - ``repair.tcl``, ``finish.tcl``
      - rev A's ECO rounds (the last on slew and load alone) and the final antenna repair, the nets around any violation left, and fill
-   * - ``hold_wires.tcl``
-     - the routes of rev A's edit, rounds and finish, with the wires of the nets they do not change held where the router allows
    * - ``start_b.tcl``
      - rev B's start netlist: rev A's netlist with its scan chains, patched as rev A's database was, as logic alone
    * - ``seed_def.py``
@@ -73,7 +71,7 @@ Rev A
 3. ``bin_ready`` reaches the head's clock gate with about 2 ns left once the clock tree's latency is in, and synthesis, which timed with ideal clocks, put it at the head of the enable cones. Every endpoint that ``bin_ready`` reaches (17 of them: the head's clock gate, ``bin_valid``, ``bin_last``, both indices, the store count and its empty flag) is therefore split on it: two copies of its cone, with the port held at 0 and at 1, and a mux of three ``nand2`` beside the endpoint. The mux's select pins take both polarities of the port's first inverted copy from a pair of inverters in the middle of each group of endpoints within 200 um of each other, which also gives the late port a buffer tree of its own. A ``mux2`` takes 0.6 to 0.7 ns from its select at ss, the pair of ``nand2`` about 0.35 ns.
 4. ``functional.tcl`` makes the edit. The new clock gate hangs on the clock net of entry 14's gate, and its branch copies that gate's buffers and inverters (26), so the new flops see the tree of their neighbours. The tree is not rebuilt. The new flops are scan flops like their neighbours and join the core chains by ``scan_plan.py``, which keeps the 15 core chains within one flop of each other (699 or 700 flops). Gates that drive nothing are swept. The new cells are spread by the global placer with every routed cell fixed. The new registers, the new clock gate and the copied branch stay on their templates' places during that placement, so the branch keeps the template's wire lengths (run 162 moved them with the other new cells, and the branch's leaves reached 549 ps of slew at tt). The new cells are buffered on placement estimates, and their setup is repaired there with every other net and cell held (only the patched endpoints are timed, with a 2.5 ns margin for the estimates' optimism). They are legalized with every other cell locked, and the nets that the edit touched lose their wires and are routed again, every other wire as it was.
 5. Three ECO rounds follow, each on sign-off's parasitics of the round before (``repair.tcl``: the release flow's round in flow/eco.tcl, with setup repair allowed to rebuild cones and the router's own repair price of tools/eco_hooks.tcl). The third repairs slew and load alone, since the second round's reroute left one net over its load limit (run 173) and a third round of every repair broke more than it mended (run 174). Hold is repaired just under 0 ns, against sign-off's own check with its 50 ps of hold uncertainty from the SDC: at the release's 0.02 ns the router's repair padded ends that met hold for coupling that sign-off does not count (RSZ-9495), and run 175's rounds added 677 hold buffers for 3 ends that missed. Antenna repair and fill end the stage (``finish.tcl``), which also takes up the nets around any violation that the rounds left.
-6. Every detailed route of the edit, the rounds and the finish holds the wires of the nets that it does not change where the router allows (``hold_wires.tcl``): each net that still has its wires gives way last. In run 175 the router moved the wires of about 5,600 neighbours of the changed nets, 96% of them within 30 um of a new, resized or moved cell in the first round, where the router rips up the nets around those cells' pins to make room; holding them halved that count in a first round (runs 180 and 181).
+6. Every detailed route of the edit, the rounds and the finish holds the wires of the nets that it does not change where the router allows (tools/eco_hold_wires.tcl, since the router's option for it is laypnr's own): each net that still has its wires gives way last. In run 175 the router moved the wires of about 5,600 neighbours of the changed nets, 96% of them within 30 um of a new, resized or moved cell in the first round, where the router rips up the nets around those cells' pins to make room; holding them halved that count in a first round (runs 180 and 181).
 
 Rev B
 ~~~~~

@@ -98,7 +98,7 @@ ECO_ROUTE_CALLS = 3
 # 3.3 ns better than sign-off's extraction of the routed edit did (-0.69 against -4.00 ns).
 ECO_EDIT_SETUP_MARGIN = 2.5
 # The edit's and the rounds' routes hold the wires of the nets that they do not change, where
-# the router allows (eco/hold_wires.tcl): run 175 rerouted 10,650 nets, about 5,600 of them
+# the router allows ($(ECO_WIRE_HOOKS)): run 175 rerouted 10,650 nets, about 5,600 of them
 # neighbours that the router moved.
 ECO_HOLD_WIRES = 1
 ECO_EDIT_SETTINGS = ECO_PLACE_DENSITY ECO_ROUTE_CALLS ECO_EDIT_SETUP_MARGIN ECO_HOLD_WIRES
@@ -107,13 +107,13 @@ export $(ECO_EDIT_SETTINGS)
 # settings stamps: the edit runs again when its script or a setting that it reads changes, and
 # the rounds and the finish when theirs do
 $(ECO_DIR)/settings.sha: FORCE
-	$(call stamp,eco/functional.tcl eco/hold_wires.tcl,$(foreach v,$(ECO_EDIT_SETTINGS) $(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT,$(v)=$($(v))))
+	$(call stamp,eco/functional.tcl $(ECO_WIRE_HOOKS),$(foreach v,$(ECO_EDIT_SETTINGS) $(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT,$(v)=$($(v))))
 
 $(ECO_DIR)/rounds.sha: FORCE
-	$(call stamp,eco/repair.tcl eco/hold_wires.tcl flow/eco.tcl $(ECO_HOOKS),$(foreach v,$(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT ECO_HOLD_WIRES ECO_REPAIR_MARGIN ECO_ROUND_HOLD_MARGIN,$(v)=$($(v))))
+	$(call stamp,eco/repair.tcl $(ECO_WIRE_HOOKS) flow/eco.tcl $(ECO_HOOKS),$(foreach v,$(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT ECO_HOLD_WIRES ECO_REPAIR_MARGIN ECO_ROUND_HOLD_MARGIN,$(v)=$($(v))))
 
 $(ECO_DIR)/finish.sha: FORCE
-	$(call stamp,eco/finish.tcl eco/hold_wires.tcl,$(foreach v,$(ROUTE_SETTINGS) ECO_HOLD_WIRES ECO_FINISH_CALLS ECO_FINISH_REACH,$(v)=$($(v))))
+	$(call stamp,eco/finish.tcl $(ECO_WIRE_HOOKS),$(foreach v,$(ROUTE_SETTINGS) ECO_HOLD_WIRES ECO_FINISH_CALLS ECO_FINISH_REACH,$(v)=$($(v))))
 
 $(ECO_DIR)/edit.odb: $(ECO_DIR)/patch.tcl $(ECO_SCAN_PLAN) $(ECO_DIR)/settings.sha $(FLOW_TCL)
 	$(ECO_PNR_ENV) DB_IN=$(ECO_START).odb ECO_PATCH=$(ECO_DIR)/patch.tcl ECO_SCAN=$(ECO_SCAN_PLAN) ECO_OUT=edit \

@@ -1,8 +1,8 @@
 # Antenna repair of the ECO's routed database, up to three rounds, then fill. Its routes hold
-# the wires of the nets they do not change where the router allows (eco/hold_wires.tcl).
+# the wires of the nets they do not change where the router allows (ECO_WIRE_HOOKS, tools/eco_hold_wires.tcl).
 
 source flow/setup.tcl
-source eco/hold_wires.tcl
+source $::env(ECO_WIRE_HOOKS)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -1,10 +1,10 @@
 # Functional ECO on a routed database: the patch of eco/netlist_patch.py, the new flops on a
 # copy of their template entry's clock branch, the scan insertions of eco/scan_plan.py, then
 # placement of the new cells alone and an incremental route of the nets they touch, which holds
-# the other nets' wires where the router allows (eco/hold_wires.tcl).
+# the other nets' wires where the router allows (ECO_WIRE_HOOKS, tools/eco_hold_wires.tcl).
 
 source flow/setup.tcl
-source eco/hold_wires.tcl
+source $::env(ECO_WIRE_HOOKS)
 set db [ord::get_db]
 
 # the cells and nets as routed

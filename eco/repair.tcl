@@ -3,9 +3,9 @@
 # bin_ready enters early, and sizing alone left the clock-gate enables about 1.4 ns short.
 # The ECO's own repair settings (ECO_HOOKS) are read before the first setup repair, once the
 # database is loaded. Where ECO_HOLD_WIRES is set, the round's routes hold the wires of the
-# nets it does not change where the router allows (eco/hold_wires.tcl).
+# nets it does not change where the router allows (ECO_WIRE_HOOKS, tools/eco_hold_wires.tcl).
 
-source eco/hold_wires.tcl
+source $::env(ECO_WIRE_HOOKS)
 
 rename repair_timing repair_timing_as_released
 set ::eco_hooks_read 0

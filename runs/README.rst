@@ -1647,7 +1647,7 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - 0
      - 619,873
    * - 180
-     - first ECO round on run 175's edit with hold repaired just under 0 and the other nets' wires held (eco/hold_wires.tcl), by hand
+     - first ECO round on run 175's edit with hold repaired just under 0 and the other nets' wires held (then eco/hold_wires.tcl, now tools/eco_hold_wires.tcl), by hand
      - A, 27 / 28.4
      - 93 cells changed, 2 hold buffers; routed clean in two calls; 1,073 neighbours' wires moved
      - not run

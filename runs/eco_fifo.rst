@@ -318,7 +318,7 @@ Runs 180 to 189 prepared release 1.3: one attempt at each cause of rev A's footp
 
 Cells added. Run 175's rounds added 677 hold buffers: the first round found 3 ends that missed hold and inserted 573 buffers and resized 212 cells, for ends short of the release's 0.02 ns margin and for coupling that sign-off does not count (RSZ-9495). The rounds now repair hold just under 0 ns, against sign-off's own check, whose margin is the SDC's 50 ps of hold uncertainty (``ECO_ROUND_HOLD_MARGIN``). On run 175's edit, a first round so set found 1 end at -0.014 ns and inserted 2 buffers, and changed 93 cells where run 175's changed 816 (runs 180 and 181).
 
-Nets rerouted. Comparing the DEFs of run 175 stage by stage, the edit changed the wires of 5,360 nets of release 1.2 and made 2,157 new ones, the first round changed 3,672 more, the second 1,655 and the third 276. In the first round, 2,769 of the changed nets had no pin on a new, resized or moved cell, and 2,667 of those (96%) lay within 30 um of one: the router takes up the wires around the changed cells' pins to make way, and its incremental global route also took parts of 123 nets' wires off, to lead new nets round gcells over the ECO's adjusted capacity that still had free tracks (GRT-0752, GRT-9010, DRT-9862). The router's ``-first_nets`` makes the named nets give way last; eco/hold_wires.tcl gives it every net that still has its wires, in the edit, the rounds and the finish. On the same first round (runs 180 and 181, hold just under 0 in both):
+Nets rerouted. Comparing the DEFs of run 175 stage by stage, the edit changed the wires of 5,360 nets of release 1.2 and made 2,157 new ones, the first round changed 3,672 more, the second 1,655 and the third 276. In the first round, 2,769 of the changed nets had no pin on a new, resized or moved cell, and 2,667 of those (96%) lay within 30 um of one: the router takes up the wires around the changed cells' pins to make way, and its incremental global route also took parts of 123 nets' wires off, to lead new nets round gcells over the ECO's adjusted capacity that still had free tracks (GRT-0752, GRT-9010, DRT-9862). The router's ``-first_nets`` makes the named nets give way last; tools/eco_hold_wires.tcl gives it every net that still has its wires, in the edit, the rounds and the finish. On the same first round (runs 180 and 181, hold just under 0 in both):
 
 .. list-table:: First round on run 175's edit
    :header-rows: 1

@@ -57,7 +57,7 @@ Release 1.3 is release 1.2 with a functional ECO: a 17th output FIFO entry and 1
 
 The ECO's functional checks pass on the revised patch: lock, design, bench, mutants and coverage on signoff/ftdmx_eco.toml (run 168), with a frame time of 4,635 cycles at four lanes (18,540 frame cycles x lanes against the ECO's bound of 18,540 and the specification's 18,800; release 1.2 had 4,666), all eleven bench runs at two lanes (`make eco-two-lanes`), and the new assertion fires on its bad input (`make eco-assert-bad`). The host's stall allowance in doc/integration.rst is about 45 cycles a frame (14 in release 1.2).
 
-Release 1.3 was built by run 190, `make signoff` from a clean clone of commit 36f372b with build/ a link to an empty folder, on eight threads (figures below are from that build; runs/eco_fifo.rst has the record):
+Release 1.3 was built by run 190, `make signoff` from a clean clone of commit 36f372b with build/ a link to an empty folder, on eight threads (figures below are from that build; runs/eco_fifo.rst has the record). The commits after it record the runs, list what they missed, run both sign-offs before `make signoff` fails on either, let rev A's views take the ECO's database as made, and move the routes' wire hold into tools/eco_hold_wires.tcl without changing its commands; a build at a later commit redoes rev A's ECO stages, since their scripts' text changed, and was not run in this session.
 
 | | Rev A after the ECO | Rev B after the ECO |
 | --- | --- | --- |

@@ -1796,6 +1796,16 @@ Runs 42 to 62 are the floorplan study of the tiles (tiles_study.rst), on a netli
      - not run
      - 0
      - 589,622
+   * - 194
+     - ``signoff run signoff/ftdmx_b_eco.toml --release`` on run 190's rev B, with the clock slew rows listed
+     - B, 27 / 28.4
+     - SIGNOFF FAIL, 28 checks pass; failed: clocks and goals, both listed, nothing else
+     - +0.406
+     - 0.000
+     - +0.067
+     - not run
+     - 0
+     - 589,622
 
 Each run of the tiles took 1 to 2 s of floorplan, 20 to 45 s of placement, 5 to 10 s of global routing, 30 to 75 s of the routability check, about 40 s of clock tree and 70 s of routing when the layout routes (up to 10 minutes when it does not), on two to eight threads with up to three runs side by side. Rev B's seeded runs 91 to 99 took 6 to 7 minutes of routing and 11 to 13 minutes for the first ECO round, whose detailed route is most of it. Runs 98 and 99 took 58 minutes together on eight threads each: rev A's layout 10 minutes, its sign-off 21, and rev B's layout and sign-off 48, beside it. Runs 141 and 142 took 39 minutes together on eight threads each, beside other runs, rev B's route 6.5 minutes of it.
 

@@ -524,6 +524,8 @@ Rev B's frozen logic against its start netlist, the equivalence with the patched
      - 4,666
      - 4,635
 
+Run 194, ``signoff run signoff/ftdmx_b_eco.toml --release`` on the same layout with the clock slew rows listed, gives ``SIGNOFF FAIL ftdmx_b_eco (not signed off): 28 passed; failed: clocks, goals``: at a release the listed clock slew and the die area count as failures, and nothing else fails.
+
 The release 1.2 figures are those of the README's table of release 1.2 (n.r.: not in that record). Rev B is not an edit of a routed database, so cells added and nets rerouted are not bounded for it.
 
 What failed or went unchecked

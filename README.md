@@ -69,6 +69,7 @@ Release 1.3 was built by run 190, `make signoff` from a clean clone of commit 36
 | cells added, nets rerouted | 2,187 (bound 2,500), 8,036 (bound 6,000: missed, listed) | not bounded: rev B is laid out again |
 | pins | | 604, 0 differences against rev A after the ECO and against release 1.2's rev B |
 | sign-off in `make signoff` | SIGNOFF OPEN, 29 passed, open: goals (run 192) | SIGNOFF FAIL, 28 passed, failed: clocks (slew 162.7 ps at tt on one output FIFO leaf, against 150 ps; now listed), open: goals (run 193) |
+| `signoff run --release` | SIGNOFF FAIL, 29 passed, failed: goals (run 191) | SIGNOFF FAIL, 28 passed, failed: clocks, goals, both listed (run 194) |
 
 `signoff run --release signoff/ftdmx_eco.toml` on run 190's rev A (run 191, after `--record` wrote its figures) gives `SIGNOFF FAIL ftdmx_eco (not signed off): 29 passed; failed: goals`: every check passes but the goals, which fail on the die area, on nets rerouted (8,036 against 6,000) and on the pending row of cells added, which the layout now meets and which is removed. Hold at tt and ff has 19 and 18 ps in hand over the SDC's 50 ps of uncertainty, clock slew is 147.1 ps at tt, the worst slew 1.489 ns at ss (limit 1.5), IR drop 0.71%.
 
@@ -88,7 +89,7 @@ The test command, which CI runs through .ci/run, is
 
     make ci
 
-It runs the model's tests, checks that the bench's data files match their generator, runs `signoff run signoff/ftdmx.toml --only lock,design,bench,mutants,coverage` and the same on the ECO's configuration signoff/ftdmx_eco.toml (patched RTL and bench, built by `make eco-sources`), the ECO model's tests and the patched bench at two lanes with its bad input (`make eco-two-lanes eco-two-lanes-bad`), makes the ECO's new assertion fire on its bad input (`make eco-assert-bad`) and every RTL assertion fire on its bad input (`make assert-bad`), synthesizes, places, runs `signoff run --early` on the placed DEF, holds the placed design to the floorplan and scan targets (scripts/check_floorplan.py), builds the clock trees, routes, runs the three ECO rounds, holds the routed design to the routing and timing gate (scripts/check_route.py), proves the routed netlist equal to the RTL, and runs the four-state reset check and the scan flush, each of the project's checks also on a bad input that it must reject. It passed in 14.0 minutes on eight threads from a clean clone (empty HOME) at commit 77ec5cf, and in 15.8 minutes at commit c3a640c beside the two release runs of release 1.2. With the ECO's checks added, `.ci/run` passed in 16.1 minutes from a clean clone of commit 5bcc3a2 with an empty HOME, and with the revised ECO patch and `make eco-assert-bad` in 17.7 minutes from a clean clone of commit 558dd83 and in 16.9 minutes from a clean clone of commit 18887d2, and with release 1.3's flow in 21 minutes from a clean clone of commit 36f372b (each with an empty HOME, beside other runs). The ECO's layout stage runs in `make signoff` alone, since it would take CI well past 30 minutes.
+It runs the model's tests, checks that the bench's data files match their generator, runs `signoff run signoff/ftdmx.toml --only lock,design,bench,mutants,coverage` and the same on the ECO's configuration signoff/ftdmx_eco.toml (patched RTL and bench, built by `make eco-sources`), the ECO model's tests and the patched bench at two lanes with its bad input (`make eco-two-lanes eco-two-lanes-bad`), makes the ECO's new assertion fire on its bad input (`make eco-assert-bad`) and every RTL assertion fire on its bad input (`make assert-bad`), synthesizes, places, runs `signoff run --early` on the placed DEF, holds the placed design to the floorplan and scan targets (scripts/check_floorplan.py), builds the clock trees, routes, runs the three ECO rounds, holds the routed design to the routing and timing gate (scripts/check_route.py), proves the routed netlist equal to the RTL, and runs the four-state reset check and the scan flush, each of the project's checks also on a bad input that it must reject. It passed in 14.0 minutes on eight threads from a clean clone (empty HOME) at commit 77ec5cf, and in 15.8 minutes at commit c3a640c beside the two release runs of release 1.2. With the ECO's checks added, `.ci/run` passed in 16.1 minutes from a clean clone of commit 5bcc3a2 with an empty HOME, and with the revised ECO patch and `make eco-assert-bad` in 17.7 minutes from a clean clone of commit 558dd83 and in 16.9 minutes from a clean clone of commit 18887d2, and with release 1.3's flow in 21 and 18 minutes from clean clones of commits 36f372b and f8adf09 (each with an empty HOME, beside other runs). The ECO's layout stage runs in `make signoff` alone, since it would take CI well past 30 minutes.
 
 `make signoff` builds release 1.3: rev A of release 1.2 from the RTL to GDS and its output FIFO ECO (`make REV=A eco-layout`, eco/README.rst); then, side by side, rev A's route gate, scan flush and four-state reset check and release 1.2's rev B layout, and rev B's start netlist after the ECO, its proof (`make REV=B equiv-eco-start-b`), its layout (`make REV=B eco-layout`) and the same checks; then the pin comparisons of rev B after the ECO against rev A after the ECO and against release 1.2's rev B, the equivalence of the two revisions' netlists, and the sign-offs of signoff/ftdmx_eco.toml and signoff/ftdmx_b_eco.toml, both of which run before the target fails on either. `make signoff-release-1.2` builds and signs off release 1.2 as before, with its pin comparison (`make pin-compare`), and `make eco-views REV=A` (or `REV=B`) writes the ECO's hand-off views into build/ftdmx/views_eco_A (or views_eco_B). `make views REV=A` (or `REV=B`) writes the hand-off views into build/ftdmx/views_A: GDS, LEF, Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the netlist, SPEF of each corner and the SDC of each mode. Single stages are `make synth`, `make floorplan`, `make place`, `make groute`, `make cts`, `make route`, `make eco1`, `make eco2`, `make eco`, `make route-report`, `make gds`, `make early`, `make check-floorplan`, `make routability` and `make pictures`, each with `REV=A` or `REV=B`.
 

@@ -488,7 +488,7 @@ Run 193 is the sign-off of rev B inside run 190's ``make signoff`` (``signoff ru
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF FAIL ftdmx_b_eco (not signed off): 28 passed; failed: clocks; open: goals; not applicable: lock, rebuilt, levels, faults
 
-Rev B's frozen logic against its start netlist, the equivalence with the patched synthesis, DRC, LVS, antenna, timing, slew and load pass. The clock slew at tt fails on one leaf of the output FIFO's entry 11, ``clknet_leaf_4__000732_``: 8 registers over 256 x 133 um behind one buf_16, 162.74 ps against 150 ps, 27 of 10,613 clock pins over. Release 1.2's rev B had 120.8 ps with the same leaf span limit (``CLOCK_LEAF_SPAN`` of 300 um). It was found at the end of the session and not attempted; it stands in signoff/pending with that cause, so ``make signoff`` of run 190 ended with rev B's sign-off failing on a check that the pending list did not then hold (exit 2), and with the row now listed the same sign-off gives SIGNOFF OPEN.
+Rev B's frozen logic against its start netlist, the equivalence with the patched synthesis, DRC, LVS, antenna, timing, slew and load pass. The clock slew at tt fails on one leaf of the output FIFO's entry 11, ``clknet_leaf_4__000732_``: 8 registers over 256 x 133 um behind one buf_16, 162.74 ps against 150 ps, 27 of 10,613 clock pins over. Release 1.2's rev B had 120.8 ps with the same leaf span limit (``CLOCK_LEAF_SPAN`` of 300 um). It was found after the layouts and not attempted; it stands in signoff/pending with that cause. ``make signoff`` of run 190 ended with rev B's sign-off failing on a check that the pending list did not then hold (exit 2); with the rows listed, the release run 194 counts them as open items that fail at a release, and the plain sign-off was not run again.
 
 .. list-table:: Rev B: release 1.2 (run 142) and release 1.3 (run 193)
    :header-rows: 1

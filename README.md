@@ -57,7 +57,7 @@ Release 1.3 is release 1.2 with a functional ECO: a 17th output FIFO entry and 1
 
 The ECO's functional checks pass on the revised patch: lock, design, bench, mutants and coverage on signoff/ftdmx_eco.toml (run 168), with a frame time of 4,635 cycles at four lanes (18,540 frame cycles x lanes against the ECO's bound of 18,540 and the specification's 18,800; release 1.2 had 4,666), all eleven bench runs at two lanes (`make eco-two-lanes`), and the new assertion fires on its bad input (`make eco-assert-bad`). The host's stall allowance in doc/integration.rst is about 45 cycles a frame (14 in release 1.2).
 
-Release 1.3 was built by run 190, `make signoff` from a clean clone of commit 36f372b with build/ a link to an empty folder, on eight threads (figures below are from that build; runs/eco_fifo.rst has the record). The commits after it record the runs, list what they missed, run both sign-offs before `make signoff` fails on either, let rev A's views take the ECO's database as made, and move the routes' wire hold into tools/eco_hold_wires.tcl without changing its commands; a build at a later commit redoes rev A's ECO stages, since their scripts' text changed, and was not run in this session.
+Release 1.3 was built by run 190, `make signoff` from a clean clone of commit 36f372b with build/ a link to an empty folder, on eight threads (figures below are from that build; runs/eco_fifo.rst has the record). The commits after it record the runs, list what they missed, run both sign-offs before `make signoff` fails on either, let rev A's views take the ECO's database as made, and move the routes' wire hold into tools/eco_hold_wires.tcl without changing its commands; a build at a later commit redoes rev A's ECO stages, since their scripts' text changed, and was not run.
 
 | | Rev A after the ECO | Rev B after the ECO |
 | --- | --- | --- |
@@ -75,7 +75,7 @@ Release 1.3 was built by run 190, `make signoff` from a clean clone of commit 36
 
 Rev B's start netlist is proved equal to the patched synthesis with `scan_en` and `test_mode` held low (`make REV=B equiv-eco-start-b`); with `test_mode` free the proof was not reached (runs/eco_fifo.rst, "Rev A's footprint and rev B from rev A's netlist"). `make equiv-eco-revisions` proves rev B's final netlist equal to rev A's after the ECO (exit 0, run 190). `make eco-views REV=A` and `REV=B` wrote both revisions' hand-off views after the ECO from run 190's layouts, one corner a session (clock to `bin_valid` at ss, tt and ff: 7.52, 4.00 and 2.50 ns rev A, 6.68, 3.53 and 2.22 ns rev B, the first entry of each table; release 1.2 had 7.16, 3.81 and 2.39 ns and 5.77, 3.11 and 1.95 ns).
 
-What is open in release 1.3: both revisions' die-area goals (as in release 1.2), rev A's bound on nets rerouted (8,036 against 6,000), and rev B's clock slew at tt: one leaf of the output FIFO's entry 11 (8 registers over 256 x 133 um) reaches 162.74 ps against 150 ps at 27 of 10,613 clock pins (run 193), not attempted. Each is in signoff/pending with its cause. `make signoff` (run 190, 152 minutes beside the runs named here) ended with exit 2 on rev B's sign-off, whose clock slew was not then listed; with the row listed that sign-off is SIGNOFF OPEN. Rev B closed its route only in the last call of its third ECO round, at the places where its routing floor has no tracks to spare (runs/eco_fifo.rst).
+What is open in release 1.3: both revisions' die-area goals (as in release 1.2), rev A's bound on nets rerouted (8,036 against 6,000), and rev B's clock slew at tt: one leaf of the output FIFO's entry 11 (8 registers over 256 x 133 um) reaches 162.74 ps against 150 ps at 27 of 10,613 clock pins (run 193), not attempted. Each is in signoff/pending with its cause. `make signoff` (run 190, 152 minutes beside the runs named here) ended with exit 2 on rev B's sign-off, whose clock slew was not then listed; the plain sign-off was not run again with the rows listed. Rev B closed its route only in the last call of its third ECO round, at the places where its routing floor has no tracks to spare (runs/eco_fifo.rst).
 
 ## Release 1.2
 

@@ -38,7 +38,7 @@ SIGNOFF_CONFIG ?= signoff/$(SIGNOFF_NAME).toml
 export THREADS TOP LANES TECH_LEF SC_LEF SLOW_LIB FAST_LIB SRAM_MACROS
 export DONT_USE_CELLS := $(strip $(DONT_USE_CELLS))
 
-.PHONY: all views sram-views synth floorplan place groute early check-floorplan check-floorplan-bad pictures cts route eco1 eco2 eco route-report route-check route-check-bad gds signoff signoff-release-1.2 signoff-revision clean FORCE
+.PHONY: all views sram-views synth floorplan place groute early check-floorplan check-floorplan-bad pictures cts route eco1 eco2 eco route-report route-check route-check-bad gds signoff signoff-release-1.2 signoff-revision views-sdc-check-bad clean FORCE
 all: place
 
 # content stamps: a stamp is rewritten only when the hash of its inputs changes, so stages
@@ -272,29 +272,75 @@ $(STAGE_DIR)/final.gds: $(STAGE_DIR)/gds.sha
 
 gds: $(STAGE_DIR)/final.gds
 
-# Hand-off views of a revision: GDS, LEF, Liberty at three corners, netlist, SPEF of each
-# corner and the SDC of each mode. The timing views are written from the final layout on
-# sign-off's parasitics, one corner a session, from an SDC without the driving cells.
+# Hand-off views of a revision: GDS, LEF, Liberty at three corners, netlist, SPEF and the SDC
+# of each mode at each corner, and the notes named by VIEW_NOTES as README.rst. The timing
+# views are written from the final layout on sign-off's parasitics, one corner a session, from
+# an SDC without the driving cells. Each mode's SDC at each corner is written by the timer once
+# the mode's constraints are read on the final layout and its parasitics (flow/views_sdc.tcl),
+# with the port budgets resolved, then read again from the views alone, without the sign-off
+# command's helper, in fresh sessions of the flow's timer and of OpenSTA
+# (flow/views_sdc_check.tcl); scripts/check_views_sdc.py compares their worst setup and hold
+# with the writing session's and writes sdc_check.txt. The flow's timer is held to 0.5 ps of
+# itself; OpenSTA, a second delay calculator, to 5 ps of it.
 VIEW_DIR = $(BUILD)/views_$(REV)
 VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES = func shift
+VIEW_NOTES =
+VIEW_SDC_TOLERANCE = 0.0005
+VIEW_STA_TOLERANCE = 0.005
+VIEW_ENV = MACRO_LEFS="$(SRAM_LEFS)" MACRO_LIBS="$(SRAM_LIBS)"
 
 views: $(STAGE_DIR)/final.gds $(REPORT_SPEF_DIR)/$(SLOW_CORNER).spef
 	@mkdir -p $(VIEW_DIR)
+	rm -f $(VIEW_DIR)/ftdmx_func.sdc $(VIEW_DIR)/ftdmx_shift.sdc $(VIEW_DIR)/README.rst
 	cp $(STAGE_DIR)/final.gds $(VIEW_DIR)/ftdmx.gds
-	for mode in func shift; do \
-	  cp constraints/$$mode.sdc $(VIEW_DIR)/ftdmx_$$mode.sdc; \
+	for mode in $(VIEW_MODES); do \
 	  grep -v '^set_driving_cell' constraints/$$mode.sdc > $(VIEW_DIR)/$$mode.nodrive.sdc; \
 	done
 	first=1; for corner in $(VIEW_CORNERS); do \
 	  cp $(REPORT_SPEF_DIR)/$$corner.spef $(VIEW_DIR)/ftdmx_$$corner.spef || exit 1; \
-	  MACRO_LEFS="$(SRAM_LEFS)" MACRO_LIBS="$(SRAM_LIBS)" DB_IN=$(STAGE_DIR)/eco.odb VIEW_DIR=$(VIEW_DIR) \
+	  $(VIEW_ENV) DB_IN=$(STAGE_DIR)/eco.odb VIEW_DIR=$(VIEW_DIR) \
 	    VIEW_CORNER=$$corner VIEW_LIB=$(LIB_DIR)/sky130_fd_sc_hd__$$corner.lib VIEW_SDC=$(VIEW_DIR)/func.nodrive.sdc \
 	    VIEW_SPEF=$(VIEW_DIR)/ftdmx_$$corner.spef VIEW_FIRST=$$first \
 	    $(PNR_RUN) -log $(VIEW_DIR)/views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
 	  first=0; \
 	done
 	rm -f $(VIEW_DIR)/*.nodrive.sdc
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  $(VIEW_ENV) DB_IN=$(STAGE_DIR)/eco.odb VIEW_LIB=$(LIB_DIR)/sky130_fd_sc_hd__$$corner.lib \
+	    VIEW_SPEF=$(VIEW_DIR)/ftdmx_$$corner.spef MODE_SDC=constraints/$$mode.sdc VIEW_SDC_OUT=$(VIEW_DIR)/ftdmx_$${mode}_$$corner.sdc \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+	    $(PNR_RUN) -log $(VIEW_DIR)/sdc_$${mode}_$$corner.log flow/views_sdc.tcl > /dev/null || exit 1; \
+	  for timer in $(PNR) $(STA); do \
+	    $(VIEW_ENV) VIEW_NETLIST=$(VIEW_DIR)/ftdmx.v VIEW_LIB=$(LIB_DIR)/sky130_fd_sc_hd__$$corner.lib \
+	      VIEW_SPEF=$(VIEW_DIR)/ftdmx_$$corner.spef VIEW_SDC=$(VIEW_DIR)/ftdmx_$${mode}_$$corner.sdc \
+	      VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_TIMER=$$timer \
+	      $$timer -threads $(THREADS) -no_splash -exit flow/views_sdc_check.tcl > $(VIEW_DIR)/check_$${timer}_$${mode}_$$corner.log 2>&1 || exit 1; \
+	  done; \
+	done; done
+	python3 scripts/check_views_sdc.py --modes "$(VIEW_MODES)" --corners "$(VIEW_CORNERS)" --timers "$(PNR) $(STA)" \
+	  --tolerance $(VIEW_SDC_TOLERANCE) --sta-tolerance $(VIEW_STA_TOLERANCE) \
+	  $(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),--writer-log $(VIEW_DIR)/sdc_$(m)_$(c).log --sdc $(VIEW_DIR)/ftdmx_$(m)_$(c).sdc \
+	  $(foreach t,$(PNR) $(STA),--check-log $(VIEW_DIR)/check_$(t)_$(m)_$(c).log))) \
+	  --report $(VIEW_DIR)/sdc_check.txt
+	$(if $(VIEW_NOTES),cp $(VIEW_NOTES) $(VIEW_DIR)/README.rst)
 	ls $(VIEW_DIR)
+
+# the views' SDC check must fail on a report of the fresh session off by a picosecond, and on
+# an SDC that still sources the helper
+views-sdc-check-bad:
+	! python3 scripts/check_views_sdc.py --modes func --corners ss_100C_1v60 --timers "$(PNR) $(STA)" \
+	  --tolerance $(VIEW_SDC_TOLERANCE) --sta-tolerance $(VIEW_STA_TOLERANCE) \
+	  --writer-log tests/cases/bad_views_sdc/sdc_func_ss_100C_1v60.log --sdc tests/cases/bad_views_sdc/ftdmx_func_ss_100C_1v60.sdc \
+	  --check-log tests/cases/bad_views_sdc/check_offset.log --report /dev/null
+	! python3 scripts/check_views_sdc.py --modes func --corners ss_100C_1v60 --timers "$(PNR) $(STA)" \
+	  --tolerance $(VIEW_SDC_TOLERANCE) --sta-tolerance $(VIEW_STA_TOLERANCE) \
+	  --writer-log tests/cases/bad_views_sdc/sdc_func_ss_100C_1v60.log --sdc constraints/func.sdc \
+	  --check-log tests/cases/bad_views_sdc/check_good.log --report /dev/null
+	python3 scripts/check_views_sdc.py --modes func --corners ss_100C_1v60 --timers "$(PNR) $(STA)" \
+	  --tolerance $(VIEW_SDC_TOLERANCE) --sta-tolerance $(VIEW_STA_TOLERANCE) \
+	  --writer-log tests/cases/bad_views_sdc/sdc_func_ss_100C_1v60.log --sdc tests/cases/bad_views_sdc/ftdmx_func_ss_100C_1v60.sdc \
+	  --check-log tests/cases/bad_views_sdc/check_good.log --report /dev/null
 
 # Sign-off of both revisions of release 1.2 from the layouts they build, with the project's own
 # checks, and the pin comparison of rev B against rev A. make signoff builds release 1.3, the

@@ -27,4 +27,4 @@ bench-signoff:
 bench-signoff-eco: eco-sources
 	$(SIGNOFF) run signoff/ftdmx_eco.toml --only $(BENCH_CHECKS) --out $(CI_OUT)/function_eco
 
-ci: model-test cases-check bench-signoff eco-model-test bench-signoff-eco eco-two-lanes eco-two-lanes-bad eco-assert-bad assert-bad place early check-floorplan check-floorplan-bad route route-check route-check-bad equiv-route equiv-bad xcheck xcheck-bad scan-flush scan-flush-bad
+ci: model-test cases-check bench-signoff eco-model-test bench-signoff-eco eco-two-lanes eco-two-lanes-bad eco-assert-bad assert-bad place early check-floorplan check-floorplan-bad route route-check route-check-bad views-sdc-check-bad equiv-route equiv-bad xcheck xcheck-bad scan-flush scan-flush-bad

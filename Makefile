@@ -190,6 +190,8 @@ route: $(STAGE_DIR)/route.odb
 # ECO on the routed database in three rounds, each on sign-off's parasitics of the wires it
 # starts from, then an incremental route: eco1 from the routed stage, eco2 from eco1, and
 # the final eco from eco2
+# The first two rounds also split the clock leaves over ECO_CLOCK_SLEW (flow/eco.mk), so that
+# the next round repairs timing on the split leaves' routed wires.
 ECO_SPEF_DIR = $(STAGE_DIR)/eco_signoff/parasitics
 $(ECO_SPEF_DIR)/$(SLOW_CORNER).spef: $(STAGE_DIR)/route.odb $(NETLIST) $(SRAM_LEFS)
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) -D layout=$(STAGE_DIR) -D final=route --only parasitics \
@@ -197,10 +199,10 @@ $(ECO_SPEF_DIR)/$(SLOW_CORNER).spef: $(STAGE_DIR)/route.odb $(NETLIST) $(SRAM_LE
 	test -s $@
 
 $(STAGE_DIR)/eco1.sha: FORCE $(STAGE_DIR)/route.odb $(ECO_SPEF_DIR)/$(SLOW_CORNER).spef
-	$(call stamp,$(STAGE_DIR)/route.odb $(ECO_SPEF_DIR)/$(SLOW_CORNER).spef $(FLOW_TCL) flow/eco.tcl flow/place.mk flow/eco.mk $(LAYOUT_SDC),$(foreach v,$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) ECO1_SETUP_MARGIN,$(v)=$($(v))))
+	$(call stamp,$(STAGE_DIR)/route.odb $(ECO_SPEF_DIR)/$(SLOW_CORNER).spef $(FLOW_TCL) flow/eco.tcl flow/eco_clock_leaves.tcl flow/place.mk flow/eco.mk $(LAYOUT_SDC),$(foreach v,$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) ECO1_SETUP_MARGIN ECO_CLOCK_SLEW,$(v)=$($(v))))
 
 $(STAGE_DIR)/eco1.odb: $(STAGE_DIR)/eco1.sha
-	$(call run_stage,eco1,DB_IN=$(STAGE_DIR)/route.odb $(CORNER_ENV) ECO_SPEF_DIR=$(ECO_SPEF_DIR) SLOW_CORNER=$(SLOW_CORNER) FAST_CORNER=$(FAST_CORNER) ECO_OUT=eco1 ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN),eco)
+	$(call run_stage,eco1,DB_IN=$(STAGE_DIR)/route.odb $(CORNER_ENV) ECO_SPEF_DIR=$(ECO_SPEF_DIR) SLOW_CORNER=$(SLOW_CORNER) FAST_CORNER=$(FAST_CORNER) ECO_OUT=eco1 ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW),eco)
 
 ECO1_SPEF_DIR = $(STAGE_DIR)/eco1_signoff/parasitics
 $(ECO1_SPEF_DIR)/$(SLOW_CORNER).spef: $(STAGE_DIR)/eco1.odb $(NETLIST) $(SRAM_LEFS)
@@ -209,10 +211,10 @@ $(ECO1_SPEF_DIR)/$(SLOW_CORNER).spef: $(STAGE_DIR)/eco1.odb $(NETLIST) $(SRAM_LE
 	test -s $@
 
 $(STAGE_DIR)/eco2.sha: FORCE $(STAGE_DIR)/eco1.odb $(ECO1_SPEF_DIR)/$(SLOW_CORNER).spef
-	$(call stamp,$(STAGE_DIR)/eco1.odb $(ECO1_SPEF_DIR)/$(SLOW_CORNER).spef $(FLOW_TCL) flow/eco.tcl flow/place.mk flow/eco.mk $(LAYOUT_SDC),$(foreach v,$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) ECO2_SETUP_MARGIN,$(v)=$($(v))))
+	$(call stamp,$(STAGE_DIR)/eco1.odb $(ECO1_SPEF_DIR)/$(SLOW_CORNER).spef $(FLOW_TCL) flow/eco.tcl flow/eco_clock_leaves.tcl flow/place.mk flow/eco.mk $(LAYOUT_SDC),$(foreach v,$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) ECO2_SETUP_MARGIN ECO_CLOCK_SLEW,$(v)=$($(v))))
 
 $(STAGE_DIR)/eco2.odb: $(STAGE_DIR)/eco2.sha
-	$(call run_stage,eco2,DB_IN=$(STAGE_DIR)/eco1.odb $(CORNER_ENV) ECO_SPEF_DIR=$(ECO1_SPEF_DIR) SLOW_CORNER=$(SLOW_CORNER) FAST_CORNER=$(FAST_CORNER) ECO_OUT=eco2 ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN),eco)
+	$(call run_stage,eco2,DB_IN=$(STAGE_DIR)/eco1.odb $(CORNER_ENV) ECO_SPEF_DIR=$(ECO1_SPEF_DIR) SLOW_CORNER=$(SLOW_CORNER) FAST_CORNER=$(FAST_CORNER) ECO_OUT=eco2 ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW),eco)
 
 ECO2_SPEF_DIR = $(STAGE_DIR)/eco2_signoff/parasitics
 $(ECO2_SPEF_DIR)/$(SLOW_CORNER).spef: $(STAGE_DIR)/eco2.odb $(NETLIST) $(SRAM_LEFS)

@@ -278,11 +278,20 @@ ECO_B_SPREAD = eco_*
 $(ECO_B_OUTLINE): $(SCAN_NETLIST_A)
 	$(MAKE) REV=B floorplan
 
+# Sign-off limits the clock-pin slew to 150 ps at the typical corner. Rev B's tree after the
+# ECO gives the output FIFO's entries, whose registers lie with their bits across the FIFO, a
+# few leaves of 500 to 620 um of wire behind mid-level nets near 200 ps (run 193: 27 pins over
+# 150 ps, up to 162.7 ps, on three leaves). On run 193's parasitics every pin over 150 ps at
+# tt was at 256.5 ps or more at ss, and every pin at 140 ps or less at tt at 226.1 ps or less,
+# so the first two ECO rounds split the leaves with a pin over 230 ps at ss.
+ECO_B_CLOCK_SLEW = 0.230
+
 # rev B's release flow in $(ECO_DIR), with the patched netlist checked against the patched
 # synthesis, the ECO's sign-off configuration for the rounds' parasitics, and names of its own
 # for the route gate. The sub-make has none of the rules above or of rev A's netlist, so that
 # none of them can run with its stage folder.
 ECO_B_LAYOUT = $(MAKE) REV=B ECO_B_SUBMAKE=1 STAGE_DIR=$(ECO_DIR) LAYOUT_NETLIST=$(ECO_B_START) SEED_DEF=$(ECO_B_SEED) SEED_SPREAD='$(ECO_B_SPREAD)' \
+	ECO_CLOCK_SLEW=$(ECO_B_CLOCK_SLEW) \
 	OUTLINE_DEF=$(ECO_B_OUTLINE) SIGNOFF_CONFIG=$(ECO_CONFIG) FLOORPLAN_CHECK_NETLIST=$(ECO_NETLIST) \
 	ROUTE_CHECK_NAME=check_route_eco_b
 

@@ -51,6 +51,12 @@ foreach net [[block] getNets] {
 }
 puts "eco: $rerouted_clocks clock nets routed again"
 
+# Clock leaves over ECO_CLOCK_SLEW at the slow corner are split in two
+# (flow/eco_clock_leaves.tcl); none where it is empty.
+if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
+    source flow/eco_clock_leaves.tcl
+}
+
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

@@ -190,8 +190,8 @@ route: $(STAGE_DIR)/route.odb
 # ECO on the routed database in three rounds, each on sign-off's parasitics of the wires it
 # starts from, then an incremental route: eco1 from the routed stage, eco2 from eco1, and
 # the final eco from eco2
-# The first two rounds also split the clock leaves over ECO_CLOCK_SLEW (flow/eco.mk), so that
-# the next round repairs timing on the split leaves' routed wires.
+# Each round also splits the clock leaves over ECO_CLOCK_SLEW (flow/eco.mk); a leaf split in
+# the first two is repaired by the next round on its routed wires.
 ECO_SPEF_DIR = $(STAGE_DIR)/eco_signoff/parasitics
 $(ECO_SPEF_DIR)/$(SLOW_CORNER).spef: $(STAGE_DIR)/route.odb $(NETLIST) $(SRAM_LEFS)
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) -D layout=$(STAGE_DIR) -D final=route --only parasitics \
@@ -223,10 +223,10 @@ $(ECO2_SPEF_DIR)/$(SLOW_CORNER).spef: $(STAGE_DIR)/eco2.odb $(NETLIST) $(SRAM_LE
 	test -s $@
 
 $(STAGE_DIR)/eco.sha: FORCE $(STAGE_DIR)/eco2.odb $(ECO2_SPEF_DIR)/$(SLOW_CORNER).spef
-	$(call stamp,$(STAGE_DIR)/eco2.odb $(ECO2_SPEF_DIR)/$(SLOW_CORNER).spef $(FLOW_TCL) flow/eco.tcl flow/place.mk flow/eco.mk $(LAYOUT_SDC),$(foreach v,$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) ECO3_SETUP_MARGIN,$(v)=$($(v))))
+	$(call stamp,$(STAGE_DIR)/eco2.odb $(ECO2_SPEF_DIR)/$(SLOW_CORNER).spef $(FLOW_TCL) flow/eco.tcl flow/eco_clock_leaves.tcl flow/place.mk flow/eco.mk $(LAYOUT_SDC),$(foreach v,$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) ECO3_SETUP_MARGIN ECO_CLOCK_SLEW,$(v)=$($(v))))
 
 $(STAGE_DIR)/eco.odb: $(STAGE_DIR)/eco.sha
-	$(call run_stage,eco,DB_IN=$(STAGE_DIR)/eco2.odb $(CORNER_ENV) ECO_SPEF_DIR=$(ECO2_SPEF_DIR) SLOW_CORNER=$(SLOW_CORNER) FAST_CORNER=$(FAST_CORNER) ECO_OUT=eco ECO_SETUP_MARGIN=$(ECO3_SETUP_MARGIN))
+	$(call run_stage,eco,DB_IN=$(STAGE_DIR)/eco2.odb $(CORNER_ENV) ECO_SPEF_DIR=$(ECO2_SPEF_DIR) SLOW_CORNER=$(SLOW_CORNER) FAST_CORNER=$(FAST_CORNER) ECO_OUT=eco ECO_SETUP_MARGIN=$(ECO3_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW))
 
 eco1: $(STAGE_DIR)/eco1.odb
 eco2: $(STAGE_DIR)/eco2.odb

@@ -283,7 +283,7 @@ $(ECO_B_OUTLINE): $(SCAN_NETLIST_A)
 # few leaves of 500 to 620 um of wire behind mid-level nets near 200 ps (run 193: 27 pins over
 # 150 ps, up to 162.7 ps, on three leaves). On run 193's parasitics every pin over 150 ps at
 # tt was at 256.5 ps or more at ss, and every pin at 140 ps or less at tt at 226.1 ps or less,
-# so the first two ECO rounds split the leaves with a pin over 230 ps at ss.
+# so the ECO rounds split the leaves with a pin over 230 ps at ss.
 ECO_B_CLOCK_SLEW = 0.230
 
 # rev B's release flow in $(ECO_DIR), with the patched netlist checked against the patched

@@ -19,8 +19,8 @@ ECO3_SETUP_MARGIN = 0.2
 # wire for a span of 0.37 mm, run 91), and the repairs had timed them short.
 ECO_ROUTE_ADJUSTMENT = 0.2 0.15 0 0
 
-# Register clock-pin slew at the slow corner above which the first two rounds split a clock
-# leaf (flow/eco_clock_leaves.tcl). Empty: no leaf is split, as in release 1.2's layouts.
+# Register clock-pin slew at the slow corner above which each round splits a clock leaf
+# (flow/eco_clock_leaves.tcl). Empty: no leaf is split, as in release 1.2's layouts.
 ECO_CLOCK_SLEW =
 
 ECO_SETTINGS = ECO_HOLD_MARGIN ECO_ROUTE_ADJUSTMENT

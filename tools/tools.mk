@@ -28,6 +28,8 @@ EQUIV = eqcheck
 # pictures and sign-off helpers that read the router's DEF
 VIEWER = openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -threads $(THREADS) -no_splash -exit
+# the same with the viewer's GUI offscreen, which highlighting needs; the script exits itself
+VIEWER_GUI_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -gui -threads $(THREADS) -no_splash
 # OpenSTA, which reads the hand-off views' SDCs again in a session of its own
 STA = sta
 SIGNOFF = signoff

@@ -168,6 +168,12 @@ $(STAGE_DIR)/%.png: $(STAGE_DIR)/%.odb flow/draw.tcl
 
 pictures: $(PICTURES)
 
+# one area of a layout with some nets highlighted (flow/draw_nets.tcl), as runs/clock_leaf_*.png:
+# make net-picture NET_DEF=... NETS='...' AREA='x0 y0 x1 y1' IMAGE=...
+net-picture:
+	MACRO_LEFS="$(SRAM_LEFS)" DEF_IN=$(NET_DEF) NETS='$(NETS)' AREA='$(AREA)' IMAGE=$(IMAGE) \
+	  $(VIEWER_GUI_RUN) flow/draw_nets.tcl > $(IMAGE).log 2>&1
+
 # clock tree, and global and detailed route, timed at both corners
 CORNER_ENV = CORNERS="$(CORNERS)" SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB)
 

@@ -214,12 +214,13 @@ $(ECO_DIR)/eco.v: $(ECO_DIR)/eco.odb
 eco-xcheck: $(ECO_DIR)/eco.v
 	$(MAKE) REV=A xcheck-netlist XCHECK_NETLIST=$(ECO_DIR)/eco.v XCHECK_DIR=$(CHECKS_DIR)/xcheck_eco_A
 
-# hand-off views of rev A after the ECO, by the release's views target on the ECO's layout
+# hand-off views of rev A after the ECO, by the release's views target on the ECO's layout, with
+# their notes (doc/views_eco_a.rst) as the views' README.rst
 # The sub-make takes the ECO's database as made: with its stage folder, the release flow's rules
 # would make it again from a floorplan.
 eco-views: $(ECO_DIR)/final.gds
 	$(MAKE) REV=A views STAGE_DIR=$(ECO_DIR) VIEW_DIR=$(BUILD)/views_eco_A SIGNOFF_CONFIG=$(ECO_CONFIG) \
-	  -o $(ECO_DIR)/eco.odb -o $(ECO_DIR)/final.gds
+	  VIEW_NOTES=doc/views_eco_a.rst -o $(ECO_DIR)/eco.odb -o $(ECO_DIR)/final.gds
 
 else ifeq ($(ECO_B_SUBMAKE),)
 
@@ -311,9 +312,9 @@ eco-layout-checks: eco-layout
 	  $(PNR_RUN) -log $(ECO_DIR)/eco_netlist.log flow/write_netlist.tcl > /dev/null
 	$(MAKE) REV=B xcheck-netlist XCHECK_NETLIST=$(ECO_DIR)/eco.v XCHECK_DIR=$(CHECKS_DIR)/xcheck_eco_B -o $(ECO_DIR)/eco.v
 
-# hand-off views of rev B after the ECO
+# hand-off views of rev B after the ECO, with their notes (doc/views_eco_b.rst)
 eco-views: eco-layout
-	$(ECO_B_LAYOUT) views VIEW_DIR=$(BUILD)/views_eco_B
+	$(ECO_B_LAYOUT) views VIEW_DIR=$(BUILD)/views_eco_B VIEW_NOTES=doc/views_eco_b.rst
 
 endif
 

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. A second reading of the plan added six cases (S1 to S6). The plan's second revision, which gives each lane its own bank pair in a tile, was reviewed in the same way and gave rows D1 to D4. The arrangement tried at 28%, whose banks face their port 0 sides towards the core edges, was reviewed from the specification and doc/floorplan.rst alone and gave rows P1 to P6. It was not kept (runs/area_recovery.rst), so its rows name what its runs showed. The output FIFO ECO (eco/README.rst) was reviewed from its specification section and its RTL patch before it was laid out, working its cases cycle by cycle and in small simulations of the patched output stage against the sequencer's credit logic, and gave rows E1 to E8. W1 to W4 came from the layout work, W5 and W6 from the ECO's layout. Every row below names the fix and the test or run that covers it. Bench runs are those of tb/ftdmx_tb.sv (listed in tb/README.rst), model tests those of model/test_model.py.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. A second reading of the plan added six cases (S1 to S6). The plan's second revision, which gives each lane its own bank pair in a tile, was reviewed in the same way and gave rows D1 to D4. The arrangement tried at 28%, whose banks face their port 0 sides towards the core edges, was reviewed from the specification and doc/floorplan.rst alone and gave rows P1 to P6. It was not kept (runs/area_recovery.rst), so its rows name what its runs showed. The output FIFO ECO (eco/README.rst) was reviewed from its specification section and its RTL patch before it was laid out, working its cases cycle by cycle and in small simulations of the patched output stage against the sequencer's credit logic, and gave rows E1 to E8. W1 to W4 came from the layout work, W5 and W6 from the ECO's layout, W7 from rev B's sign-off after the ECO. Every row below names the fix and the test or run that covers it. Bench runs are those of tb/ftdmx_tb.sv (listed in tb/README.rst), model tests those of model/test_model.py.
 
 .. list-table::
    :header-rows: 1
@@ -167,6 +167,11 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - The empty flag is a register kept with the count, and an assertion in the RTL checks it against the count every cycle.
      - the ECO's bench (run 168); ``make eco-assert-bad`` runs the output stage's unit bench on a copy of the patched RTL whose flag stays set on the first write and sees the assertion fire first
+   * - W7
+     - Found in rev B's sign-off after the output FIFO ECO (run 193). An entry's 128 data registers lie across the whole FIFO with their bits, and rev B's tree after the ECO gave three entries leaves of 518 to 617 um of wire behind mid-level nets near 200 ps: 162.7 ps at tt on 27 register clock pins, against sign-off's 150 ps.
+     - serious
+     - Rev B's ECO rounds split each clock leaf with a register clock pin over 230 ps at ss on sign-off's parasitics, a copy of its driver taking the far half of its sinks (flow/eco_clock_leaves.tcl, runs/clock_slew.rst).
+     - sign-off's clock slew at tt in both modes on rev B (runs 196, 199 and 201: 137.07 ps, none over)
    * - D1
      - After a core reset alone, the core's synchronizer releases one or two ``core_clk`` cycles before the combined handshake reset register, which is clocked by ``cfg_clk``. A slave that takes "core in reset" from the core's own reset accepts a twiddle write at the last ``cfg_clk`` edge of the combined reset and toggles the request, and that same edge clears it. Request and acknowledge then both read 0, so the write is never answered, or is answered OKAY with no effect.
      - serious

@@ -20,7 +20,7 @@ Streams and back-pressure
 
 The count stream must not present a frame's first beat earlier than the second cycle after that frame's ``gate_sweep_start``, which the histogrammer meets because a step's counts follow the step's end.
 
-The host should keep ``bin_ready`` high. The next frame's accumulation can begin once the drift pass has issued its last bank read, so every cycle of ``bin_ready`` low inside a frame delays that point by up to one cycle. The allowance is the gate-reset gap less the frame time. At four lanes, with a gap of about 45 us (4,680 cycles) and the frame time that the testbench measures (4,635 cycles in the workload run of the ECO's sign-off, run 145), it is about 45 cycles in a frame. The 17 output credits cover the round trip from a drift-pass issue to the freed FIFO entry, so with ``bin_ready`` high the drift pass never waits. Release 1.2 had 16 credits, waited 31 cycles a frame on them at four lanes, took 4,666 cycles and left about 14 cycles of allowance. Beyond that the next frame's start waits with ``cnt_ready`` low, and the histogrammer must hold its beats.
+The host should keep ``bin_ready`` high. The next frame's accumulation can begin once the drift pass has issued its last bank read, so every cycle of ``bin_ready`` low inside a frame delays that point by up to one cycle. The allowance is the gate-reset gap less the frame time. At four lanes, with a gap of about 45 us (4,680 cycles) and the frame time that the testbench measures (4,635 cycles in the workload run of release 1.3.1's sign-offs of both revisions, runs 198 and 199, as in the ECO's first sign-off, run 145), it is about 45 cycles in a frame. The 17 output credits cover the round trip from a drift-pass issue to the freed FIFO entry, so with ``bin_ready`` high the drift pass never waits. Release 1.2 had 16 credits, waited 31 cycles a frame on them at four lanes, took 4,666 cycles and left about 14 cycles of allowance. Beyond that the next frame's start waits with ``cnt_ready`` low, and the histogrammer must hold its beats.
 
 Firmware
 --------
@@ -74,12 +74,12 @@ Each budget is the time that the chip takes outside the block, counted from the 
 Power and pins
 --------------
 
-The block's grid is fed where its met5 straps cross the west and east edges, and the chip's met5 grid continues over it. The straps come in sets of four every 54.26 um in rev A and every 55.11 um in rev B, each fitted to its revision's bank rows, so the feed heights of the two revisions differ (doc/floorplan.rst). With ideal supplies at those points the static drop inside the block is 0.71% (12.8 mV) in rev A and 0.72% (13.0 mV) in rev B, so the chip's grid may drop up to about 2.3% of the supply before the feed points and keep the block within its 3% share. Power at the workload (the testbench's workload run at ``tt_025C_1v80``) is 170.5 mW in rev A and 169.2 mW in rev B, from sign-off runs 141 and 142 (release 1.2).
+The block's grid is fed where its met5 straps cross the west and east edges, and the chip's met5 grid continues over it. The straps come in sets of four every 54.26 um in rev A and every 55.11 um in rev B, each fitted to its revision's bank rows, so the feed heights of the two revisions differ (doc/floorplan.rst). With ideal supplies at those points the static drop inside the block is 0.71% (12.8 mV) in rev A and 0.72% (13.0 mV) in rev B, so the chip's grid may drop up to about 2.3% of the supply before the feed points and keep the block within its 3% share. Power at the workload (the testbench's workload run at ``tt_025C_1v80``) is 171.5 mW in rev A and 169.3 mW in rev B after the output FIFO ECO (release 1.3.1, sign-off runs 198 and 199); release 1.2 had 170.5 and 169.2 mW (runs 141 and 142). The feed points are those of signoff/ftdmx_sources.toml and signoff/ftdmx_b_sources.toml, which scripts/power_sources.py writes from each revision's final DEF: VDD and VSS each at 132 points in rev A (66 heights, from 19.07 to 1,776.11 um above the die's south edge for VDD, on both the west and east edges) and at 128 points in rev B (64 heights, 19.07 to 1,738.00 um). The ECO does not change the grid, and with ideal supplies at those points the static drop inside the block after it is 0.71% (12.84 mV) in rev A and 0.72% (12.98 mV) in rev B.
 
 Revisions
 ---------
 
-Rev B is rev A's netlist, scan chains included, laid out again in a core 38.08 um shorter, the strip between the specification's two outlines, for the chip's shorter slot. The logic, the ports and their timing budgets are the same.
+Rev B is rev A's netlist, scan chains included, laid out again in a core 38.08 um shorter, the strip between the specification's two outlines, for the chip's shorter slot. After the output FIFO ECO it is rev A's netlist after the ECO, laid out again the same way (eco/README.rst). The logic, the ports and their timing budgets are the same. The figures below are release 1.3.1's, from ``make signoff`` on commit 9be3703 (run 197), its sign-offs (runs 198 for rev A and 199 for rev B) and the hand-off views written from that build (``make eco-views``).
 
 .. list-table::
    :header-rows: 1
@@ -92,21 +92,38 @@ Rev B is rev A's netlist, scan chains included, laid out again in a core 38.08 u
      - 2683.18 x 1757.12
    * - west, east and south pins
      - as placed
-     - at rev A's exact positions
-   * - north pins
-     - ``gate_sweep_start`` at 1300.19 um, ``gate_step`` at 1340.21 um
-     - same order and offsets, on the lower north edge
-   * - placement
-     - placed afresh
-     - rev A's, moved with the upper row and legalized
+     - at rev A's exact positions (604 pins, 0 differences, run 197)
+   * - north pins (from the west die edge, on the north edge)
+     - ``gate_sweep_start`` at 1300.19 um, ``gate_step`` at 1340.21 um, edge at 1795.20 um
+     - the same order and offsets, 1300.19 and 1340.21 um, on the edge at 1757.12 um
+   * - layout
+     - release 1.2's routed rev A with the ECO made on its database
+     - laid out again from rev A's netlist after the ECO, seeded from rev A's placement
    * - sign-off
-     - every check met; the die-area goal open
-     - every check met; the die-area goal open
-   * - setup at ``ss_100C_1v60``
-     - +0.020 ns
-     - +0.224 ns
+     - every check met; the die-area goal and the ECO's bound on nets rerouted open (run 198)
+     - every check met; the die-area goal open (run 199)
+   * - setup at ``ss_100C_1v60`` / hold at ``ff_n40C_1v95``
+     - +0.108 / +0.018 ns
+     - +0.402 / +0.068 ns
+   * - clock-pin slew at ``tt_025C_1v80`` (limit 150 ps)
+     - 147.1 ps
+     - 137.1 ps
    * - power at the workload
-     - 170.5 mW
-     - 169.2 mW
+     - 171.5 mW
+     - 169.3 mW
+   * - clock to output at ss / tt / ff: ``bin_*``
+     - 8.39 / 4.45 / 2.78 ns
+     - 7.22 / 3.90 / 2.50 ns
+   * - the same: ``raw_out_*``
+     - 6.14 / 3.32 / 2.12 ns
+     - 5.10 / 2.71 / 1.72 ns
+   * - the same: ``cnt_ready``
+     - 8.37 / 4.49 / 2.86 ns
+     - 7.38 / 3.94 / 2.51 ns
+   * - the same: AXI4-Lite outputs and ``irq`` (from ``cfg_clk``)
+     - 7.71 / 4.00 / 2.52 ns
+     - 5.42 / 2.82 / 1.77 ns
 
-Both revisions' timing views carry no known miss inside the block. The die-area goal of each is a size target, not a timing or electrical limit, and it stands open in signoff/pending.
+The clock-to-output times are the largest of each group in the views' Liberty at the tables' first entry (least input slew and load), counted from the clock pin (scripts/clock_to_output.py). They include the block's clock latency: the output budgets count from the mean clock arrival at the registers, which the views' SDCs give as each budget's reference pin. Rev A's clock tree, built in release 1.2 and kept by its ECO, arrives later than rev B's (mean arrival of ``core_clk`` at the port registers 5.45 ns at ss against 3.55 ns, runs 198 and 199), so its outputs come later against the clock pin and its budgets count from a later reference.
+
+Both revisions' timing views carry no known miss inside the block. The die-area goal of each and rev A's bound on nets rerouted are size targets, not timing or electrical limits, and they stand open in signoff/pending.

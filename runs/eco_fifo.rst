@@ -533,7 +533,7 @@ What failed or went unchecked
 
 - Rev A after the ECO (run 191) meets every limit and check but the die area and the ECO's bound on nets rerouted (8,036 against 6,000). Held wires and hold repaired against sign-off's check cut the count from 10,650 (run 175), but the edit's own route changes 4,323 nets of release 1.2 besides the 2,172 it makes. The bound stays as set and the row stands in signoff/pending. Cells added (2,187 against 2,500) now meet their bound.
 - Each of rev A's causes got one attempt in the committed flow, and the two were not separated in a whole layout: runs 180 and 181 measure the held wires on one round alone, and run 175 against run 191 measures both together.
-- Rev B after the ECO (run 193) fails its clock slew at tt on one leaf of the output FIFO (162.74 ps against 150 ps, 27 pins), listed in signoff/pending and not attempted; rev B is not signed off after the ECO on that count as well as its die area.
+- Rev B after the ECO (run 193) fails its clock slew at tt on one leaf of the output FIFO (162.74 ps against 150 ps, 27 pins), listed in signoff/pending and not attempted; rev B is not signed off after the ECO on that count as well as its die area. The 27 pins lay on three leaves (entries 11, 13 and 2), not one; release 1.3.1 fixes the slew in rev B's ECO rounds (runs/clock_slew.rst, runs 195 to 201).
 - Rev B after the ECO routed clean in run 190 only in its third round's third call; runs 182 and 185 to 189, with other seeds and round settings, were stopped with 9 to 50 violations left at the same three places. A rebuild at another thread count, or any change upstream of rev B's rounds, may end with router violations there.
 - The patch is simulated with ``test_mode`` low, and with ``test_mode`` free the proof of rev B's start netlist against the patched RTL and against its synthesis ended undecided (exit 2). The patched netlists of both revisions are proved equal with ``scan_en`` and ``test_mode`` low, as sign-off holds them; scan capture in test mode was not checked against the RTL.
 - The ECO rounds (flow/eco.tcl, as released) read the SDC before sign-off's parasitics, so their port budgets count from reference pins chosen on estimates. The route gate now reads the SDC again after the parasitics (commit 36f372b); the rounds were left as released, since release 1.2 rebuilds from them.

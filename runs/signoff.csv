@@ -33,21 +33,21 @@ ftdmx_b,timed_endpoints,44483
 ftdmx_b,wire_length_um,4.35487e+06
 ftdmx_b_eco,bench_frame_cycles,4635
 ftdmx_b_eco,bench_lanes,4
-ftdmx_b_eco,cell_area_um2,589622
+ftdmx_b_eco,cell_area_um2,589993
 ftdmx_b_eco,core_area_um2,4.6662e+06
 ftdmx_b_eco,die_area_um2,4.71467e+06
 ftdmx_b_eco,eco_frame_lane_cycles,18540
 ftdmx_b_eco,excepted_endpoints,8
 ftdmx_b_eco,exceptions,8
 ftdmx_b_eco,frame_lane_cycles,18540
-ftdmx_b_eco,hold_slack_ns,0.066939
+ftdmx_b_eco,hold_slack_ns,0.067875
 ftdmx_b_eco,max_delays_ns,9.615
 ftdmx_b_eco,period_ns,9.615
-ftdmx_b_eco,power_mw,169.327
-ftdmx_b_eco,setup_slack_ns,0.405724
+ftdmx_b_eco,power_mw,169.347
+ftdmx_b_eco,setup_slack_ns,0.402269
 ftdmx_b_eco,synth_cells,45079
 ftdmx_b_eco,timed_endpoints,45009
-ftdmx_b_eco,wire_length_um,4.43873e+06
+ftdmx_b_eco,wire_length_um,4.43723e+06
 ftdmx_eco,bench_frame_cycles,4635
 ftdmx_eco,bench_lanes,4
 ftdmx_eco,cell_area_um2,616938

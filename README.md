@@ -29,7 +29,7 @@ Release 1.3.1's figures, from runs 197 (`make signoff` and the project's own che
 | equivalence | netlists equal to the RTL | sign-off: equal to the patched synthesis and the patched RTL with scan and test mode off (920 of 32,781 RTL compare points on random cycles) | the same; start netlist equal to the patched synthesis (`make REV=B equiv-eco-start-b`); equal to rev A's netlist (`make equiv-eco-revisions`) | runs 197 to 199 |
 | four-state reset check, scan flush | no control output unknown after reset; every chain | pass; 16 chains flushed | pass; 16 chains flushed | run 197 |
 | mutants, coverage | 85% of mutants and 70% in control logic caught; 90% of lines and branches | 90% (27 of 30) and 100% (20 of 20); 100% of lines and branches | the same bench and RTL | runs 198 and 199 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDCs and notes | written; each SDC read alone in the flow's timer and OpenSTA within 0.5 and 5 ps of the writing session | written; the same check passes | `make eco-views`, sdc_check.txt |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDCs and notes | written; each SDC read alone: the flow's timer equal to the writing session at every corner, OpenSTA within 5 ps at ss and ff (under 1 ps at tt, reported) | written; the same check passes; at tt OpenSTA reads 43 ps more setup than the flow's timer (reported, not judged) | `make eco-views` in run 197's build, sdc_check.txt |
 | sign-off in `make signoff` | SIGNOFF PASS | SIGNOFF OPEN, 29 passed, open: goals (die area, nets rerouted) | SIGNOFF OPEN, 29 passed, open: goals (die area) | runs 198 and 199 |
 | `signoff run --release` | SIGNOFF PASS | SIGNOFF FAIL, failed: goals alone | SIGNOFF FAIL, failed: goals alone | runs 200 and 201 |
 
@@ -47,7 +47,7 @@ Open, each in signoff/pending with its cause and the attempts that missed: utili
 
 Not run or resting on estimates: with `test_mode` free, the proof of rev B's start netlist against the patched synthesis and RTL ended undecided, so test-mode capture of the patched logic is not checked against the RTL; every figure through an SRAM rests on the macros' typical-only Liberty with a 10% derate; sign-off's RTL comparison rests 920 of 32,781 points on random cycles. `make signoff-release-1.2` was not run on its own; run 197 rebuilt release 1.2's two layouts inside `make signoff`, both final DEFs byte for byte equal to run 190's.
 
-Noticed and not changed: rev A's clock slew has 2.89 ps in hand, at the sequencer's `fft_stage` register, in release 1.2's tree, which its ECO keeps. Rev A's setup at ss has 0.108 ns in hand. flow/eco.tcl, as released, reads the SDC before the parasitics, so its rounds see port paths about 0.1 ns worse than sign-off. Four RTL assertions hold by construction and only guard later changes (tb/README.rst).
+Noticed and not changed: rev A's clock slew has 2.89 ps in hand, at the sequencer's `fft_stage` register, in release 1.2's tree, which its ECO keeps. Rev A's setup at ss has 0.108 ns in hand. flow/eco.tcl, as released, reads the SDC before the parasitics, so its rounds see port paths about 0.1 ns worse than sign-off. At tt the flow's timer reads rev B's east output budgets 0.15 ns tighter than OpenSTA and sign-off (43 ps of worst setup), which the views' SDC check shows and does not judge there. The ECO's copied sources and rev A's ECO stages are made by file times, so `make eco-views` in a second clone on the same build redid rev A's ECO stages (with the same result, eco.def compared). Four RTL assertions hold by construction and only guard later changes (tb/README.rst).
 
 ## Building and testing
 

@@ -256,7 +256,7 @@ Its two sign-offs and the release runs on the same build:
    run 201  SIGNOFF FAIL ftdmx_b_eco (not signed off): 29 passed; failed: goals; not applicable: lock, rebuilt, levels, faults
             fail die_area_um2: 4.7147e+06 (at most 3.8e+06) [open: ...]
 
-Runs 199 and 201 give rev B's figures of run 196 to the last digit (clock slew 137.07 ps, setup +0.402269 ns, hold +0.067875 ns, power 169.347 mW), and runs 198 and 200 those of release 1.3's rev A (runs 191 and 192). The lock check is not applicable in a clone without the locked limits beside it. ``make eco-views REV=A`` and ``REV=B``, run afterwards in a clone of commit 1bdd864 on the same build folder, wrote both revisions' views with their notes; their SDC checks passed (sdc_check.txt, OpenSTA's tt figures reported). In that clone ``make eco-views REV=A`` first redid rev A's ECO stages, whose rules go by file times and whose copied sources link into the checkout: they came out byte for byte as before (eco.def compared), and rev B's start netlist and seed likewise, with no stage of rev B's layout run again. Run 202, ``signoff run signoff/ftdmx_b_eco.toml --only slack,power,placement,routing --record`` in the same clone, wrote rev B's eight moved figures into runs/signoff.csv (setup +0.402269 ns, hold +0.067875 ns, power 169.347 mW, cell area 589,993 um2, wire 4,437,230 um); rev A's recorded figures are unchanged.
+Runs 199 and 201 give rev B's figures of run 196 to the last digit (clock slew 137.07 ps, setup +0.402269 ns, hold +0.067875 ns, power 169.347 mW), and runs 198 and 200 those of release 1.3's rev A (runs 191 and 192). The lock check is not applicable in a clone without the locked limits beside it. ``make eco-views REV=A`` and ``REV=B``, run afterwards in a clone of commit 1bdd864 on the same build folder, wrote both revisions' views with their notes; their SDC checks passed (sdc_check.txt, OpenSTA's tt figures reported). In that clone ``make eco-views REV=A`` first redid rev A's ECO stages, whose rules go by file times and whose copied sources link into the checkout: they came out byte for byte as before (eco.def compared), and rev B's start netlist and seed likewise, with no stage of rev B's layout run again. Run 202, ``signoff run signoff/ftdmx_b_eco.toml --only slack,power,placement,routing --record`` in the same clone, wrote rev B's eight moved figures into runs/signoff.csv (setup +0.402269 ns, hold +0.067875 ns, power 169.347 mW, cell area 589,993 um2, wire 4,437,232 um); rev A's recorded figures are unchanged.
 
 Worst clock pins
 ~~~~~~~~~~~~~~~~

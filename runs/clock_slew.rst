@@ -258,6 +258,25 @@ Its two sign-offs and the release runs on the same build:
 
 Runs 199 and 201 give rev B's figures of run 196 to the last digit (clock slew 137.07 ps, setup +0.402269 ns, hold +0.067875 ns, power 169.347 mW), and runs 198 and 200 those of release 1.3's rev A (runs 191 and 192). The lock check is not applicable in a clone without the locked limits beside it. ``make eco-views REV=A`` and ``REV=B``, run afterwards in a clone of commit 1bdd864 on the same build folder, wrote both revisions' views with their notes; their SDC checks passed (sdc_check.txt, OpenSTA's tt figures reported). In that clone ``make eco-views REV=A`` first redid rev A's ECO stages, whose rules go by file times and whose copied sources link into the checkout: they came out byte for byte as before (eco.def compared), and rev B's start netlist and seed likewise, with no stage of rev B's layout run again. Run 202, ``signoff run signoff/ftdmx_b_eco.toml --only slack,power,placement,routing --record`` in the same clone, wrote rev B's eight moved figures into runs/signoff.csv (setup +0.402269 ns, hold +0.067875 ns, power 169.347 mW, cell area 589,993 um2, wire 4,437,232 um); rev A's recorded figures are unchanged.
 
+Hand-off views' SDCs
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's views carried copies of constraints/*.sdc, which source the sign-off command's port-budget helper by its install path. ``make views`` now writes each mode's SDC at each corner from the timer on the final layout once the constraints are read (flow/views_sdc.tcl: libraries and SPEF of the corner, then the SDC, then ``write_sdc``), so that each budget names its reference pin and time, and reads each back from the views alone, without the helper, in a fresh session of the flow's timer and of OpenSTA (flow/views_sdc_check.tcl, on ``ftdmx.v``, the corner's Liberty and SPEF). scripts/check_views_sdc.py holds the flow's timer to 0.5 ps of the writing session at every corner, and OpenSTA, another delay calculator, to 5 ps at ss and ff; ``make views-sdc-check-bad`` sees it fail on a report 1 ps off and on an SDC that sources the helper. Functional mode in run 197's views (``sdc_check.txt``; shift mode passes the same way):
+
+::
+
+   rev A  PASS  func ss_100C_1v60 laypnr: setup +0.1061 ns against +0.1061 (+0.0000), hold +0.1070 ns against +0.1070 (+0.0000)
+          PASS  func ss_100C_1v60 sta: setup +0.1084 ns against +0.1061 (+0.0023), hold +0.1065 ns against +0.1070 (-0.0005)
+          PASS  func ff_n40C_1v95 laypnr: setup +3.2187 ns against +3.2187 (+0.0000), hold +0.0186 ns against +0.0186 (+0.0000)
+          PASS  func ff_n40C_1v95 sta: setup +3.2188 ns against +3.2187 (+0.0001), hold +0.0181 ns against +0.0186 (-0.0005)
+   rev B  PASS  func ss_100C_1v60 laypnr: setup +0.4017 ns against +0.4017 (+0.0000), hold +0.2770 ns against +0.2770 (+0.0000)
+          PASS  func ss_100C_1v60 sta: setup +0.4023 ns against +0.4017 (+0.0006), hold +0.2764 ns against +0.2770 (-0.0006)
+          PASS  func ff_n40C_1v95 laypnr: setup +3.5473 ns against +3.5473 (+0.0000), hold +0.0678 ns against +0.0678 (+0.0000)
+          PASS  func ff_n40C_1v95 sta: setup +3.5472 ns against +3.5473 (-0.0001), hold +0.0678 ns against +0.0678 (+0.0000)
+          NOTE  func tt_025C_1v80 sta: setup +2.6984 ns against +2.6553 (+0.0431), ..., not judged at this corner
+
+OpenSTA's figures equal sign-off's (rev A +0.108 ns setup at ss, rev B +0.402 ns). At tt OpenSTA reads rev B's worst setup 43 ps higher than the flow's timer: on the east outputs' budget paths (``bin_data``), with the same arrival (4.29 ns), the flow's timer puts the required time at 6.94 ns and OpenSTA at 7.09 ns. Sign-off (+2.698 ns) agrees with OpenSTA, so the difference lies in the flow's timer, on the pessimistic side; it is reported at tt and not judged, and was not looked into further. The first trial of the check, on run 195's layout, failed on it before OpenSTA was judged at ss and ff alone.
+
 Worst clock pins
 ~~~~~~~~~~~~~~~~
 

@@ -47,7 +47,7 @@ Open, each in signoff/pending with its cause and the attempts that missed: utili
 
 Not run or resting on estimates: with `test_mode` free, the proof of rev B's start netlist against the patched synthesis and RTL ended undecided, so test-mode capture of the patched logic is not checked against the RTL; every figure through an SRAM rests on the macros' typical-only Liberty with a 10% derate; sign-off's RTL comparison rests 920 of 32,781 points on random cycles. `make signoff-release-1.2` was not run on its own; run 197 rebuilt release 1.2's two layouts inside `make signoff`, both final DEFs byte for byte equal to run 190's.
 
-Noticed and not changed: rev A's clock slew has 2.89 ps in hand, at the sequencer's `fft_stage` register, in release 1.2's tree, which its ECO keeps. Rev A's setup at ss has 0.108 ns in hand. flow/eco.tcl, as released, reads the SDC before the parasitics, so its rounds see port paths about 0.1 ns worse than sign-off. At tt the flow's timer reads rev B's east output budgets 0.15 ns tighter than OpenSTA and sign-off (43 ps of worst setup), which the views' SDC check shows and does not judge there. The ECO's copied sources and rev A's ECO stages are made by file times, so `make eco-views` in a second clone on the same build redid rev A's ECO stages (with the same result, eco.def compared). Four RTL assertions hold by construction and only guard later changes (tb/README.rst).
+Noticed and not changed: rev A's clock slew has 2.89 ps in hand, at the sequencer's `fft_stage` register, in release 1.2's tree, which its ECO keeps. Rev A's setup at ss has 0.108 ns in hand. flow/eco.tcl, as released, reads the SDC before the parasitics, so its rounds see port paths about 0.1 ns worse than sign-off. At tt the flow's timer reads rev B's east output budgets 0.15 ns tighter than OpenSTA and sign-off (43 ps of worst setup): the views' SDC check first failed on it, and now reports OpenSTA at tt without judging it, which stays listed here as a miss of that comparison (runs/clock_slew.rst). The ECO's copied sources and rev A's ECO stages are made by file times, so `make eco-views` in a second clone on the same build redid rev A's ECO stages (with the same result, eco.def compared). Four RTL assertions hold by construction and only guard later changes (tb/README.rst).
 
 ## Building and testing
 

@@ -41,7 +41,7 @@ Open rows of signoff/pending
 - ``ftdmx_b_eco:goals:die_area_um2``: 4,714,669 um2 against at most 3,800,000 (release 1.2's rev B outline, 28.4% utilization against the specification's 57%).
 - ``check_floorplan.specified_utilization``: 28.4% against 57% (the project's own floorplan check).
 
-Run 193's clock slew rows went when run 196 showed the slew met.
+Run 193's two clock slew rows were taken out in commit 9be3703, before the release build and on the first round's measurement at tt (142.6 ps at most), since sign-off fails a row under which nothing fails; runs 196 and 199 then showed the slew met.
 
 The causes and the attempts that missed are in signoff/pending.
 

@@ -228,7 +228,7 @@ Run 196 is ``signoff run signoff/ftdmx_b_eco.toml`` on run 195's layout, in a ch
 Release 1.3.1
 -------------
 
-Run 197 is ``make signoff`` from a clean clone of commit 9be3703 (the fix, with rev B's two clock slew rows taken out of signoff/pending, since sign-off fails a row under which nothing fails), build/ a link to an empty folder, on eight threads. It ended with exit 0 after 149 minutes, with a CI run (16:15 to 16:37) and runs 200 and 201 beside it. Release 1.2's two layouts and rev A's ECO came out byte for byte as in run 190 (their final DEFs compared), and rev B's first round and final DEF as in run 195, so the fix changes nothing where ``ECO_CLOCK_SLEW`` is empty. Its checks:
+Run 197 is ``make signoff`` from a clean clone of commit 9be3703 (the fix, with rev B's two clock slew rows taken out of signoff/pending, since sign-off fails a row under which nothing fails; they were taken out on run 195's first-round measurement at tt, 142.6 ps at most on sign-off's parasitics by the flow's timer, before run 196 showed the slew met), build/ a link to an empty folder, on eight threads. It ended with exit 0 after 149 minutes, with a CI run (16:15 to 16:37) and runs 200 and 201 beside it. Release 1.2's two layouts and rev A's ECO came out byte for byte as in run 190 (their final DEFs compared), and rev B's first round and final DEF as in run 195, so the fix changes nothing where ``ECO_CLOCK_SLEW`` is empty. Its checks:
 
 ::
 

@@ -140,7 +140,7 @@ Beat ``4s + j`` of a sweep holds the counts of step ``s`` for channels ``4j`` to
 ``cnt_ready`` is:
 
 * low while the core domain is in reset;
-* low while a latched frame start waits for the banks (see Frame timing);
+* low while a latched frame start waits for the banks, which it does only after the current frame's last beat (see Frame timing);
 * high in every other cycle.
 
 A beat accepted during a frame's accumulation counts for that frame. Every other accepted beat is discarded and counted in DISCARD_COUNT.
@@ -150,7 +150,7 @@ Frame start and strobes
 
 The block is disarmed after a core reset, after a cfg reset and after an error. A frame in progress at a cfg reset still finishes. Writing 1 to CONTROL.START arms it and clears ERROR_CAUSE and DISCARD_COUNT. Firmware must restore SWEEP_STEPS, FRAME_SWEEPS and RESCALE_PAGE after a cfg reset before it writes START.
 
-While the block is disarmed, both strobes are ignored and any latched start is cleared. While it is armed:
+While the block is disarmed, both strobes are ignored and any latched start is cleared. A frame that goes on while the block is disarmed has neither its strobes nor its last beat checked. While it is armed:
 
 * a ``gate_sweep_start`` outside a frame's accumulation is latched as a pending start; if a start is already pending, the error DOUBLE_START is set;
 * a ``gate_step`` outside a frame's accumulation is ignored;
@@ -172,9 +172,9 @@ A frame's accumulation takes the beats accepted after its start cycle and ends a
    * - ``gate_sweep_start`` after step ``N S - 1`` has started
      - latched as the next frame's start (error DOUBLE_START if one is pending); error STROBE_TIME if ``b < 4(N S - 1)``
    * - frame's last beat accepted before step ``N S - 1`` has started
-     - error STROBE_TIME
+     - error STROBE_TIME, which aborts the frame
 
-A strobe and a beat in the same cycle count the beat as after the strobe. Both strobes high in one cycle count as ``gate_sweep_start``. A ``gate_sweep_start`` in the cycle in which a latched start begins its frame counts as DOUBLE_START, and that frame goes on. A beat accepted in the cycle of a START write counts in the cleared DISCARD_COUNT. An error during accumulation, DOUBLE_START included, aborts the frame: the beats already taken are lost, no output is made, later beats are discarded and the banks are free at once. An error after accumulation leaves the frame's transform and output to finish. Either way the block is disarmed, the pending start is cleared, ERROR_CAUSE records the cause and IRQ_STATUS.ERROR is set.
+A strobe and a beat in the same cycle count the beat as after the strobe. Both strobes high in one cycle count as ``gate_sweep_start``. A ``gate_sweep_start`` in the cycle in which a latched start begins its frame counts as DOUBLE_START, and that frame goes on. A ``gate_step`` in a frame's start cycle is ignored. A strobe that breaks both rules sets both bits. An error during accumulation, DOUBLE_START included, aborts the frame: the beats already taken are lost, no output is made, later beats are discarded, the banks are free at once and the frame's rescale page is released. An error after accumulation leaves the frame's transform and output to finish. Either way the block is disarmed, the pending start is cleared, ERROR_CAUSE records the cause and IRQ_STATUS.ERROR is set.
 
 Frame timing
 ------------
@@ -206,7 +206,7 @@ Raw feedthrough
 Registers
 ---------
 
-Registers and tables sit on the AXI4-Lite slave in the ``cfg_clk`` domain. Offsets are byte addresses, and address bits 1:0 are ignored. A register write honours the byte strobes, and a table write uses them as the SRAM's byte mask.
+Registers and tables sit on the AXI4-Lite slave in the ``cfg_clk`` domain. Offsets are byte addresses, and address bits 1:0 are ignored. A register write merges its strobed bytes into the stored word. The SWEEP_STEPS clamp and the FRAME_SWEEPS rule for 0 apply to the merged word. A table write uses the byte strobes as the SRAM's byte mask.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +235,7 @@ Registers and tables sit on the AXI4-Lite slave in the ``cfg_clk`` domain. Offse
      - STATUS
      - RO
      - 0x20 in core reset, else 0
-     - 0 ARMED, 1 START_PENDING, 2 ACCUMULATING, 3 TRANSFORM (twiddle accesses are refused), 4 DRIFT (from the transform's last read to the drift pass's last bank read), 5 CORE_RESET, 6 ERROR
+     - 0 ARMED, 1 START_PENDING, 2 ACCUMULATING, 3 TRANSFORM (twiddle accesses are refused), 4 DRIFT (from the transform's last read to the drift pass's last bank read), 5 CORE_RESET, 6 ERROR (ERROR_CAUSE is not 0)
    * - 0x010
      - ERROR_CAUSE
      - RO
@@ -285,16 +285,16 @@ Registers and tables sit on the AXI4-Lite slave in the ``cfg_clk`` domain. Offse
      - RESCALE[0..255]
      - RW
      - none
-     - rescale table; bits 6:0 k, 23:8 f
+     - rescale table; bits 6:0 k, 23:8 f; the other bits are stored and read back
 
-``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. STATUS bits 0 to 4 and 6 read 0 while the core is in reset, and CORE_RESET stays 1 until the combined handshake reset has ended, one or two ``core_clk`` cycles after the core's own reset. A START written while the core is in reset is answered OKAY and has no effect. CONTROL reads 0 with OKAY. Two frame or error events closer together than one ``cfg_clk`` cycle set their IRQ_STATUS bit once. An access to any other offset, or a write to a read-only register, is answered with SLVERR and has no effect (a read returns 0).
+``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. STATUS bits 0 to 4 and 6 read 0 while the core is in reset, and CORE_RESET stays 1 until the combined handshake reset has ended, one or two ``core_clk`` cycles after the core's own reset. A START written while the core is in reset is answered OKAY and has no effect. START arms the core at the second ``core_clk`` edge after the edge that accepts the write. A beat accepted at that edge counts in the cleared DISCARD_COUNT. A table access reaches the core at the first ``core_clk`` edge after the edge that accepts it. The rules of Table accesses are judged there, and from that edge a transform waits for a pending twiddle access. STATUS, ERROR_CAUSE, FRAME_COUNT and DISCARD_COUNT return the core's values of the ``core_clk`` cycle before the accepting edge. IRQ_STATUS takes a frame or error event 4 or 5 ``core_clk`` cycles after it, and ``irq`` follows one ``cfg_clk`` cycle later. CONTROL reads 0 with OKAY. Two frame or error events closer together than one ``cfg_clk`` cycle set their IRQ_STATUS bit once. An access to any other offset, or a write to a read-only register, is answered with SLVERR and has no effect (a read returns 0).
 
 The configuration registers (SWEEP_STEPS, FRAME_SWEEPS, RESCALE_PAGE) are read by the core at frame start. A write in the cycle of a frame start may or may not apply to that frame. A write at any other time applies to the next frame, so a page change during a drift pass takes effect at the next frame.
 
 Transactions
 ~~~~~~~~~~~~
 
-The slave handles one transaction at a time. It accepts a write when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high (``awready`` and ``wready`` rise together), and a read when ``s_axi_arvalid`` is high and no write is waiting. When a read and a write arrive in the same cycle the write goes first, so a read of the same word returns the written value. The response stays valid until the master takes it. A register access is answered in the cycle after it is accepted. A table access passes to the core and is answered a few ``cfg_clk`` cycles later.
+The slave handles one transaction at a time. It chooses from the valids of its first idle cycle: a write when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, otherwise a read. It raises the chosen readies in the next cycle (``awready`` and ``wready`` together). A request that arrives in that next cycle waits for the following choice. When a read and a write arrive in the same cycle the write goes first, so a read of the same word returns the written value. The response stays valid until the master takes it. A register access is answered in the cycle after it is accepted. A table write, or an access that the core refuses, is answered 4 ``cfg_clk`` cycles after it is accepted, and a table read 6. An access while the core is in reset is answered in the next cycle, like a register.
 
 Table accesses
 ~~~~~~~~~~~~~~
@@ -315,7 +315,7 @@ Table accesses
      - otherwise
      - OKAY; a transform waits until the access is done, so a write that reaches the core in the cycle the transform would start is performed first and used by that transform
    * - RESCALE write to the page latched by the current frame
-     - from frame start until the drift pass has read its last entry
+     - from frame start until the drift pass has read its last entry. The drift pass fetches entries four bins ahead of its bank reads. The page is released 5 ``core_clk`` cycles after the drift pass issues the last reads of bin 123, which is 11 cycles before its last bank read at four lanes and 27 at two when ``bin_ready`` stays high
      - SLVERR, no effect
    * - RESCALE write, other cases, and every RESCALE read
      - any time the core is out of reset
@@ -335,7 +335,7 @@ Each reset pin must be held low for at least 4 ``cfg_clk`` cycles (8 ``core_clk`
      - Core domain
      - cfg domain and AXI
    * - ``core_rst_n`` alone
-     - every core register cleared; frame, FIFO and pending start lost; disarmed; ``cnt_ready`` and ``bin_valid`` low during the reset; ERROR_CAUSE, DISCARD_COUNT and FRAME_COUNT cleared
+     - every core register cleared; frame, FIFO and pending start lost; disarmed; ``cnt_ready`` low from the first cycle of the reset and ``bin_valid`` from the next edge. A beat that moves at that edge is delivered but sets no FRAME_DONE; ERROR_CAUSE, DISCARD_COUNT and FRAME_COUNT cleared
      - registers keep their values; STATUS.CORE_RESET reads 1; table accesses answered SLVERR; a table access in flight is answered SLVERR, and its table entry holds the old or the new value
    * - ``cfg_rst_n`` alone
      - a frame in progress finishes with the configuration it started with, and its strobes are no longer checked; the block is disarmed and the pending start cleared; ``irq`` is low

@@ -45,7 +45,7 @@ The count stream brings four 16-bit counts a beat. The histogrammer sends a step
 
 Count ``i`` of every beat goes to accumulator slice ``i``, which owns bank pair ``i`` (see Frame banks and bank map). The first sweep writes its counts into the frame banks and later sweeps add to them: the slice reads the old sum on port 1 and writes the new one on port 0 a few cycles later. The four slices work in parallel, one read-modify-write a beat each. A sum is a 32-bit unsigned number and cannot overflow, because S is at most 65,535 and a count at most 65,535. N is at least 16, so one address is revisited at least 64 beats later, well beyond the accumulator's read-to-write latency, and the read-modify-write needs no bypass.
 
-While the last sweep is written, each slice ORs the final sums of its four channels. From the highest set bit ``h`` of that OR the channel's input exponent is ``e0 = max(0, h - 12)``, so that every sum shifted right by ``e0`` is below 2^13. ``e0`` is at most 19.
+While the last sweep is written, each slice keeps, for each of its four channels, the OR of that channel's final sums. From the highest set bit ``h`` of a channel's OR, its input exponent is ``e0 = max(0, h - 12)``, so that every sum shifted right by ``e0`` is below 2^13. ``e0`` is at most 19.
 
 Transform
 ~~~~~~~~~
@@ -58,7 +58,7 @@ Data are complex, with 16-bit two's-complement real and imaginary parts (real in
 * Each later stage ``t`` shifts its inputs right (arithmetic, rounding down) by ``s_t``, which is 0, 1 or 2. It is chosen from the largest component that the channel's previous stage wrote. With ``R`` the OR over those components of ``v`` (``v`` not negative) or ``~v`` (``v`` negative), ``s_t`` is 0 for ``R < 2^13``, 1 for ``R < 2^14`` and 2 otherwise.
 * The channel's block exponent is ``E = e0 + s_1 + ... + s_7``, at most 33, kept in 6 bits.
 
-The exponent logic sits in the tile that owns the channel. Each accumulator slice keeps the OR of its four channels' final sums and gives their ``e0``. For each of its channels the tile keeps ``E`` and two bits of ``R`` (at least 2^13, at least 2^14), which collect the lane's results of the current stage. At the channel's first butterfly of a stage the tile turns ``R`` into ``s_t``, adds it to ``E`` and clears ``R``, and the lane takes the shift with the operands. Stage 0 loads ``E`` with ``e0`` and shifts by it. In the drift pass ``E`` travels with the lane's tag to the post slice. Because the rule is the same as in a single shared unit, every output word is the same bit for bit, whatever the number of lanes.
+The exponent logic sits in the tile that owns the channel. Each accumulator slice keeps one OR for each of its four channels and gives each channel its own ``e0``. For each of its channels the tile keeps ``E`` and two bits of ``R`` (at least 2^13, at least 2^14), which collect the lane's results of the current stage. At the channel's first butterfly of a stage the tile turns ``R`` into ``s_t``, adds it to ``E`` and clears ``R``, and the lane takes the shift with the operands. Stage 0 loads ``E`` with ``e0`` and shifts by it. In the drift pass ``E`` travels with the lane's tag to the post slice. Because the rule is the same as in a single shared unit, every output word is the same bit for bit, whatever the number of lanes.
 
 A butterfly of stage ``t`` pairs addresses ``i0`` and ``i1 = i0 + h`` with span ``h = 128 >> t``. With ``a`` and ``b`` the shifted inputs and ``j = i0 mod h``, it writes ``a + b`` to ``i0`` and ``(a - b) W^m`` to ``i1``, where ``m = j << t`` indexes the twiddle table. The complex product uses four 16 x 16 multipliers. Each component is rounded as ``(p + 2^14) >> 15`` and kept in 16 bits. With inputs in ``[-2^13, 2^13)``, the sum stays within 15 bits and the product's magnitude within 23,170, so no butterfly can overflow.
 

@@ -140,7 +140,7 @@ Beat ``4s + j`` of a sweep holds the counts of step ``s`` for channels ``4j`` to
 ``cnt_ready`` is:
 
 * low while the core domain is in reset;
-* low while a latched frame start waits for the banks, which it does only after the current frame's last beat (see Frame timing);
+* low while a latched frame start waits, from the cycle after its ``gate_sweep_start`` to its start cycle, both included (see Frame start and strobes); a start latched after the current frame's last strobe waits only from that frame's last beat;
 * high in every other cycle.
 
 A beat accepted during a frame's accumulation counts for that frame. Every other accepted beat is discarded and counted in DISCARD_COUNT.
@@ -152,11 +152,11 @@ The block is disarmed after a core reset, after a cfg reset and after an error. 
 
 While the block is disarmed, both strobes are ignored and any latched start is cleared. A frame that goes on while the block is disarmed has neither its strobes nor its last beat checked. While it is armed:
 
-* a ``gate_sweep_start`` outside a frame's accumulation is latched as a pending start; if a start is already pending, the error DOUBLE_START is set;
-* a ``gate_step`` outside a frame's accumulation is ignored;
-* a pending start begins a frame in the cycle after it is latched, or as soon as the banks are free.
+* a ``gate_sweep_start`` outside a frame's accumulation, with no start pending, is latched as a pending start;
+* a ``gate_step`` outside a frame's accumulation, with no start pending, is ignored;
+* a pending start begins its frame in its start cycle, which is the cycle after the latch, or the first cycle with the banks free. Until then the start waits, with ``cnt_ready`` low.
 
-A frame's accumulation takes the beats accepted after its start cycle and ends at its ``4 N S``-th beat. During it, each strobe starts step ``m`` (the frame's own start strobe being step 0). For ``1 <= m < N S``, with ``b`` the number of frame beats accepted in cycles before the strobe's cycle:
+The strobes of a frame count from the cycle after its start is latched, also while the start waits. Each strobe starts step ``m`` (the frame's own start strobe being step 0). The frame's accumulation takes the beats accepted after its start cycle and ends at its ``4 N S``-th beat. So the beats that the histogrammer holds during a wait count for the frame in order, the first one moving in the cycle after the start cycle. For ``1 <= m < N S``, with ``b`` the number of frame beats accepted in cycles before the strobe's cycle:
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +165,7 @@ A frame's accumulation takes the beats accepted after its start cycle and ends a
      - Outcome
    * - ``gate_sweep_start`` with ``m mod N != 0``, or ``gate_step`` with ``m mod N == 0``
      - error STROBE_ORDER
-   * - ``b < 4(m - 1)`` or ``b > 4m``
+   * - ``b < 4(m - 1)`` or ``b > 4m``, except while the frame is behind (below)
      - error STROBE_TIME
    * - ``gate_step`` after step ``N S - 1`` has started
      - error STROBE_ORDER
@@ -174,14 +174,16 @@ A frame's accumulation takes the beats accepted after its start cycle and ends a
    * - frame's last beat accepted before step ``N S - 1`` has started
      - error STROBE_TIME, which aborts the frame
 
-A strobe and a beat in the same cycle count the beat as after the strobe. Both strobes high in one cycle count as ``gate_sweep_start``. A ``gate_sweep_start`` in the cycle in which a latched start begins its frame counts as DOUBLE_START, and that frame goes on. A ``gate_step`` in a frame's start cycle is ignored. A strobe that breaks both rules sets both bits. An error during accumulation, DOUBLE_START included, aborts the frame: the beats already taken are lost, no output is made, later beats are discarded, the banks are free at once and the frame's rescale page is released. An error after accumulation leaves the frame's transform and output to finish. Either way the block is disarmed, the pending start is cleared, ERROR_CAUSE records the cause and IRQ_STATUS.ERROR is set.
+A frame whose start waited past one of its strobes is behind from that strobe until ``b`` first equals 4 times the last step started. While it is behind, its strobes are not timed, because the histogrammer is still sending the beats that it held. Its ``gate_sweep_start`` after step ``N S - 1`` has started is still timed by the table. For example, at 12 cycles a step, a start that waits 25 cycles counts two strobes during the wait, and its 8 held beats move in the 8 cycles after the start cycle, before the next strobe.
+
+A strobe and a beat in the same cycle count the beat as after the strobe. Both strobes high in one cycle count as ``gate_sweep_start``. A ``gate_sweep_start`` with ``m mod N != 0`` while the start waits counts as DOUBLE_START, not STROBE_ORDER. In the start cycle that frame goes on, and before it the pending start is cleared, so the frame never begins. A strobe that breaks both rules sets both bits. An error during accumulation, DOUBLE_START included, aborts the frame: the beats already taken are lost, no output is made, later beats are discarded, the banks are free at once and the frame's rescale page is released. An error after accumulation leaves the frame's transform and output to finish. An error while a start waits clears that start, and the beats held for it are discarded when they move. In every case the block is disarmed, the pending start is cleared, ERROR_CAUSE records the cause and IRQ_STATUS.ERROR is set.
 
 Frame timing
 ------------
 
 After the frame's last beat the transform starts as soon as the accumulator's writes have landed and no twiddle access is pending. The drift pass follows, and its beats leave on ``bin_*`` in order of drift bin ``d``, then channel group ``j`` (beat ``4d + j``), with ``bin_last`` on beat 511. IRQ_STATUS.FRAME_DONE is set and FRAME_COUNT advances when beat 511 moves.
 
-With ``bin_ready`` high the frame takes the cycle count that the testbench reports (``FIGURE frame_cycles``), from the last accepted count beat to the last output beat; the requirement is about 18,800/L cycles. When ``bin_ready`` is low the drift pass stalls. The banks are free once the drift pass has issued its last bank read, 15 cycles before the beat with ``bin_last`` moves when the host does not stall. A start latched before then waits, with ``cnt_ready`` low, so that the next frame's first sweep cannot overwrite spectrum values not yet read. The integration notes give the stall that the host may take in a frame before the next frame's start is delayed.
+With ``bin_ready`` high the frame takes the cycle count that the testbench reports (``FIGURE frame_cycles``), from the last accepted count beat to the last output beat; the requirement is about 18,800/L cycles. When ``bin_ready`` is low the drift pass stalls. The banks are free once the drift pass has issued its last bank read, 15 cycles before the beat with ``bin_last`` moves when the host does not stall. A start latched before then waits, with ``cnt_ready`` low, so that the next frame's first sweep cannot overwrite spectrum values not yet read. Its strobes count while it waits. The integration notes give the stall that the host may take in a frame before the next frame's start is delayed.
 
 Output words
 ------------
@@ -289,7 +291,7 @@ Registers and tables sit on the AXI4-Lite slave in the ``cfg_clk`` domain. Offse
 
 ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. STATUS bits 0 to 4 and 6 read 0 while the core is in reset, and CORE_RESET stays 1 until the combined handshake reset has ended, one or two ``core_clk`` cycles after the core's own reset. A START written while the core is in reset is answered OKAY and has no effect. START arms the core at the second ``core_clk`` edge after the edge that accepts the write. A beat accepted at that edge counts in the cleared DISCARD_COUNT. A table access reaches the core at the first ``core_clk`` edge after the edge that accepts it. The rules of Table accesses are judged there, and from that edge a transform waits for a pending twiddle access. STATUS, ERROR_CAUSE, FRAME_COUNT and DISCARD_COUNT return the core's values of the ``core_clk`` cycle before the accepting edge. IRQ_STATUS takes a frame or error event 4 or 5 ``core_clk`` cycles after it, and ``irq`` follows one ``cfg_clk`` cycle later. CONTROL reads 0 with OKAY. Two frame or error events closer together than one ``cfg_clk`` cycle set their IRQ_STATUS bit once. An access to any other offset, or a write to a read-only register, is answered with SLVERR and has no effect (a read returns 0).
 
-The configuration registers (SWEEP_STEPS, FRAME_SWEEPS, RESCALE_PAGE) are read by the core at frame start. A write in the cycle of a frame start may or may not apply to that frame. A write at any other time applies to the next frame, so a page change during a drift pass takes effect at the next frame.
+The configuration registers (SWEEP_STEPS, FRAME_SWEEPS, RESCALE_PAGE) are read by the core at frame start. A write in the cycle of a frame start may or may not apply to that frame. The strobes of a start that waits are checked against SWEEP_STEPS and FRAME_SWEEPS as they stand, so firmware must not change those two while STATUS.START_PENDING is set. A write at any other time applies to the next frame, so a page change during a drift pass takes effect at the next frame.
 
 Transactions
 ~~~~~~~~~~~~

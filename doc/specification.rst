@@ -161,9 +161,9 @@ Both twiddle copies hold the same 128 entries and are read at the same address i
 Frame control
 -------------
 
-The sequencer (``ftdmx_seq``) owns the frame state. After a core reset the block is disarmed: it accepts count beats and discards them, so the source drains. Firmware writes START in the gate-reset gap to arm it. Once armed, the first ``gate_sweep_start`` starts a frame. The strobe is latched while the block is armed, so one that arrives during the previous frame's transform or drift pass starts the next frame as soon as the banks are free. While a latched start waits for the banks, ``cnt_ready`` is low. At all other times outside a frame, beats are accepted and discarded.
+The sequencer (``ftdmx_seq``) owns the frame state. After a core reset the block is disarmed: it accepts count beats and discards them, so the source drains. Firmware writes START in the gate-reset gap to arm it. Once armed, the first ``gate_sweep_start`` starts a frame. The strobe is latched while the block is armed, so one that arrives during the previous frame's transform or drift pass starts the next frame as soon as the banks are free. From the cycle after the latch to the frame's start cycle the start waits, with ``cnt_ready`` low, and the histogrammer holds its beats. The strobes of the wait already count as the frame's steps. At all other times outside a frame, beats are accepted and discarded.
 
-Within the frame, ``gate_sweep_start`` and ``gate_step`` are counted as step starts and compared with the beat count. The frame's own strobe starts step 0. At the strobe that starts step ``m`` (``1 <= m < N S``) the frame must have accepted between ``4(m - 1)`` and ``4m`` beats in earlier cycles, and the strobe must be ``gate_sweep_start`` exactly when ``m`` is a multiple of N. The first ``gate_sweep_start`` after step ``N S - 1`` has started is the next frame's start and is latched. At the frame's last beat every one of its ``N S`` steps must have started. A miss sets a sticky error cause, aborts a frame that is still accumulating and disarms the block. An error found after the accumulation (a second start while one is pending) disarms the block but lets the transform and output of the current frame finish.
+From the cycle after the latch, ``gate_sweep_start`` and ``gate_step`` are counted as step starts and compared with the beat count. The frame's own strobe starts step 0. At the strobe that starts step ``m`` (``1 <= m < N S``) the frame must have accepted between ``4(m - 1)`` and ``4m`` beats in earlier cycles, and the strobe must be ``gate_sweep_start`` exactly when ``m`` is a multiple of N. The first ``gate_sweep_start`` after step ``N S - 1`` has started is the next frame's start and is latched. At the frame's last beat every one of its ``N S`` steps must have started. A frame whose start waited past one of its strobes is behind until its beats reach the steps started, and its strobes are not timed until then, since the histogrammer is still sending the held beats. The sequencer sees this when the beat counter's step and sweep equal the strobe counter's at a step boundary, so the lag stays in its 5-bit window. A miss sets a sticky error cause, aborts a frame that is still accumulating and disarms the block. An error found after the accumulation (a second start while one is pending) disarms the block but lets the transform and output of the current frame finish.
 
 Once the accumulator's last writes have landed and no twiddle access is pending, the transform starts. The drift pass starts once the last stage's writes have landed. It stalls when the output FIFO could overflow. The banks are free for the next frame once the drift pass has issued its last bank read.
 

@@ -27,6 +27,13 @@ Because synthesis names only the registers, the patch into the layout copies the
 
 The layout of the first version showed two paths that the RTL itself made long (doc/design_review.rst, rows W5 and W6), and the patch was revised for them before the layouts of runs 169 and 170. The entries' clock-gate enables took ``bin_ready`` through the test for a beat that goes straight to the head; now every beat is written into the entry at the write index, which is free in that case, and the enables depend on the beat and the index alone. The head's 128 data selects were decoded from the store count; now the empty flag is a register kept with the count, checked against it by an assertion. The functional checks were run again on the revised patch (run 168). Before the layout we estimated 1,720 cells copied from the patched netlist, about 1,470 removed with the old cones, some 300 buffers and a clock branch of 26 buffers for the new entry, and 4,000 to 5,000 nets to route again. The ECO's sign-off configurations bound the cells added at 2,500 and the nets rerouted at 6,000, and the frame time at 4,635 cycles (18,540 frame cycles x lanes).
 
+A start that waits for the banks
+--------------------------------
+
+The same patches also repair the sequencer's handling of a frame start that waits for the banks (doc/design_review.rst, row W8). When the host stalls the drift pass beyond the allowance, the next frame's ``gate_sweep_start`` is latched while the banks are still held. In release 1.2 and in the first ECO the strobes of that wait were ignored, and ``cnt_ready`` rose in the start cycle itself, where the beat that the histogrammer held was accepted and discarded. With a wait longer than one step the frame lost its first strobes and beat, and the next strobe's time check aborted it.
+
+The patch in ``ftdmx_seq.sv`` changes four things. The strobe counters now start over when the start is latched (or at the previous frame's last beat, for a start latched after that frame's last strobe), not at the start cycle, so the strobes of the wait count as the frame's steps. They are checked against SWEEP_STEPS and FRAME_SWEEPS as the registers stand, since the frame takes its copy only in its start cycle. ``cnt_ready`` stays low through the start cycle, so the first held beat moves in the frame's first accumulation cycle. A frame whose start waited past a strobe is marked behind, and its strobes are not timed until the beat counter's step and sweep equal the strobe counter's at a step boundary, where the lag is 0 again. A ``gate_sweep_start`` out of place during the wait stays DOUBLE_START, as it was in the start cycle. This adds one register (behind), the compare of the two counters and the selection of the configuration, and moves the reset of the strobe counters. The bench run ``start_wait`` covers it at both lane counts, and fails on the first ECO's RTL.
+
 Files
 -----
 

@@ -14,7 +14,7 @@
       - Contents
     * - ``ftdmx_tb``
 -     - clocks, resets, the instrument (strobes and the histogrammer's beats, each step's beats after the next strobe), register access, feedthrough and reset-window checks, watchdog
-+     - clocks, resets, the instrument (strobes and the histogrammer's beats, each step's beats after the next strobe), register access, feedthrough and reset-window checks, watchdog, cycles with ``bin_ready`` high and no beat, ``bin_valid`` after a core reset
++     - clocks, resets, the instrument (strobes and the histogrammer's beats, each step's beats after the next strobe), register access, feedthrough and reset-window checks, watchdog, cycles with ``bin_ready`` high and no beat, ``bin_valid`` after a core reset, a latched start's wait for the banks
     * - ``ftdmx_tb_runs.svh``
       - the runs, included in ``ftdmx_tb``
     * - ``ftdmx_tb_model.svh``
@@ -31,7 +31,7 @@
  ----
  
 -Each run is one ``+test=`` entry. The ``resets`` run goes twice from a random start state (seeds 7 and 11). The times are those of the last sign-off run in the record of the mutation runs, with Verilator 5.046 at four lanes on a shared machine, about 22 s for all nine runs.
-+Each run is one ``+test=`` entry. The ``resets`` run goes twice from a random start state (seeds 7 and 11), and ``fifo_resets`` once (seed 5). The times of the first nine runs are those of the last sign-off run in the record of the mutation runs, with Verilator 5.046 at four lanes on a shared machine, about 22 s for all nine. The ``fifo`` and ``fifo_resets`` runs were timed with Verilator 5.046 and the sign-off command's build options, where all eleven runs took 23 to 26 s together. Every run passes at two lanes too.
++Each run is one ``+test=`` entry. The ``resets`` run goes twice from a random start state (seeds 7 and 11), and ``fifo_resets`` once (seed 5). The times of the first nine runs are those of the last sign-off run in the record of the mutation runs, with Verilator 5.046 at four lanes on a shared machine, about 22 s for all nine. The ``fifo`` and ``fifo_resets`` runs were timed with Verilator 5.046 and the sign-off command's build options, where all eleven runs took 23 to 26 s together. The ``start_wait`` run was timed the same way on a busier machine, where ``workload`` and ``fifo`` took 0.9 s each. Every run passes at two lanes too.
  
  .. list-table::
     :header-rows: 1
@@ -44,7 +44,7 @@
       - throughput and power activity
       - 0.7 s
     * - ``backpressure``
-@@ -71,6 +71,36 @@
+@@ -71,6 +71,83 @@
       - 1,025 sweeps of 132 steps at one beat a cycle with counts from 65,520 to 65,535, so that sums pass 2^26 (``e0`` = 14) and every lane's second operand in stage 0 is a real step
       - S6
       - 8.9 s
@@ -56,6 +56,10 @@
 +     - resets at the minimum length with the output FIFO full or draining: a core reset alone while ``bin_ready`` toggles after a stall; a core reset reaching the registers at every edge from two before to two after the write of beat 16 into the last store entry (see below); a cfg reset alone as the full FIFO drains, the frame finishing with its own configuration and a beat in every cycle through the reset, registers at their reset values; both resets together as the FIFO drains. After a core reset ``bin_valid`` must stay low until the next frame, a count beat waiting on the port must move in the first cycle that ``cnt_ready`` is high (DISCARD_COUNT 1), and a twiddle write offered at the first ``cfg_clk`` edge after the reset must be answered OKAY. After every reset a frame stalled from before the drift pass must come out whole and back to back, as in the ``fifo`` run, so a credit lost or gained in the reset shows as a gap or a wrong beat; random start state
 +     - output FIFO and credits, R1, S2
 +     - 1.5 to 1.6 s
++   * - ``start_wait``
++     - four frames of N = 64, S = 1 with a step every 12 cycles and the gate-reset gap after each (twice the gap at two lanes); ``bin_ready`` low in the drift pass of frames 1 and 2 for as long as holds the next frame's latched start past 2 and then 25 of its own step strobes (see below), while the histogrammer holds its beats. START_PENDING and ``cnt_ready`` low in each wait, the held beat moving in the first cycle that ``cnt_ready`` is high, each frame whole and equal to the model, ERROR_CAUSE, IRQ_STATUS.ERROR and DISCARD_COUNT 0 with the block armed, frame 4 starting at once, and the frame time of frames 3 and 4 at most the planned one. The run fails if a wait holds no ``gate_step``
++     - starts that wait for the banks, R3, R5
++     - 1.0 s
 +
 +The ``fifo_resets`` run places its core resets from the ports. With ``bin_ready`` low from before the drift pass, beat 0 goes to the head at the edge where ``bin_valid`` rises (H). The drift pass issues every cycle, the 17 credits let it issue beats 0 to 16 without a wait, and every beat reaches the FIFO 15 cycles after its last issue, so beat 16 is written into the last store entry at edge H + 16 (H + 32 at two lanes, where a beat takes two issues). The registers go into reset at the third edge after the pin falls, so the bench drops the pin after edge H + 13 + d (H + 29 + d) for d from -2 to 2. A probe of the FIFO's own signals, in a build that is not part of the bench, showed the reset with d = 0 at the edge of that write.
 +
@@ -78,10 +82,53 @@
 +     - ``frame after a core reset in mid-drain: 31 cycles without a beat in the 512 beats after bin_ready rose``
 +
 +Built at two lanes, the ``fifo`` and ``fifo_resets`` runs fail on release 1.2's RTL too, with 5 and 9 errors, each for 2 cycles without a beat in the 17 beats after ``bin_ready`` rose.
++
++The ``start_wait`` run sizes each stall from the frame time and the gap. Without a stall the banks are free 15 cycles before the last output beat, 4,620 cycles after the frame's last count beat (9,228 at two lanes), and every stall cycle moves that point one cycle later. At two lanes the drift pass issues a beat every two cycles and has credits to spare, so it goes on through the first 16 cycles of a stall, a figure that the run measured. The stall puts the start halfway between two of its step strobes, so that no strobe falls on the start cycle itself. The two-lane frame takes longer than the 45 us gap, so there the run spaces its frames by twice the gap. Counted in cycles from the previous frame's last count beat, the run gives:
++
++.. list-table::
++   :header-rows: 1
++
++   * - Frame
++     - Lanes
++     - Stall
++     - ``gate_sweep_start``
++     - Start cycle
++     - Strobes in the wait
++     - First beat
++   * - 2
++     - 4
++     - 82
++     - 4,672
++     - 4,702
++     - 2
++     - 4,703
++   * - 2
++     - 2
++     - 170
++     - 9,352
++     - 9,382
++     - 2
++     - 9,383
++   * - 3
++     - 4
++     - 358
++     - 4,672
++     - 4,978
++     - 25
++     - 4,979
++   * - 3
++     - 2
++     - 446
++     - 9,352
++     - 9,658
++     - 25
++     - 9,659
++
++The start cycle is the last with ``cnt_ready`` low. On release 1.3.1's RTL the run fails at frame 2 at both lane counts with 2 errors, the first ``frame 2: ERROR_CAUSE 0x2, IRQ_STATUS.ERROR 1, DISCARD_COUNT 251, STATUS 0x40`` and the second for the frame that never came out.
  
  After a core reset alone the core's synchronizer releases first, and the combined handshake reset, a ``cfg_clk`` register, follows one or two core cycles later. The slave takes "core in reset" from that register, so a table access taken at the edge where it releases is still refused. The bench finds that edge by counting from the pin, as the first ``cfg_clk`` edge from the third edge after the pin rises, and a STATUS read in each of the three cycles confirms it. It plans each access from the slave's own offer-to-acceptance time (two ``cfg_clk`` cycles), measured beforehand, and fails the case if the access is taken at another edge. With edge 1 the first to sample the pin high, the ``resets`` run gives:
  
-@@ -141,17 +171,17 @@
+@@ -141,17 +218,17 @@
       - ``assert-bad-out-half-beat``
       - ``u_two.g_two`` at 125 ns
     * - ``ftdmx_out.sv:129``
@@ -103,7 +150,7 @@
     * - ``ftdmx_seq.sv:761``
       - ``assert_queue_reserve.patch`` (a fifth rescale entry reserved), one frame
       - ``assert-bad-seq-queue-reserve``
-@@ -181,6 +211,6 @@
+@@ -181,6 +258,6 @@
       - ``assert-bad-top-tile-last``
       - ``dut`` at 63,336 ns, at the frame's last word, once
  
@@ -159,7 +206,16 @@
    // register map
    localparam logic [11:0] ID = 12'h000;
    localparam logic [11:0] CONFIG = 12'h004;
-@@ -83,6 +93,7 @@
+@@ -77,12 +87,16 @@
+   // the instrument's gate-reset gap, 45 us at 104 MHz
+   localparam int GAP_CYCLES = 4680;
+ 
++  // planned frame time, from the last count beat to the last output beat
++  localparam int FRAME_CYCLES = LANES == 4 ? 4635 : 9243;
++
+   localparam int unsigned HELD = 32'hFFFF_FFFF;
+ 
+   // bin_ready of the sink
    localparam int READY_HIGH = 0;
    localparam int READY_RANDOM = 1;
    localparam int READY_LOW = 2;
@@ -167,7 +223,7 @@
  
    // clocks
    logic core_clk = 1'b0;
-@@ -148,7 +159,7 @@
+@@ -148,7 +162,7 @@
    logic         irq;
    logic [15:0]  scan_out;
  
@@ -176,7 +232,7 @@
      .cnt_data         (cnt_data),
      .cnt_valid        (cnt_valid),
      .cnt_ready        (cnt_ready),
-@@ -190,6 +201,8 @@
+@@ -190,6 +204,8 @@
      .scan_out         (scan_out)
    );
  
@@ -185,7 +241,7 @@
    ftdmx_tb_axi axi (
      .cfg_clk   (cfg_clk),
      .cfg_rst_n (cfg_rst_n),
-@@ -265,10 +278,10 @@
+@@ -265,10 +281,10 @@
      return errors + axi.errors + sink.errors;
    endfunction
  
@@ -199,7 +255,7 @@
        $display("BENCH FAIL %s with %0d errors", test, total_errors());
        $finish;
      end
-@@ -375,6 +388,40 @@
+@@ -375,6 +391,81 @@
          read_taken_cycle = cycle;
      end
  
@@ -237,15 +293,57 @@
 +    cnt_ready_before = cnt_ready;
 +  end
 +
++  // a latched start's wait, from its gate_sweep_start to the frame's first beat
++  bit watch_start = 0;
++  int unsigned start_strobe_cycle = 0;
++  int unsigned start_ready_cycle = 0;
++  int unsigned start_beat_cycle = 0;
++  int start_low_edges = 0;
++  int start_wait_steps = 0;
++  int start_held_edges = 0;
++
++  always @(posedge core_clk)
++    if (watch_start) begin
++      if (start_strobe_cycle == 0) begin
++        if (gate_sweep_start)
++          start_strobe_cycle = cycle;
++      end else if (start_beat_cycle == 0) begin
++        if (!cnt_ready) begin
++          start_low_edges++;
++          if (gate_step)
++            start_wait_steps++;
++          if (cnt_valid)
++            start_held_edges++;
++        end else if (start_ready_cycle == 0) begin
++          start_ready_cycle = cycle;
++        end
++        if (cnt_valid && cnt_ready) begin
++          start_beat_cycle = cycle;
++          watch_start = 0;
++        end
++      end
++    end
++
++  task automatic watch_next_start();
++    start_strobe_cycle = 0;
++    start_ready_cycle = 0;
++    start_beat_cycle = 0;
++    start_low_edges = 0;
++    start_wait_steps = 0;
++    start_held_edges = 0;
++    watch_start = 1;
++  endtask
++
    // time
    task automatic wait_cycles(input int count);
      repeat (count) @(posedge core_clk);
-@@ -811,6 +858,8 @@
+@@ -811,6 +902,9 @@
        "tables": run_tables();
        "extremes": run_extremes();
        "wide": run_wide();
 +      "fifo": run_fifo();
 +      "fifo_resets": run_fifo_resets();
++      "start_wait": run_start_wait();
        default: fail($sformatf("no run named %s", test));
      endcase
  
@@ -268,8 +366,8 @@
    $display("FIGURE frame_cycles %0d", most);
 +
 +  // planned frame time
-+  if (most > (LANES == 4 ? 4635 : 9243))
-+    fail($sformatf("frame time %0d cycles at %0d lanes, planned %0d", most, LANES, LANES == 4 ? 4635 : 9243));
++  if (most > FRAME_CYCLES)
++    fail($sformatf("frame time %0d cycles at %0d lanes, planned %0d", most, LANES, FRAME_CYCLES));
  endtask
  
  // Random bin_ready, then a stall past the frame's slack while the next frame's strobe arrives.
@@ -282,7 +380,7 @@
    check_reg(CONTROL, 0);
    check_reg(STATUS, 0);
    check_reg(ERROR_CAUSE, 0);
-@@ -1023,3 +1027,309 @@
+@@ -1023,3 +1027,428 @@
    check_reg(FRAME_COUNT, 1);
    check_reg(ERROR_CAUSE, 0);
  endtask
@@ -591,6 +689,125 @@
 +  frame_after_reset("both resets in mid-drain");
 +  check_reg(FRAME_COUNT, 1);
 +  check_reg(ERROR_CAUSE, 0);
++endtask
++
++// Starts that wait for the banks
++
++// bin_ready low for 'length' edges from output beat 'beat' of the frame now leaving
++task automatic stall_bins(input int beat, input int length);
++  stall_after(beat);
++  wait_cycles(length);
++  settle();
++  sink.ready_mode = READY_HIGH;
++endtask
++
++// one line for a lost frame or a disarmed block
++task automatic check_frame_kept(input string where, output bit kept);
++  logic [31:0] status;
++  logic [31:0] cause;
++  logic [31:0] interrupts;
++  logic [31:0] discarded;
++  read_reg(STATUS, status);
++  read_reg(ERROR_CAUSE, cause);
++  read_reg(IRQ_STATUS, interrupts);
++  read_reg(DISCARD_COUNT, discarded);
++  kept = status[0] && cause == 0 && !interrupts[1] && discarded == 0;
++  if (!kept)
++    fail($sformatf("%s: ERROR_CAUSE 0x%0x, IRQ_STATUS.ERROR %0b, DISCARD_COUNT %0d, STATUS 0x%02x",
++                   where, cause, interrupts[1], discarded, status));
++endtask
++
++// Host stalls in the drift pass hold the next frame's latched start past some of its own step
++// strobes, while the histogrammer holds its beats. The pulser keeps its 12-cycle steps, so the
++// frame must count the strobes of the wait as its steps and take every held beat.
++task automatic run_start_wait();
++  int strobes_in_wait[4] = '{0, 2, 25, 0};
++  int unsigned last_beat[4];
++  int period = 12;
++  int gap;
++  int stall;
++  int unsigned next_strobe;
++  int unsigned planned_start = 0;
++  int unsigned frame_cycles;
++  string where;
++  bit kept;
++
++  // A two-lane frame takes longer than the 45 us gap, so the frames there are spaced by twice the gap.
++  gap = GAP_CYCLES * 4 / LANES;
++
++  watchdog = 40000;
++  load_tables();
++  configure(WORK_C);
++  arm();
++  next_strobe = cycle + 8;
++
++  foreach (strobes_in_wait[i]) begin
++    int planned;
++    planned = strobes_in_wait[i];
++    where = $sformatf("frame %0d", i + 1);
++
++    // frame start
++    wait_until_cycle(next_strobe);
++    sink.expect_frame(WORK_C);
++    watch_next_start();
++    play_in_background(plan(WORK_C, period));
++    if (planned > 0)
++      check_reg(STATUS, ARMED | START_PENDING, ARMED | START_PENDING | ACCUMULATING);
++
++    // previous frame out
++    if (i > 0) begin
++      wait_frames(i);
++      if (planned == 0) begin
++        frame_cycles = sink.last_cycle - last_beat[i - 1];
++        $display("frame %0d: %0d cycles from the last count beat to the last output beat", i, frame_cycles);
++        if (frame_cycles > FRAME_CYCLES)
++          fail($sformatf("frame %0d took %0d cycles, planned %0d", i, frame_cycles, FRAME_CYCLES));
++      end
++    end
++
++    // the wait at the ports
++    wait_source_empty();
++    last_beat[i] = source.frame_last_cycle;
++    if (planned > 0) begin
++      $display("%s, cycles from the last beat of frame %0d: gate_sweep_start %0d, start planned at %0d, cnt_ready low for %0d edges to %0d with %0d gate_step strobes, first beat %0d",
++               where, i, start_strobe_cycle - last_beat[i - 1], planned_start - last_beat[i - 1], start_low_edges,
++               start_ready_cycle - 1 - last_beat[i - 1], start_wait_steps, start_beat_cycle - last_beat[i - 1]);
++      if (start_wait_steps == 0 || start_wait_steps + 1 < planned)
++        fail($sformatf("%s: %0d gate_step strobes fell into the wait, planned %0d", where, start_wait_steps, planned));
++      if (start_held_edges == 0)
++        fail($sformatf("%s: no count beat held on the port during the wait", where));
++      if (start_beat_cycle != start_ready_cycle)
++        fail($sformatf("%s: cnt_ready rose at cycle %0d, the first beat moved at %0d",
++                       where, start_ready_cycle, start_beat_cycle));
++    end else if (start_ready_cycle > start_strobe_cycle + 2) begin
++      // cnt_ready may be low in the start cycle, the one after the strobe
++      fail($sformatf("%s: cnt_ready low for %0d edges after a start with the banks free", where, start_low_edges));
++    end
++    check_frame_kept(where, kept);
++    if (!kept)
++      return;
++
++    // The banks are free FRAME_CYCLES - 15 cycles after the last beat, one cycle later for each
++    // stall cycle. At two lanes the drift pass has credits to spare and goes on through the first
++    // 16 cycles of a stall (measured here). The next start is put halfway between two of its
++    // step strobes, because a gate_step in the start cycle itself would be ignored.
++    next_strobe = instrument_end_cycle + gap;
++    if (i + 1 < 4 && strobes_in_wait[i + 1] > 0) begin
++      planned_start = next_strobe + 1 + strobes_in_wait[i + 1] * period + period / 2;
++      stall = planned_start - (last_beat[i] + FRAME_CYCLES - 15) + (LANES == 4 ? 0 : 16);
++      $display("%s: bin_ready low for %0d cycles from output beat 64", where, stall);
++      stall_bins(64, stall);
++    end
++  end
++
++  // last frame, started at once
++  wait_frames(4);
++  frame_cycles = sink.last_cycle - last_beat[3];
++  $display("frame 4: %0d cycles from the last count beat to the last output beat", frame_cycles);
++  if (frame_cycles > FRAME_CYCLES)
++    fail($sformatf("frame 4 took %0d cycles, planned %0d", frame_cycles, FRAME_CYCLES));
++  check_reg(FRAME_COUNT, 4);
++  check_frame_kept("after frame 4", kept);
 +endtask
 --- a/tb/ftdmx_tb_sink.sv
 +++ b/tb/ftdmx_tb_sink.sv

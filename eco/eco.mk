@@ -59,8 +59,11 @@ ECO_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
 # and synthesis, timing with ideal clocks, put it at the start of their enable cones.
 ECO_LATE_PORT = bin_ready
 
+# the units that eco/rtl.patch changes; every output of theirs to the other units is a register
+ECO_UNITS = u_seq u_out
+
 $(ECO_DIR)/patch.sha: FORCE
-	$(call stamp,eco/netlist_patch.py,ECO_LATE_PORT=$(ECO_LATE_PORT))
+	$(call stamp,eco/netlist_patch.py,ECO_LATE_PORT=$(ECO_LATE_PORT) ECO_UNITS=$(ECO_UNITS))
 
 # Both revisions take rev A's chain insertions, so that their netlists stay equal.
 ECO_SCAN_PLAN = $(BUILD)/eco_A/scan.tcl
@@ -78,7 +81,7 @@ $(ECO_DIR)/start.v: $(ECO_START).odb
 
 $(ECO_DIR)/patch.tcl: $(ECO_DIR)/start.v $(ECO_NETLIST) $(ECO_DIR)/patch.sha
 	python3 eco/netlist_patch.py --old $(ECO_DIR)/start.v --new $(ECO_NETLIST) --liberty $(SLOW_LIB) --late $(ECO_LATE_PORT) \
-	  --def $(ECO_START).def --tcl $@ --summary $(ECO_DIR)/patch.json
+	  --units $(ECO_UNITS) --def $(ECO_START).def --tcl $@ --summary $(ECO_DIR)/patch.json
 
 $(BUILD)/eco_A/scan.tcl: $(BUILD)/eco_A/patch.tcl eco/scan_plan.py
 	$(SCAN_CHAIN_RUN) --def $(BUILD)/$(CANDIDATE)_A/eco.def $(SCAN_DOMAINS) \
@@ -238,7 +241,7 @@ $(ECO_DIR)/patch_old.v: $(SCAN_NETLIST_A)
 
 $(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch_old.v $(ECO_NETLIST) $(ECO_DIR)/patch.sha
 	python3 eco/netlist_patch.py --old $(ECO_DIR)/patch_old.v --new $(ECO_NETLIST) --liberty $(SLOW_LIB) --late $(ECO_LATE_PORT) \
-	  --def $(SEED_A) --tcl $@ --summary $(ECO_DIR)/patch.json
+	  --units $(ECO_UNITS) --def $(SEED_A) --tcl $@ --summary $(ECO_DIR)/patch.json
 
 $(BUILD)/eco_A/patch.tcl $(BUILD)/eco_A/scan.tcl:
 	$(MAKE) REV=A $@

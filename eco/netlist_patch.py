@@ -4,7 +4,10 @@ Both netlists are simulated on the same random values of their register outputs,
 and macro outputs, which keep their names through the flow. A register, clock-gate enable,
 macro input or output port whose function differs, and every register that only the new
 netlist has, takes its fan-in cone from the new netlist. The copy stops at any net that the
-routed netlist already computes, so that only logic that is really new is added. Gates that
+routed netlist already computes, so that only logic that is really new is added. Random values
+miss a difference that needs a rare input, such as two counters being equal, so a function of
+a changed unit that reads a source that the old one does not counts as changed, and two nets
+only count as equal when they also read the same sources. Gates that
 no longer drive anything are removed. The result is a Tcl script of database edits, run by
 eco/functional.tcl, and a JSON summary.
 """
@@ -217,13 +220,21 @@ def is_clock_pin(library, cell, pin):
     return pin in ("CLK", "GATE_N", "GCLK")
 
 
-def simulate(netlist, library):
-    """Signatures of every net, from named sources."""
+def source_bit(sources, name):
+    if name not in sources:
+        sources[name] = 1 << len(sources)
+    return sources[name]
+
+
+def simulate(netlist, library, sources):
+    """Signatures of every net, from named sources, and the sources that each net reads."""
     value = {}
+    support = {}
     driver = {}
     loads = defaultdict(list)
     for port in netlist.inputs:
         value[port] = (ONES if HELD_PORTS[port] else ZEROS) if port in HELD_PORTS else random_value("port:" + port)
+        support[port] = 0 if port in HELD_PORTS else source_bit(sources, "port:" + port)
         driver[port] = ("port", port)
     logic = []
     for name, (cell, pins) in netlist.cells.items():
@@ -244,8 +255,10 @@ def simulate(netlist, library):
                     driver[net] = (name, pin)
                     if pin == "Q_N":
                         value[net] = ~random_value(f"reg:{name}/Q")
+                        support[net] = source_bit(sources, f"reg:{name}/Q")
                     else:
                         value[net] = random_value(f"reg:{name}/{pin}")
+                        support[net] = source_bit(sources, f"reg:{name}/{pin}")
                 else:
                     loads[net].append((name, pin))
     for port in netlist.outputs:
@@ -275,6 +288,10 @@ def simulate(netlist, library):
         cell, pins = netlist.cells[name]
         outputs = library.outputs(cell)
         inputs = {pin: value[net] for pin, net in pins.items() if pin not in outputs}
+        reads = 0
+        for pin, net in pins.items():
+            if pin not in outputs:
+                reads |= support[net]
         for pin in outputs:
             if pin not in pins:
                 continue
@@ -283,6 +300,7 @@ def simulate(netlist, library):
                     inputs[lib_pin] = ZEROS
             net = pins[pin]
             value[net] = library.evaluate(cell, pin, inputs)
+            support[net] = reads
             for waiter in waiting.pop(net, []):
                 pending[waiter] -= 1
                 if pending[waiter] == 0:
@@ -290,7 +308,7 @@ def simulate(netlist, library):
     if done != len(logic):
         stuck = [n for n in logic if pending[n] > 0][:5]
         raise ValueError(f"combinational loop or undriven input: {len(logic) - done} gates left, {stuck}")
-    return value, driver, loads
+    return value, support, driver, loads
 
 
 # endpoints: pins whose function the patch must keep or change
@@ -353,8 +371,8 @@ def placements(def_path):
     return places
 
 
-def key(value):
-    return value.tobytes()
+def key(value, reads):
+    return value.tobytes(), reads
 
 
 def balanced(value):
@@ -373,13 +391,16 @@ def main():
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--def", dest="def_path", required=True, help="DEF of the routed database")
     parser.add_argument("--late", help="input port that arrives late: the endpoints it reaches are split on it")
+    parser.add_argument("--units", nargs="*", default=[],
+                        help="instances whose RTL changed; every output of theirs to the rest is a register")
     args = parser.parse_args()
 
     library = Library(args.liberty)
     old = Netlist(args.old)
     new = Netlist(args.new)
-    old_value, old_driver, old_loads = simulate(old, library)
-    new_value, new_driver, new_loads = simulate(new, library)
+    sources = {}
+    old_value, old_support, old_driver, old_loads = simulate(old, library, sources)
+    new_value, new_support, new_driver, new_loads = simulate(new, library, sources)
 
     # nets of the routed netlist by signature, the nearest to their source first
     def rank(net):
@@ -400,7 +421,7 @@ def main():
     for net, value in old_value.items():
         if net in HELD_PORTS or not balanced(value):
             continue
-        signature = key(value)
+        signature = key(value, old_support[net])
         equals[signature].append(net)
         if signature not in existing or rank(net) < rank(existing[signature]):
             existing[signature] = net
@@ -414,7 +435,13 @@ def main():
             changed.append(point)
             continue
         old_net = old_points[point]
-        if not np.array_equal(new_value[net], old_value[old_net]):
+        # A new function of a changed unit that reads a source the old one does not has
+        # changed, even where no random value shows it: the values may differ only when two
+        # counters meet. Outside those units a cone of unchanged logic can read more sources
+        # in one netlist than in the other, and is left as it is.
+        in_unit = point[0] == "port" or any(point[0].startswith(unit + ".") for unit in args.units)
+        if (not np.array_equal(new_value[net], old_value[old_net])
+                or (in_unit and new_support[net] & ~old_support[old_net])):
             changed.append(point)
     new_cells = [n for n in new.cells if library.kind(new.cells[n][0]) != "logic" and n not in old.cells]
     templates = {name: template_of(name, old) for name in new_cells}
@@ -437,7 +464,7 @@ def main():
         if source is None:
             raise ValueError(f"undriven net {net} in the new netlist")
         if source[0] == "port":
-            mapping[net] = existing.get(key(new_value[net]), net) if balanced(new_value[net]) else net
+            mapping[net] = existing.get(key(new_value[net], new_support[net]), net) if balanced(new_value[net]) else net
             return mapping[net]
         cell = new.cells[source[0]][0]
         if library.kind(cell) != "logic":
@@ -450,8 +477,9 @@ def main():
                 mapping[net] = f"{args.prefix}n_{source[0]}_{source[1]}"
             return mapping[net]
         value = new_value[net]
-        if balanced(value) and key(value) in existing:
-            mapping[net] = existing[key(value)]
+        signature = key(value, new_support[net])
+        if balanced(value) and signature in existing:
+            mapping[net] = existing[signature]
             return mapping[net]
         if not balanced(value):
             constant = popcount(value)
@@ -573,7 +601,8 @@ def main():
         net = new.cells[name][1][pin]
         if name in templates:
             template_net = old.cells[templates[name]][1].get(pin)
-            if template_net is not None and np.array_equal(old_value[template_net], new_value[net]):
+            if (template_net is not None and np.array_equal(old_value[template_net], new_value[net])
+                    and old_support[template_net] == new_support[net]):
                 mapping.setdefault(net, template_net)
         if net in late_nets and net != args.late:
             low, high = split_net(net, 0), split_net(net, 1)
@@ -698,7 +727,7 @@ def main():
     def nearest(net, where):
         if net.startswith(args.prefix) or where is None or net in HELD_PORTS:
             return net
-        candidates = equals.get(key(old_value[net]), [net]) if net in old_value else [net]
+        candidates = equals.get(key(old_value[net], old_support[net]), [net]) if net in old_value else [net]
         best, best_cost = net, None
         for candidate in candidates:
             level = rank(candidate)

@@ -38,7 +38,7 @@ SIGNOFF_CONFIG ?= signoff/$(SIGNOFF_NAME).toml
 export THREADS TOP LANES TECH_LEF SC_LEF SLOW_LIB FAST_LIB SRAM_MACROS
 export DONT_USE_CELLS := $(strip $(DONT_USE_CELLS))
 
-.PHONY: all views sram-views synth floorplan place groute early check-floorplan check-floorplan-bad pictures cts route eco1 eco2 eco route-report route-check route-check-bad gds signoff signoff-release-1.2 signoff-revision views-sdc-check-bad clean FORCE
+.PHONY: all views sram-views pin-slew-views synth floorplan place groute early check-floorplan check-floorplan-bad pictures cts route eco1 eco2 eco route-report route-check route-check-bad gds signoff signoff-release-1.2 signoff-revision views-sdc-check-bad clean FORCE
 all: place
 
 # content stamps: a stamp is rewritten only when the hash of its inputs changes, so stages
@@ -63,6 +63,28 @@ $(VIEWS)/%.lef: $(VIEWS)/views.sha
 	sed '$(LEF_FILTER)' $(SRAM_DIR)/lef/$*.lef > $@
 
 sram-views: $(SRAM_LIBS) $(SRAM_LEFS)
+
+# Layouts after the output FIFO ECO read SRAM Liberty with 0.5 ns in place of the 0.04 ns
+# limit on the address and mask pins, so that repair and sign-off hold those pins to it.
+# Release 1.2's layouts read the copies above, where only the SDC's 1.5 ns holds them.
+SRAM_PIN_SLEW = 0.5
+PIN_SLEW_VIEWS = $(BUILD)/views_pin_slew
+PIN_SLEW_FILTER = s/max_transition *: *0\.04 *;/max_transition : $(SRAM_PIN_SLEW) ;/
+PIN_SLEW_LIBS = $(foreach m,$(SRAM_MACROS),$(PIN_SLEW_VIEWS)/$(m)_TT_1p8V_25C.lib)
+
+$(PIN_SLEW_VIEWS)/views.sha: FORCE
+	$(call stamp,$(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_TT_1p8V_25C.lib),$(PIN_SLEW_FILTER))
+
+# each copy must have the new limit on exactly its three pin buses
+$(PIN_SLEW_VIEWS)/%_TT_1p8V_25C.lib: $(PIN_SLEW_VIEWS)/views.sha
+	sed '$(PIN_SLEW_FILTER)' $(SRAM_DIR)/lib/$*_TT_1p8V_25C.lib > $@.tmp
+	test "$$(grep -c 'max_transition : $(SRAM_PIN_SLEW) ;' $@.tmp)" = 3 && ! grep -q 'max_transition *: *0\.04' $@.tmp
+	mv $@.tmp $@
+
+pin-slew-views: $(PIN_SLEW_LIBS)
+
+# the SRAM Liberty that the layout stages read
+LAYOUT_SRAM_LIBS ?= $(SRAM_LIBS)
 
 # synthesis
 SYNTH_DIR = $(BUILD)/synth
@@ -100,7 +122,7 @@ $(SCAN_NETLIST_A): $(NETLIST)
 	$(MAKE) REV=A place
 endif
 
-PNR_ENV = MACRO_LEFS="$(SRAM_LEFS)" MACRO_LIBS="$(SRAM_LIBS)" NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) \
+PNR_ENV = MACRO_LEFS="$(SRAM_LEFS)" MACRO_LIBS="$(LAYOUT_SRAM_LIBS)" NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) \
 	STAGE_DIR=$(STAGE_DIR) CANDIDATE=$(CANDIDATE) REV=$(REV) SCAN_STITCHED=$(SCAN_STITCHED)
 export CANDIDATE REV
 
@@ -112,8 +134,8 @@ define run_stage
 endef
 
 FLOORPLAN_TCL = flow/floorplan.tcl flow/macros_$(CANDIDATE).tcl flow/pins.tcl flow/regions.tcl flow/pdn.tcl flow/scan_swap.tcl
-$(STAGE_DIR)/floorplan.sha: FORCE $(LAYOUT_NETLIST) $(SRAM_LEFS) $(OUTLINE_DEF)
-	$(call stamp,$(LAYOUT_NETLIST) $(OUTLINE_DEF) $(FLOW_TCL) $(FLOORPLAN_TCL) flow/floorplan.mk flow/platform.mk $(LAYOUT_SDC) $(SRAM_LEFS) $(SRAM_LIBS),$(CANDIDATE) $(REV) $(foreach v,$(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS),$(v)=$($(v))))
+$(STAGE_DIR)/floorplan.sha: FORCE $(LAYOUT_NETLIST) $(SRAM_LEFS) $(LAYOUT_SRAM_LIBS) $(OUTLINE_DEF)
+	$(call stamp,$(LAYOUT_NETLIST) $(OUTLINE_DEF) $(FLOW_TCL) $(FLOORPLAN_TCL) flow/floorplan.mk flow/platform.mk $(LAYOUT_SDC) $(SRAM_LEFS) $(LAYOUT_SRAM_LIBS),$(CANDIDATE) $(REV) $(foreach v,$(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS),$(v)=$($(v))))
 
 $(STAGE_DIR)/floorplan.odb: $(STAGE_DIR)/floorplan.sha
 	$(call run_stage,floorplan)
@@ -299,7 +321,7 @@ VIEW_NOTES =
 VIEW_SDC_TOLERANCE = 0.0005
 VIEW_STA_TOLERANCE = 0.005
 VIEW_STA_CORNERS = ss_100C_1v60 ff_n40C_1v95
-VIEW_ENV = MACRO_LEFS="$(SRAM_LEFS)" MACRO_LIBS="$(SRAM_LIBS)"
+VIEW_ENV = MACRO_LEFS="$(SRAM_LEFS)" MACRO_LIBS="$(LAYOUT_SRAM_LIBS)"
 
 views: $(STAGE_DIR)/final.gds $(REPORT_SPEF_DIR)/$(SLOW_CORNER).spef
 	@mkdir -p $(VIEW_DIR)

@@ -20,8 +20,9 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.020 [all_outputs]
 
 # The cells keep their own 1.5 ns slew limit. The SRAM views carry a 0.04 ns limit on the
-# address and mask pins that no cell meets, so the flow reads copies without it, where the
-# views' default of 0.5 ns then holds those pins.
+# address and mask pins that no cell meets. The layouts after the output FIFO ECO read copies
+# with 0.5 ns in its place, which their repair and sign-off hold. Release 1.2's layouts read
+# copies without it, so only this 1.5 ns holds those pins there.
 set_max_transition 1.5 [current_design]
 
 # derates

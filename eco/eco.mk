@@ -92,7 +92,7 @@ $(BUILD)/eco_A/scan.tcl: $(BUILD)/eco_A/patch.tcl eco/scan_plan.py
 eco-netlist: $(ECO_DIR)/patch.tcl $(ECO_SCAN_PLAN)
 
 # the edit: patch, clock branch, scan, placement of the new cells and their route
-ECO_PNR_ENV = $(PNR_ENV) STAGE_DIR=$(ECO_DIR) $(CORNER_ENV)
+ECO_PNR_ENV = $(PNR_ENV) MACRO_LIBS="$(PIN_SLEW_LIBS)" STAGE_DIR=$(ECO_DIR) $(CORNER_ENV)
 
 # Target density of the new cells' placement, and the detailed router's calls on the edit.
 ECO_PLACE_DENSITY = 0.62
@@ -109,14 +109,14 @@ export $(ECO_EDIT_SETTINGS)
 
 # settings stamps: the edit runs again when its script or a setting that it reads changes, and
 # the rounds and the finish when theirs do
-$(ECO_DIR)/settings.sha: FORCE
-	$(call stamp,eco/functional.tcl $(ECO_WIRE_HOOKS),$(foreach v,$(ECO_EDIT_SETTINGS) $(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT,$(v)=$($(v))))
+$(ECO_DIR)/settings.sha: FORCE $(PIN_SLEW_LIBS)
+	$(call stamp,eco/functional.tcl $(ECO_WIRE_HOOKS) $(PIN_SLEW_LIBS),$(foreach v,$(ECO_EDIT_SETTINGS) $(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT,$(v)=$($(v))))
 
 $(ECO_DIR)/rounds.sha: FORCE
-	$(call stamp,eco/repair.tcl $(ECO_WIRE_HOOKS) flow/eco.tcl $(ECO_HOOKS),$(foreach v,$(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT ECO_HOLD_WIRES ECO_REPAIR_MARGIN ECO_ROUND_HOLD_MARGIN,$(v)=$($(v))))
+	$(call stamp,eco/repair.tcl $(ECO_WIRE_HOOKS) flow/eco.tcl $(ECO_HOOKS) $(PIN_SLEW_LIBS),$(foreach v,$(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT ECO_HOLD_WIRES ECO_REPAIR_MARGIN ECO_ROUND_HOLD_MARGIN,$(v)=$($(v))))
 
 $(ECO_DIR)/finish.sha: FORCE
-	$(call stamp,eco/finish.tcl $(ECO_WIRE_HOOKS),$(foreach v,$(ROUTE_SETTINGS) ECO_HOLD_WIRES ECO_FINISH_CALLS ECO_FINISH_REACH,$(v)=$($(v))))
+	$(call stamp,eco/finish.tcl $(ECO_WIRE_HOOKS) $(PIN_SLEW_LIBS),$(foreach v,$(ROUTE_SETTINGS) ECO_HOLD_WIRES ECO_FINISH_CALLS ECO_FINISH_REACH,$(v)=$($(v))))
 
 $(ECO_DIR)/edit.odb: $(ECO_DIR)/patch.tcl $(ECO_SCAN_PLAN) $(ECO_DIR)/settings.sha $(FLOW_TCL)
 	$(ECO_PNR_ENV) DB_IN=$(ECO_START).odb ECO_PATCH=$(ECO_DIR)/patch.tcl ECO_SCAN=$(ECO_SCAN_PLAN) ECO_OUT=edit \
@@ -129,7 +129,7 @@ eco-edit: $(ECO_DIR)/edit.odb
 # repair rounds on sign-off's parasitics of the stage before, each from flow/eco.tcl
 # eco_parasitics STAGE
 define eco_parasitics
-$(ECO_DIR)/$(1)_signoff/parasitics/$(SLOW_CORNER).spef: $(ECO_DIR)/$(1).odb $(ECO_NETLIST) $(SRAM_LEFS)
+$(ECO_DIR)/$(1)_signoff/parasitics/$(SLOW_CORNER).spef: $(ECO_DIR)/$(1).odb $(ECO_NETLIST) $(SRAM_LEFS) $(PIN_SLEW_LIBS)
 	$(SIGNOFF_RUN) $(ECO_CONFIG) -D layout=$(ECO_DIR) -D final=$(1) --only parasitics \
 	  --out $(ECO_DIR)/$(1)_signoff > $(ECO_DIR)/$(1)_signoff.log 2>&1 || { tail -5 $(ECO_DIR)/$(1)_signoff.log; exit 1; }
 	test -s $$@
@@ -222,7 +222,7 @@ eco-xcheck: $(ECO_DIR)/eco.v
 # The sub-make takes the ECO's database as made: with its stage folder, the release flow's rules
 # would make it again from a floorplan.
 eco-views: $(ECO_DIR)/final.gds
-	$(MAKE) REV=A views STAGE_DIR=$(ECO_DIR) VIEW_DIR=$(BUILD)/views_eco_A SIGNOFF_CONFIG=$(ECO_CONFIG) \
+	$(MAKE) REV=A views STAGE_DIR=$(ECO_DIR) VIEW_DIR=$(BUILD)/views_eco_A SIGNOFF_CONFIG=$(ECO_CONFIG) LAYOUT_SRAM_LIBS='$(PIN_SLEW_LIBS)' \
 	  VIEW_NOTES=doc/views_eco_a.rst -o $(ECO_DIR)/eco.odb -o $(ECO_DIR)/final.gds
 
 else ifeq ($(ECO_B_SUBMAKE),)
@@ -295,17 +295,17 @@ ECO_B_CLOCK_SLEW = 0.230
 # for the route gate. The sub-make has none of the rules above or of rev A's netlist, so that
 # none of them can run with its stage folder.
 ECO_B_LAYOUT = $(MAKE) REV=B ECO_B_SUBMAKE=1 STAGE_DIR=$(ECO_DIR) LAYOUT_NETLIST=$(ECO_B_START) SEED_DEF=$(ECO_B_SEED) SEED_SPREAD='$(ECO_B_SPREAD)' \
-	ECO_CLOCK_SLEW=$(ECO_B_CLOCK_SLEW) \
+	ECO_CLOCK_SLEW=$(ECO_B_CLOCK_SLEW) LAYOUT_SRAM_LIBS='$(PIN_SLEW_LIBS)' \
 	OUTLINE_DEF=$(ECO_B_OUTLINE) SIGNOFF_CONFIG=$(ECO_CONFIG) FLOORPLAN_CHECK_NETLIST=$(ECO_NETLIST) \
 	ROUTE_CHECK_NAME=check_route_eco_b
 
-eco-layout: $(ECO_B_START) $(ECO_B_SEED) $(ECO_B_OUTLINE) $(ECO_NETLIST)
+eco-layout: $(ECO_B_START) $(ECO_B_SEED) $(ECO_B_OUTLINE) $(ECO_NETLIST) $(PIN_SLEW_LIBS)
 	$(ECO_B_LAYOUT) gds
 
 eco-gds: eco-layout
 
 # Only the placed layout, to judge it before the clock tree and route
-eco-place: $(ECO_B_START) $(ECO_B_SEED) $(ECO_B_OUTLINE)
+eco-place: $(ECO_B_START) $(ECO_B_SEED) $(ECO_B_OUTLINE) $(PIN_SLEW_LIBS)
 	$(ECO_B_LAYOUT) place groute
 
 eco-layout-checks: eco-layout
@@ -355,3 +355,6 @@ signoff-eco:
 	$(MAKE) REV=A eco-signoff-revision || status=1; \
 	$(MAKE) REV=B eco-signoff-revision || status=1; \
 	exit $$status
+
+# the ECO's sign-off configurations read the SRAM Liberty with the pin slew limit
+bench-signoff-eco: $(PIN_SLEW_LIBS)

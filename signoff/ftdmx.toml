@@ -31,7 +31,7 @@ lef = "build/ftdmx/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
-reason = "the SRAM views limit input slew to 0.04 ns, which no cell meets; the flow holds these pins to the views' default of 0.5 ns"
+reason = "the SRAM views limit input slew to 0.04 ns, which no cell meets; release 1.2's flow reads copies without that limit, so these pins are held to the SDC's 1.5 ns"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -36,18 +36,18 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# run-time copies of the kit's views with antenna gate areas on the inputs
+# Run-time copies of the kit's views: LEF with antenna gate areas on the inputs, and the
+# typical Liberty with 0.5 ns in place of the 0.04 ns slew limit on the address and mask pins,
+# which no cell meets. The layout is repaired to the same copies (eco/eco.mk).
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/ftdmx/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { typical = "build/ftdmx/views_pin_slew/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/ftdmx/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-
-[[timing.macro_pin]]
-name = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
-reason = "the SRAM views limit input slew to 0.04 ns, which no cell meets; the flow holds these pins to the views' default of 0.5 ns"
+lib = { typical = "build/ftdmx/views_pin_slew/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -262,13 +262,19 @@ eco-netlist: $(ECO_B_START)
 # to fail on a bad copy
 equiv-eco-start-b equiv-eco-start-b-bad: $(ECO_B_START) $(ECO_NETLIST) $(ECO_DESIGN_JSON)
 
-# the seed: rev A's global placement for the cells of rev A's netlist, and rev A's placement
-# after the ECO for the ECO's cells
+# The seed: rev A's global placement for the cells of rev A's netlist, and rev A's placement
+# after its last ECO round for the ECO's cells. Rev A's finish only adds antenna diodes and
+# routes again, so rev B can start beside it.
+ECO_A_SEED_STAGE = repair3
+
 $(BUILD)/eco_A/eco.odb:
 	$(MAKE) REV=A eco-layout
 
-$(ECO_B_SEED): $(ECO_B_START) $(BUILD)/eco_A/eco.odb eco/seed_def.py
-	python3 eco/seed_def.py --global $(SEED_A) --eco $(BUILD)/eco_A/eco.def --netlist $(ECO_B_START) \
+$(BUILD)/eco_A/$(ECO_A_SEED_STAGE).odb:
+	$(MAKE) REV=A $@
+
+$(ECO_B_SEED): $(ECO_B_START) $(BUILD)/eco_A/$(ECO_A_SEED_STAGE).odb eco/seed_def.py
+	python3 eco/seed_def.py --global $(SEED_A) --eco $(BUILD)/eco_A/$(ECO_A_SEED_STAGE).def --netlist $(ECO_B_START) \
 	  --patch-a $(BUILD)/eco_A/patch.tcl --patch-b $(ECO_DIR)/patch.tcl --out $@
 
 # The patch's cells are spread by incremental global placement from their seeds, every other

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. A second reading of the plan added six cases (S1 to S6). The plan's second revision, which gives each lane its own bank pair in a tile, was reviewed in the same way and gave rows D1 to D4. The arrangement tried at 28%, whose banks face their port 0 sides towards the core edges, was reviewed from the specification and doc/floorplan.rst alone and gave rows P1 to P6. It was not kept (runs/area_recovery.rst), so its rows name what its runs showed. The output FIFO ECO (eco/README.rst) was reviewed from its specification section and its RTL patch before it was laid out, working its cases cycle by cycle and in small simulations of the patched output stage against the sequencer's credit logic, and gave rows E1 to E8. W1 to W4 came from the layout work, W5 and W6 from the ECO's layout, W7 from rev B's sign-off after the ECO. Every row below names the fix and the test or run that covers it. Bench runs are those of tb/ftdmx_tb.sv (listed in tb/README.rst), model tests those of model/test_model.py.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. A second reading of the plan added six cases (S1 to S6). The plan's second revision, which gives each lane its own bank pair in a tile, was reviewed in the same way and gave rows D1 to D4. The arrangement tried at 28%, whose banks face their port 0 sides towards the core edges, was reviewed from the specification and doc/floorplan.rst alone and gave rows P1 to P6. It was not kept (runs/area_recovery.rst), so its rows name what its runs showed. The output FIFO ECO (eco/README.rst) was reviewed from its specification section and its RTL patch before it was laid out, working its cases cycle by cycle and in small simulations of the patched output stage against the sequencer's credit logic, and gave rows E1 to E8. W1 to W4 came from the layout work, W5 and W6 from the ECO's layout, W7 from rev B's sign-off after the ECO. W8 came from working the integration notes' case of a host stall beyond the allowance through the sequencer, and W9 from comparing the constraints' account of the SRAM pin slew with what the flow and sign-off apply. Every row below names the fix and the test or run that covers it. Bench runs are those of tb/ftdmx_tb.sv (listed in tb/README.rst), model tests those of model/test_model.py.
 
 .. list-table::
    :header-rows: 1
@@ -172,6 +172,16 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - Rev B's ECO rounds split each clock leaf with a register clock pin over 230 ps at ss on sign-off's parasitics, a copy of its driver taking the far half of its sinks (flow/eco_clock_leaves.tcl, runs/clock_slew.rst).
      - sign-off's clock slew at tt in both modes on rev B (runs 196, 199 and 201: 137.07 ps, none over)
+   * - W8
+     - A host stall beyond the allowance makes the next frame's start wait for the banks. The strobes of the wait were ignored, since the strobe counters started at the start cycle, and ``cnt_ready`` rose in the start cycle, where the beat that the histogrammer held was accepted and discarded. With a wait past one step, the next strobe found too many beats: STROBE_TIME, the frame aborted and the block disarmed.
+     - serious
+     - The strobe counters start at the latch and count the strobes of the wait, ``cnt_ready`` stays low through the start cycle, and the strobes of a frame that waited are not timed until its beats have caught up with the steps started (eco/README.rst, "A start that waits for the banks").
+     - bench run ``start_wait`` at four and two lanes (starts held past 2 and 25 of their strobes), which fails on the first ECO's RTL (run 212); the proof of rev B's start netlist against the patched synthesis (run 208)
+   * - W9
+     - The constraints and sign-off configurations said that the SRAM address and mask pins were held to 0.5 ns, but the flow read SRAM views without their pin limit, so only the design's 1.5 ns applied. Rev A had 1.489 ns at an address pin at ss, far outside the 0.04 ns to which the macros' tables are characterized.
+     - moderate
+     - The layouts after the ECO read SRAM Liberty with 0.5 ns on those pins, in repair and in sign-off, which no longer lists them as exceptions (Makefile, ``PIN_SLEW_LIBS``).
+     - sign-off's electrical check with the 0.5 ns copies, seen to fail on release 1.3.1's layouts (runs 204 and 205: 128 and 134 pins over at ss, worst 1.489 and 1.391 ns); release 1.4's layouts did not route clean, so no sign-off of them has judged it (runs 209 to 211, runs/eco_repairs.rst)
    * - D1
      - After a core reset alone, the core's synchronizer releases one or two ``core_clk`` cycles before the combined handshake reset register, which is clocked by ``cfg_clk``. A slave that takes "core in reset" from the core's own reset accepts a twiddle write at the last ``cfg_clk`` edge of the combined reset and toggles the request, and that same edge clears it. Request and acknowledge then both read 0, so the write is never answered, or is answered OKAY with no effect.
      - serious

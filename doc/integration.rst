@@ -20,7 +20,7 @@ Streams and back-pressure
 
 The count stream must not present a frame's first beat in the cycle of that frame's ``gate_sweep_start`` or earlier, which the histogrammer meets because a step's counts follow the step's end.
 
-The host should keep ``bin_ready`` high. The next frame's accumulation can begin once the drift pass has issued its last bank read, so every cycle of ``bin_ready`` low inside a frame delays that point by up to one cycle. The allowance is the gate-reset gap less the frame time. At four lanes, with a gap of about 45 us (4,680 cycles) and the frame time that the testbench measures (4,635 cycles in the workload run of release 1.3.1's sign-offs of both revisions, runs 198 and 199, as in the ECO's first sign-off, run 145), it is about 45 cycles in a frame. The 17 output credits cover the round trip from a drift-pass issue to the freed FIFO entry, so with ``bin_ready`` high the drift pass never waits. Release 1.2 had 16 credits, waited 31 cycles a frame on them at four lanes, took 4,666 cycles and left about 14 cycles of allowance. Beyond that the next frame's start waits with ``cnt_ready`` low. The gate pulser keeps its own step timing, and the strobes of the wait count as the frame's steps. The histogrammer must hold every beat of the steps that end during the wait (four a step, up to the whole frame) and offer them in order. From the cycle after the frame's start cycle the block takes one beat a cycle, and the strobe time rule applies again once the beats have caught up with the steps started. The held beats, all but those of the frame's last step, must have moved before the next frame's ``gate_sweep_start``, and a wait that lasts until that strobe ends in DOUBLE_START.
+The host should keep ``bin_ready`` high. The next frame's accumulation can begin once the drift pass has issued its last bank read, so every cycle of ``bin_ready`` low inside a frame delays that point by up to one cycle. The allowance is the gate-reset gap less the frame time. At four lanes, with a gap of about 45 us (4,680 cycles) and the frame time that the testbench measures (4,635 cycles in the workload run of release 1.3.1's sign-offs of both revisions, runs 198 and 199, as in the ECO's first sign-off, run 145, and in the bench of release 1.4's RTL, run 212), it is about 45 cycles in a frame. The 17 output credits cover the round trip from a drift-pass issue to the freed FIFO entry, so with ``bin_ready`` high the drift pass never waits. Release 1.2 had 16 credits, waited 31 cycles a frame on them at four lanes, took 4,666 cycles and left about 14 cycles of allowance. Beyond that the next frame's start waits with ``cnt_ready`` low. The gate pulser keeps its own step timing, and the strobes of the wait count as the frame's steps. The histogrammer must hold every beat of the steps that end during the wait (four a step, up to the whole frame) and offer them in order. From the cycle after the frame's start cycle the block takes one beat a cycle, and the strobe time rule applies again once the beats have caught up with the steps started. The held beats, all but those of the frame's last step, must have moved before the next frame's ``gate_sweep_start``, and a wait that lasts until that strobe ends in DOUBLE_START.
 
 Firmware
 --------

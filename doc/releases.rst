@@ -3,11 +3,27 @@ Release history
 
 Each release's account as the README gave it at the time, with its commit, runs and verdicts. The README gives the current release; the run records are in runs/ (runs/README.rst lists every run).
 
+Release 1.3.1: rev B's clock slew and the views' SDCs
+------------------------------------------------------
+
+Not signed off: both revisions' die-area goals and rev A's bound on nets rerouted. Two faults were found after it and are repaired in release 1.4: a frame start that waits for the banks lost its frame (doc/design_review.rst, row W8), and the SRAM address and mask pins were held to 1.5 ns, not to the 0.5 ns that the constraints claimed, so its slew figures at those pins (1.489 ns in rev A, 1.391 ns in rev B at ss) were never judged against 0.5 ns (row W9, runs/eco_repairs.rst). It is rebuilt at commit 9be3703. Its figures came from run 197 on a machine that has since been replaced; run 203 rebuilt its layouts on the present one.
+
+Release 1.3.1 is release 1.2 (the frozen netlist of commit 6fc4398, laid out at 27%) with the output FIFO ECO of eco/README.rst (a 17th FIFO entry and 17 output credits): on rev A's routed database, and in rev B laid out again from rev A's netlist after it. It differs from release 1.3 in rev B's clock slew, fixed in rev B's ECO rounds (runs/clock_slew.rst), and in the hand-off views' SDCs and notes. Its figures come from run 197: ``make signoff`` from a clean clone of commit 9be3703, with build/ a link to an empty folder, on eight threads, which ended with exit 0 after 149 minutes.
+
+Neither revision is signed off. Both sign-offs in ``make signoff`` end SIGNOFF OPEN with 29 checks passed, open on listed rows only: the die-area goals of both revisions and rev A's ECO bound on nets rerouted (runs 198 and 199). ``signoff run --release`` gives SIGNOFF FAIL on the goals alone for both (runs 200 and 201). Rev B's clock slew, which failed release 1.3's sign-off (162.74 ps at tt against 150 ps, run 193), is 137.07 ps.
+
+Closed: the RTL of the bank-pair tiles (frozen at commit 6fc4398) with its specification, model, bench, mutants, coverage and review rows; the flow from synthesis to GDS and views, with scan, three ECO rounds on sign-off's parasitics and the project's own gates; release 1.2 of both revisions (doc/releases.rst); the output FIFO ECO on rev A's routed database and in rev B laid out again from rev A's netlist after it (eco/README.rst), both routed clean, with their pins, equivalence, scan flush and reset checks passing; rev B's clock slew, at its cause (runs/clock_slew.rst, review row W7); the hand-off views of both revisions after the ECO with notes and SDCs that read alone; this release built from a clean checkout by ``make signoff`` (run 197).
+
+Open, each in signoff/pending with its cause and the attempts that missed: utilization at about half the specification's (26.9% against 52%, 28.4% against 57%) and with it both die-area goals, since the routing floor ends four layers between 30% and 34% in rev A (runs/floor_demand.rst); rev A's ECO bound on nets rerouted (8,036 against 6,000), since the router moves neighbours' wires to make way for the edit. So the design is not signed off.
+
+Not run or resting on estimates: with ``test_mode`` free, the proof of rev B's start netlist against the patched synthesis and RTL ended undecided, so test-mode capture of the patched logic is not checked against the RTL; every figure through an SRAM rests on the macros' typical-only Liberty with a 10% derate; sign-off's RTL comparison rests 920 of 32,781 points on random cycles. ``make signoff-release-1.2`` was not run on its own; run 197 rebuilt release 1.2's two layouts inside ``make signoff``, both final DEFs byte for byte equal to run 190's.
+
+Noticed and not changed: rev A's clock slew has 2.89 ps in hand, at the sequencer's ``fft_stage`` register, in release 1.2's tree, which its ECO keeps. Rev A's setup at ss has 0.108 ns in hand. flow/eco.tcl, as released, reads the SDC before the parasitics, so its rounds see port paths about 0.1 ns worse than sign-off. At tt the flow's timer reads rev B's east output budgets 0.15 ns tighter than OpenSTA and sign-off (43 ps of worst setup): the views' SDC check first failed on it, and now reports OpenSTA at tt without judging it, which stays listed here as a miss of that comparison (runs/clock_slew.rst). The ECO's copied sources and rev A's ECO stages are made by file times, so ``make eco-views`` in a second clone on the same build redid rev A's ECO stages (with the same result, eco.def compared). Four RTL assertions hold by construction and only guard later changes (tb/README.rst).
+
 Release 1.3: output FIFO ECO on both revisions
 -----------------------------------------------
 
 Not signed off: both revisions' die-area goals, rev A's bound on nets rerouted, and rev B's clock slew at tt, whose 27 pins lay on three output FIFO leaves, not on one as written below (runs/clock_slew.rst). The pictures were runs/eco_a_final.png and, of run 190's rev B, the earlier runs/eco_b_final.png, which release 1.3.1 redraws from its own rev B.
-
 
 Release 1.3 is release 1.2 with a functional ECO: a 17th output FIFO entry and 17 output credits, so that the drift pass issues every cycle with ``bin_ready`` high (eco/README.rst gives the choice, its estimate and how it is applied, doc/specification.rst the design after it, doc/design_review.rst rows E1 to E8 its review and W5 and W6 the two RTL changes that its layout called for). The RTL, bench and model changes are patches in eco/ on copies, so rtl/, tb/ and the bench's data files stay as locked, and ``make signoff-release-1.2`` still builds release 1.2 (run 190 rebuilt its rev A byte for byte). Rev A takes the change on its routed database of release 1.2. Rev B is laid out again from rev A's netlist after the ECO, as release 1.2's rev B is from rev A's netlist: rev A's netlist with its scan chains, patched as rev A's database was but as logic alone, proved equal to the patched synthesis, seeded from rev A's placement and laid out by rev B's release flow at release 1.2's rev B outline (eco/README.rst). The pictures are the final layouts of run 190, rev A (left) and rev B (right), drawn by flow/draw.tcl from their eco.def.
 

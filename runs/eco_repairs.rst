@@ -130,6 +130,6 @@ Run 214 is ``signoff run signoff/ftdmx_eco.toml -D final=repair3 --only slack,el
    figures: period_ns=9.615 setup_slack_ns=0.069755 hold_slack_ns=0.013624
 
 
-Run 212 is the function checks of the ECO's configuration on the repaired RTL and bench (``signoff run signoff/ftdmx_eco.toml --only lock,design,bench,mutants,coverage``): all five pass, 27 of 30 mutants caught with the same survivors as release 1.3.1, the bench runs 48 s on four cores beside layout runs (``note: over 40 s makes gatesim and mutants slow``), and the workload gives ``bench_frame_cycles=4635``. Run 213 is ``.ci/run`` from a clean clone of commit 225a617 with an empty HOME: exit 0 in 28.0 minutes, beside runs 209 and 210.
+Run 212 is the function checks of the ECO's configuration on the repaired RTL and bench (``signoff run signoff/ftdmx_eco.toml --only lock,design,bench,mutants,coverage``): all five pass, 27 of 30 mutants caught with the same survivors as release 1.3.1, the bench runs 48 s on four cores beside layout runs (``note: over 40 s makes gatesim and mutants slow``), and the workload gives ``bench_frame_cycles=4635``. Run 213 is ``.ci/run`` from a clean clone of commit 225a617 with an empty HOME: exit 0 in 28.0 minutes, beside runs 209 and 210. Run 215 is the same from a clean clone of commit 020f3f3: exit 0 in 27.0 minutes.
 
 Not run: the full sign-offs of release 1.4, its pin comparisons, scan flush, reset checks and views, since neither layout routed clean; the proof of the two revisions' netlists against each other; a byte comparison of run 203 with runs 190 and 195.

@@ -86,7 +86,7 @@ Rev A after the repair (run 209)
      - 3, at (1099, 892) um by the table column's mouth
      - 3 at ss (worst 0.681 ns at ``g_twiddle[1].u_twiddle.u_sram/addr1[2]``), none at tt or ff (run 214)
 
-The rounds' reroutes left 156 nets over the antenna ratios, against none in release 1.3.1, and only 9 of them reach an SRAM pin. The finish repaired them with bridges and diodes at the flow's 30% margin, which moved the wires of 917 nets, and the three antenna rounds still ended at the 3 violations that the rounds had left (4 nets still over the ratios). Its three calls on the nets around the violations then made them worse: 3, 15 and 18 violations at the start of the calls, 23 left. A second finish with diodes alone in the antenna repair (1,658 diodes, 9 nets still over the ratios) also reached 3 violations and then went 3, 18 and 28, with 22 left, so the antenna repair is not the cause, and eco/finish.tcl was left as it was. The violations lie at (1100, 893) um and (1550 to 1600, 900) um, where the table column's mouth and the output FIFO crowd the new cones and the SRAM pins' buffers, and rerouting 150 to 440 nets around them did not fit them back.
+The rounds' reroutes left 156 nets over the antenna ratios, against none in release 1.3.1, and only 9 of them reach an SRAM pin. The finish repaired them with bridges and diodes at the flow's 30% margin, which moved the wires of 917 nets, and the three antenna rounds still ended at the 3 violations that the rounds had left (4 nets still over the ratios). Its three calls on the nets around the violations then made them worse: 3, 15 and 18 violations at the start of the calls, 23 left. A second finish with diodes alone in the antenna repair (1,658 diodes, 9 nets still over the ratios) also reached 3 violations and then went 3, 18 and 28, with 22 left, so the antenna repair is not the cause, and eco/finish.tcl was left as it was. A third finish with the reach of its calls cut from 10 to 2 um (run 216, a setting not committed) rerouted 127, 125 and 129 nets around 3, 2 and 3 violations, and was stopped in its last call when the session's time ran short. The violations lie at (1100, 893) um and (1550 to 1600, 900) um, where the table column's mouth and the output FIFO crowd the new cones and the SRAM pins' buffers, and rerouting 150 to 440 nets around them did not fit them back.
 
 Rev B after the repair (runs 210 and 211)
 -----------------------------------------

@@ -45,7 +45,7 @@ The patch into the routed netlist now also compares the sources that each functi
 
 Neither layout routed clean in this session:
 
-- Rev A (run 209): the edit and three ECO rounds on release 1.2's routed database left three router violations at the table column's mouth, and 156 nets over the antenna ratios. The finish's antenna repair came back to those three, and its three calls on the nets around them raised the count to 23 (22 in a second finish with diodes alone in its antenna repair). On the third round's database, sign-off gives setup +0.070 ns and hold +0.014 ns in both modes at every corner, and 3 SRAM pins over 0.5 ns at ss (worst 0.681 ns, at `g_twiddle[1].u_twiddle.u_sram/addr1[2]`, behind a buffer that the second round placed 330 um from the pin), none at tt or ff (run 214). So the bound is met in rev A but for those three pins, and the route is not.
+- Rev A (run 209): the edit and three ECO rounds on release 1.2's routed database left three router violations at the table column's mouth, and 156 nets over the antenna ratios. The finish's antenna repair came back to those three, and its three calls on the nets around them raised the count to 23 (22 in a second finish with diodes alone in its antenna repair; a third, with the calls' reach cut from 10 to 2 um, held 2 to 3 and was stopped unfinished, run 216). On the third round's database, sign-off gives setup +0.070 ns and hold +0.014 ns in both modes at every corner, and 3 SRAM pins over 0.5 ns at ss (worst 0.681 ns, at `g_twiddle[1].u_twiddle.u_sram/addr1[2]`, behind a buffer that the second round placed 330 um from the pin), none at tt or ff (run 214). So the bound is met in rev A but for those three pins, and the route is not.
 - Rev B (runs 210 and 211): the route stage left 968 violations with the 0.5 ns bound in its repair and 1,142 without it, in windows at the table column's mouth where the router found more nets than tracks. The global route's congestion rose from 20,066 to about 24,500 against release 1.3.1's rev B with or without the bound, so the bound is not the cause. Rev B's start netlist differs from release 1.3.1's by 406 more cells created and 254 more removed, and 720 of its cells were placed between their neighbours for want of a seed, against 297. The cause was not found.
 
 So release 1.4 has no layout to sign off, its figures are not in the table, and the pin comparison, the scan flush, the reset check and both sign-offs were not run on it. Release 1.3.1 (commit 9be3703) stays the last release whose layouts route clean, and it holds the faults above.

@@ -152,7 +152,7 @@ endif
 
 PLACE_TCL = flow/place.tcl flow/scan_stitch.tcl flow/pin_registers.tcl flow/seed_place.tcl
 $(STAGE_DIR)/place.sha: FORCE $(STAGE_DIR)/floorplan.odb $(SEED_DEF)
-	$(call stamp,$(STAGE_DIR)/floorplan.odb $(SEED_DEF) $(FLOW_TCL) $(PLACE_TCL) flow/place.mk flow/scan.mk $(LAYOUT_SDC),$(foreach v,$(PLACE_SETTINGS) $(SCAN_SETTINGS),$(v)=$($(v))) SEED_DEF=$(SEED_DEF) SEED_SPREAD=$(SEED_SPREAD))
+	$(call stamp,$(STAGE_DIR)/floorplan.odb $(SEED_DEF) $(FLOW_TCL) $(PLACE_TCL) flow/place.mk flow/scan.mk $(LAYOUT_SDC),$(foreach v,$(PLACE_SETTINGS) $(SCAN_SETTINGS),$(v)=$($(v))) SEED_DEF=$(SEED_DEF) SEED_SPREAD=$(SEED_SPREAD)$(if $(REGION_JOIN), REGION_JOIN=$(REGION_JOIN)))
 
 $(STAGE_DIR)/place.odb: $(STAGE_DIR)/place.sha
 	$(call run_stage,place,DB_IN=$(STAGE_DIR)/floorplan.odb SEED_DEF=$(SEED_DEF))
@@ -200,7 +200,7 @@ net-picture:
 CORNER_ENV = CORNERS="$(CORNERS)" SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB)
 
 $(STAGE_DIR)/cts.sha: FORCE $(STAGE_DIR)/place.odb
-	$(call stamp,$(STAGE_DIR)/place.odb $(FLOW_TCL) flow/cts.tcl flow/place.mk $(LAYOUT_SDC) $(FAST_LIB),$(foreach v,$(CTS_SETTINGS) CTS_TOOL_OPTIONS,$(v)=$($(v))))
+	$(call stamp,$(STAGE_DIR)/place.odb $(FLOW_TCL) flow/cts.tcl flow/place.mk $(LAYOUT_SDC) $(FAST_LIB),$(foreach v,$(CTS_SETTINGS) CTS_TOOL_OPTIONS,$(v)=$($(v)))$(if $(REGION_JOIN), REGION_JOIN=$(REGION_JOIN)))
 
 $(STAGE_DIR)/cts.odb: $(STAGE_DIR)/cts.sha
 	$(call run_stage,cts,DB_IN=$(STAGE_DIR)/place.odb $(CORNER_ENV))
@@ -208,7 +208,7 @@ $(STAGE_DIR)/cts.odb: $(STAGE_DIR)/cts.sha
 cts: $(STAGE_DIR)/cts.odb
 
 $(STAGE_DIR)/route.sha: FORCE $(STAGE_DIR)/cts.odb
-	$(call stamp,$(STAGE_DIR)/cts.odb $(FLOW_TCL) flow/route.tcl flow/place.mk $(LAYOUT_SDC),$(foreach v,$(CTS_SETTINGS) $(ROUTE_SETTINGS),$(v)=$($(v))))
+	$(call stamp,$(STAGE_DIR)/cts.odb $(FLOW_TCL) flow/route.tcl flow/place.mk $(LAYOUT_SDC),$(foreach v,$(CTS_SETTINGS) $(ROUTE_SETTINGS),$(v)=$($(v)))$(if $(REGION_JOIN), REGION_JOIN=$(REGION_JOIN)))
 
 $(STAGE_DIR)/route.odb: $(STAGE_DIR)/route.sha
 	$(call run_stage,route,DB_IN=$(STAGE_DIR)/cts.odb $(CORNER_ENV))
@@ -227,7 +227,7 @@ $(ECO_SPEF_DIR)/$(SLOW_CORNER).spef: $(STAGE_DIR)/route.odb $(NETLIST) $(SRAM_LE
 	test -s $@
 
 $(STAGE_DIR)/eco1.sha: FORCE $(STAGE_DIR)/route.odb $(ECO_SPEF_DIR)/$(SLOW_CORNER).spef
-	$(call stamp,$(STAGE_DIR)/route.odb $(ECO_SPEF_DIR)/$(SLOW_CORNER).spef $(FLOW_TCL) flow/eco.tcl flow/eco_clock_leaves.tcl flow/place.mk flow/eco.mk $(LAYOUT_SDC),$(foreach v,$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) ECO1_SETUP_MARGIN ECO_CLOCK_SLEW,$(v)=$($(v))))
+	$(call stamp,$(STAGE_DIR)/route.odb $(ECO_SPEF_DIR)/$(SLOW_CORNER).spef $(FLOW_TCL) flow/eco.tcl flow/eco_clock_leaves.tcl flow/place.mk flow/eco.mk $(LAYOUT_SDC),$(foreach v,$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) ECO1_SETUP_MARGIN ECO_CLOCK_SLEW,$(v)=$($(v)))$(if $(REGION_JOIN), REGION_JOIN=$(REGION_JOIN)))
 
 $(STAGE_DIR)/eco1.odb: $(STAGE_DIR)/eco1.sha
 	$(call run_stage,eco1,DB_IN=$(STAGE_DIR)/route.odb $(CORNER_ENV) ECO_SPEF_DIR=$(ECO_SPEF_DIR) SLOW_CORNER=$(SLOW_CORNER) FAST_CORNER=$(FAST_CORNER) ECO_OUT=eco1 ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW),eco)
@@ -239,7 +239,7 @@ $(ECO1_SPEF_DIR)/$(SLOW_CORNER).spef: $(STAGE_DIR)/eco1.odb $(NETLIST) $(SRAM_LE
 	test -s $@
 
 $(STAGE_DIR)/eco2.sha: FORCE $(STAGE_DIR)/eco1.odb $(ECO1_SPEF_DIR)/$(SLOW_CORNER).spef
-	$(call stamp,$(STAGE_DIR)/eco1.odb $(ECO1_SPEF_DIR)/$(SLOW_CORNER).spef $(FLOW_TCL) flow/eco.tcl flow/eco_clock_leaves.tcl flow/place.mk flow/eco.mk $(LAYOUT_SDC),$(foreach v,$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) ECO2_SETUP_MARGIN ECO_CLOCK_SLEW,$(v)=$($(v))))
+	$(call stamp,$(STAGE_DIR)/eco1.odb $(ECO1_SPEF_DIR)/$(SLOW_CORNER).spef $(FLOW_TCL) flow/eco.tcl flow/eco_clock_leaves.tcl flow/place.mk flow/eco.mk $(LAYOUT_SDC),$(foreach v,$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) ECO2_SETUP_MARGIN ECO_CLOCK_SLEW,$(v)=$($(v)))$(if $(REGION_JOIN), REGION_JOIN=$(REGION_JOIN)))
 
 $(STAGE_DIR)/eco2.odb: $(STAGE_DIR)/eco2.sha
 	$(call run_stage,eco2,DB_IN=$(STAGE_DIR)/eco1.odb $(CORNER_ENV) ECO_SPEF_DIR=$(ECO1_SPEF_DIR) SLOW_CORNER=$(SLOW_CORNER) FAST_CORNER=$(FAST_CORNER) ECO_OUT=eco2 ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW),eco)
@@ -251,7 +251,7 @@ $(ECO2_SPEF_DIR)/$(SLOW_CORNER).spef: $(STAGE_DIR)/eco2.odb $(NETLIST) $(SRAM_LE
 	test -s $@
 
 $(STAGE_DIR)/eco.sha: FORCE $(STAGE_DIR)/eco2.odb $(ECO2_SPEF_DIR)/$(SLOW_CORNER).spef
-	$(call stamp,$(STAGE_DIR)/eco2.odb $(ECO2_SPEF_DIR)/$(SLOW_CORNER).spef $(FLOW_TCL) flow/eco.tcl flow/eco_clock_leaves.tcl flow/place.mk flow/eco.mk $(LAYOUT_SDC),$(foreach v,$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) ECO3_SETUP_MARGIN ECO_CLOCK_SLEW,$(v)=$($(v))))
+	$(call stamp,$(STAGE_DIR)/eco2.odb $(ECO2_SPEF_DIR)/$(SLOW_CORNER).spef $(FLOW_TCL) flow/eco.tcl flow/eco_clock_leaves.tcl flow/place.mk flow/eco.mk $(LAYOUT_SDC),$(foreach v,$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) ECO3_SETUP_MARGIN ECO_CLOCK_SLEW,$(v)=$($(v)))$(if $(REGION_JOIN), REGION_JOIN=$(REGION_JOIN)))
 
 $(STAGE_DIR)/eco.odb: $(STAGE_DIR)/eco.sha
 	$(call run_stage,eco,DB_IN=$(STAGE_DIR)/eco2.odb $(CORNER_ENV) ECO_SPEF_DIR=$(ECO2_SPEF_DIR) SLOW_CORNER=$(SLOW_CORNER) FAST_CORNER=$(FAST_CORNER) ECO_OUT=eco ECO_SETUP_MARGIN=$(ECO3_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW))

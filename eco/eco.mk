@@ -92,7 +92,9 @@ $(BUILD)/eco_A/scan.tcl: $(BUILD)/eco_A/patch.tcl eco/scan_plan.py
 eco-netlist: $(ECO_DIR)/patch.tcl $(ECO_SCAN_PLAN)
 
 # the edit: patch, clock branch, scan, placement of the new cells and their route
-ECO_PNR_ENV = $(PNR_ENV) MACRO_LIBS="$(PIN_SLEW_LIBS)" STAGE_DIR=$(ECO_DIR) $(CORNER_ENV)
+# Cells that the edit, the repairs and the finish add and that lie in a placement region when
+# they are legalized join its group (REGION_JOIN, flow/lib.tcl).
+ECO_PNR_ENV = $(PNR_ENV) MACRO_LIBS="$(PIN_SLEW_LIBS)" STAGE_DIR=$(ECO_DIR) $(CORNER_ENV) REGION_JOIN=1
 
 # Target density of the new cells' placement, and the detailed router's calls on the edit.
 ECO_PLACE_DENSITY = 0.62
@@ -110,13 +112,13 @@ export $(ECO_EDIT_SETTINGS)
 # settings stamps: the edit runs again when its script or a setting that it reads changes, and
 # the rounds and the finish when theirs do
 $(ECO_DIR)/settings.sha: FORCE $(PIN_SLEW_LIBS)
-	$(call stamp,eco/functional.tcl $(ECO_WIRE_HOOKS) $(PIN_SLEW_LIBS),$(foreach v,$(ECO_EDIT_SETTINGS) $(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT,$(v)=$($(v))))
+	$(call stamp,eco/functional.tcl $(FLOW_TCL) $(ECO_WIRE_HOOKS) $(PIN_SLEW_LIBS),$(foreach v,$(ECO_EDIT_SETTINGS) $(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT,$(v)=$($(v))))
 
 $(ECO_DIR)/rounds.sha: FORCE
-	$(call stamp,eco/repair.tcl $(ECO_WIRE_HOOKS) flow/eco.tcl $(ECO_HOOKS) $(PIN_SLEW_LIBS),$(foreach v,$(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT ECO_HOLD_WIRES ECO_REPAIR_MARGIN ECO_ROUND_HOLD_MARGIN,$(v)=$($(v))))
+	$(call stamp,eco/repair.tcl $(FLOW_TCL) $(ECO_WIRE_HOOKS) flow/eco.tcl $(ECO_HOOKS) $(PIN_SLEW_LIBS),$(foreach v,$(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT ECO_HOLD_WIRES ECO_REPAIR_MARGIN ECO_ROUND_HOLD_MARGIN,$(v)=$($(v))))
 
 $(ECO_DIR)/finish.sha: FORCE
-	$(call stamp,eco/finish.tcl $(ECO_WIRE_HOOKS) $(PIN_SLEW_LIBS),$(foreach v,$(ROUTE_SETTINGS) ECO_HOLD_WIRES ECO_FINISH_CALLS ECO_FINISH_REACH,$(v)=$($(v))))
+	$(call stamp,eco/finish.tcl $(FLOW_TCL) $(ECO_WIRE_HOOKS) $(PIN_SLEW_LIBS),$(foreach v,$(ROUTE_SETTINGS) ECO_HOLD_WIRES ECO_FINISH_CALLS ECO_FINISH_REACH,$(v)=$($(v))))
 
 $(ECO_DIR)/edit.odb: $(ECO_DIR)/patch.tcl $(ECO_SCAN_PLAN) $(ECO_DIR)/settings.sha $(FLOW_TCL)
 	$(ECO_PNR_ENV) DB_IN=$(ECO_START).odb ECO_PATCH=$(ECO_DIR)/patch.tcl ECO_SCAN=$(ECO_SCAN_PLAN) ECO_OUT=edit \
@@ -282,7 +284,7 @@ $(ECO_B_SEED): $(ECO_B_START) $(BUILD)/eco_A/$(ECO_A_SEED_STAGE).odb eco/seed_de
 # legalized, they doubled the global-route overflow of release 1.2's rev B over the output
 # FIFO (1,892 gcell-edge tracks against 647 at (1500 to 1650, 850 to 1050) um), and spread,
 # 1,364 (run 183).
-ECO_B_SPREAD = eco_*
+ECO_B_SPREAD = eco_* u_*.eco_*
 
 # release 1.2's rev B floorplan, whose outline the layout keeps
 $(ECO_B_OUTLINE): $(SCAN_NETLIST_A)
@@ -301,7 +303,7 @@ ECO_B_CLOCK_SLEW = 0.230
 # for the route gate. The sub-make has none of the rules above or of rev A's netlist, so that
 # none of them can run with its stage folder.
 ECO_B_LAYOUT = $(MAKE) REV=B ECO_B_SUBMAKE=1 STAGE_DIR=$(ECO_DIR) LAYOUT_NETLIST=$(ECO_B_START) SEED_DEF=$(ECO_B_SEED) SEED_SPREAD='$(ECO_B_SPREAD)' \
-	ECO_CLOCK_SLEW=$(ECO_B_CLOCK_SLEW) LAYOUT_SRAM_LIBS='$(PIN_SLEW_LIBS)' \
+	ECO_CLOCK_SLEW=$(ECO_B_CLOCK_SLEW) LAYOUT_SRAM_LIBS='$(PIN_SLEW_LIBS)' REGION_JOIN=1 \
 	OUTLINE_DEF=$(ECO_B_OUTLINE) SIGNOFF_CONFIG=$(ECO_CONFIG) FLOORPLAN_CHECK_NETLIST=$(ECO_NETLIST) \
 	ROUTE_CHECK_NAME=check_route_eco_b
 

@@ -363,6 +363,25 @@ foreach inst $on_templates {
     lappend fixed $inst
 }
 puts "eco: [llength $on_templates] registers, clock gates and clock buffers held on their templates' places"
+
+# A new cell that the patch names into a unit with a placement region (flow/macros_tiles.tcl)
+# joins the region's group before it is placed: the placer keeps every other cell out of a
+# region, and release 1.4's first edit left 291 of the sequencer's new gates in a 60 um strip
+# along its region's west edge, at the table column's mouth (run 209).
+set unit_regions {u_seq sequencer u_csr csr}
+set unit_joined 0
+foreach inst $new_insts {
+    if {![regexp {^(u_[a-z]+)\.} [$inst getName] -> unit] || ![dict exists $unit_regions $unit]} continue
+    foreach region [[block] getRegions] {
+        if {[$region getName] ne [dict get $unit_regions $unit]} continue
+        set group [lindex [$region getGroups] 0]
+        if {$group ne "" && $group ne "NULL" && [$inst getGroup] eq "NULL"} {
+            $group addInst $inst
+            incr unit_joined
+        }
+    }
+}
+puts "eco: $unit_joined new cells join their unit's region"
 global_placement -incremental -routability_driven -density $::env(ECO_PLACE_DENSITY)
 foreach inst $fixed {
     $inst setPlacementStatus PLACED
@@ -384,7 +403,7 @@ foreach inst $new_insts {
         foreach box [$region getBoundaries] {
             if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
                 set group [lindex [$region getGroups] 0]
-                if {$group ne "" && $group ne "NULL"} {
+                if {$group ne "" && $group ne "NULL" && [$inst getGroup] eq "NULL"} {
                     $group addInst $inst
                 }
             }

@@ -7,7 +7,9 @@ netlist has, takes its fan-in cone from the new netlist. The copy stops at any n
 routed netlist already computes, so that only logic that is really new is added. Random values
 miss a difference that needs a rare input, such as two counters being equal, so a function of
 a changed unit that reads a source that the old one does not counts as changed, and two nets
-only count as equal when they also read the same sources. Gates that
+only count as equal when they also read the same sources. A copied gate whose endpoints all
+lie in one changed unit carries that unit's name in front of its own (u_seq.eco_g1572), as the
+unit's registers do, so that the layouts hold it in the unit's placement region. Gates that
 no longer drive anything are removed. The result is a Tcl script of database edits, run by
 eco/functional.tcl, and a JSON summary.
 """
@@ -754,20 +756,51 @@ def main():
 
     endpoint_nets = {(name, pin): net for name, pin, net in connections}
 
+    # A copied gate whose endpoints all lie in one changed unit is named into that unit, as the
+    # unit's registers are, so that the layouts hold it in the unit's placement region, where
+    # they have one: the sequencer's region keeps out every cell that is not its member.
+    units_of = defaultdict(set)
+    for name, pin in changed:
+        unit = next((u for u in args.units if name.startswith(u + ".")), "")
+        seen, work = set(), [new.cells[name][1][pin]]
+        while work:
+            net = work.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            source = new_driver.get(net)
+            if source is None or source[0] == "port" or library.kind(new.cells[source[0]][0]) != "logic":
+                continue
+            gate = source[0]
+            if gate in copied and mapping.get(net, "").startswith(args.prefix):
+                units_of[gate].add(unit)
+            elif net not in late_nets:
+                continue
+            cell, pins = new.cells[gate]
+            work += [n for p, n in pins.items() if p not in library.outputs(cell)]
+
+    def gate_name(gate):
+        units = units_of.get(gate, set())
+        if len(units) == 1 and "" not in units:
+            return f"{next(iter(units))}.{copied[gate]}"
+        return copied[gate]
+
     # Tcl of the edits
     lines = []
     summary = {"templates": templates, "changed_endpoints": [f"{n}/{p}" for n, p in changed], "new_state": new_cells,
                "removed_state": removed_state, "copied_gates": len(copies), "split_gates": len(extra),
                "dead_gates": len(dead),
-               "gates_in_old_places": len(spots)}
+               "gates_in_old_places": len(spots),
+               "copied_gates_by_unit": {unit: sum(1 for gate in copies if gate_name(gate).startswith(unit + "."))
+                                        for unit in args.units}}
     for gate in copies:
         cell, pins = new.cells[gate]
         outputs = library.outputs(cell)
         where = hint(gate)
         wires = {p: (mapping[n] if p in outputs else nearest(mapping[n], where)) for p, n in pins.items()}
-        lines.append(f"eco_gate {{{copied[gate]}}} {cell} {{{' '.join(f'{p} {{{checked(wires[p])}}}' for p in sorted(wires))}}}")
+        lines.append(f"eco_gate {{{gate_name(gate)}}} {cell} {{{' '.join(f'{p} {{{checked(wires[p])}}}' for p in sorted(wires))}}}")
         if gate in spots:
-            lines.append(f"eco_place {{{copied[gate]}}} {spots[gate][0]} {spots[gate][1]}")
+            lines.append(f"eco_place {{{gate_name(gate)}}} {spots[gate][0]} {spots[gate][1]}")
     for name, cell, wires in extra:
         outputs = library.outputs(cell)
         where = None

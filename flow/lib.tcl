@@ -334,3 +334,42 @@ proc add_region_boxes {name boxes cells} {
     }
     return [llength $cells]
 }
+
+# The legalizer keeps every cell that is no member of a region's group out of the region, and
+# the cells that repair, the clock tree and an ECO add join no group. With REGION_JOIN set, such
+# a cell that lies in a region when it is legalized joins the region's group, so that it stays
+# where it was put: a buffer that repair put under an SRAM pin facing the sequencer's region was
+# otherwise legalized out of it, up to 330 um from the pin.
+proc join_regions {} {
+    set boxes {}
+    foreach region [[block] getRegions] {
+        set group [lindex [$region getGroups] 0]
+        if {$group eq "" || $group eq "NULL"} continue
+        foreach box [$region getBoundaries] {
+            lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set joined 0
+    foreach inst [[block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
+        foreach entry $boxes {
+            lassign $entry group x0 y0 x1 y1
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                $group addInst $inst
+                incr joined
+                break
+            }
+        }
+    }
+    return $joined
+}
+
+if {[info exists ::env(REGION_JOIN)] && $::env(REGION_JOIN) ne "" && $::env(REGION_JOIN)
+    && [info commands detailed_placement_unjoined] eq ""} {
+    rename detailed_placement detailed_placement_unjoined
+    proc detailed_placement {args} {
+        puts "regions: [join_regions] cells that lie in a region join its group before legalization"
+        detailed_placement_unjoined {*}$args
+    }
+}

@@ -27,6 +27,13 @@ PLACE_SEED_B = 1
 SEED_SPREAD =
 export SEED_SPREAD
 
+# With REGION_JOIN set, a cell that no group holds and that lies in a placement region when it
+# is legalized joins the region's group (flow/lib.tcl), so that buffers put under the SRAM pins
+# that face the sequencer's region stay there. Empty for release 1.2; the layouts after the ECO
+# set it (eco/eco.mk). Stamped only where it is set, as SEED_SPREAD is.
+REGION_JOIN =
+export REGION_JOIN
+
 # SRAM registers held beside their pins: read (the read registers), or read write (the
 # write-data and mask registers too). With port 0 facing the core edges, write registers left
 # to the placer stood on the far side of their bank, and their nets ran round it

@@ -89,7 +89,7 @@ The specification makes rev B the frozen rev A netlist, placed and routed again.
 
 1. ``netlist_patch.py`` against rev A's netlist with its scan chains (without the scan outputs' assignments, since the patch changes no port), with rev A's global placement for the places that the patch gives its copies. It copies the same cones of the patched netlist and splits the same endpoints on ``bin_ready``; the copies stop at that netlist's nets, which have no layout buffers.
 2. ``start_b.tcl`` applies the patch and rev A's scan insertions to that netlist as logic alone: the new clock gate and flops take their templates' scan masters and clocks, and dead gates are swept. The result (``build/ftdmx/eco_B/patched.v``) is the start netlist: every gate and flop of rev A's ECO without rev A's clock tree, layout buffers and sizes. ``make REV=B equiv-eco-start-b`` proves it equal to the patched synthesis before it is laid out.
-3. ``seed_def.py`` seeds each cell of rev A's netlist at its place in rev A's global placement, which release 1.2's rev B is seeded from, and each cell that the ECO added at its place in rev A's layout after its last ECO round, where that DEF has it under the same name and master family. Rev A's finish only adds antenna diodes and routes again, so rev B's layout can run beside it (a copied gate only where rev A's patch made the same gate under that name). Seeded from rev A's final placement alone, where the clock tree, repair and legalization had moved the cells, the start netlist came to 17,229 gcell-edge tracks of global-route overflow, and from rev A's global placement to 15,142 (run 183).
+3. ``seed_def.py`` seeds each cell of rev A's netlist at its place in rev A's global placement, which release 1.2's rev B is seeded from, and each cell that the ECO added at its place in rev A's layout after its edit, where that DEF has it under the same name and master family (a copied gate only where rev A's patch made the same gate under that name). Rev A's rounds move only the cells that they resize (37 of the ECO's 2,125 cells in run 209, 15.9 um at most) and its finish none, so rev B's layout runs beside them. Seeded from rev A's final placement alone, where the clock tree, repair and legalization had moved the cells, the start netlist came to 17,229 gcell-edge tracks of global-route overflow, and from rev A's global placement to 15,142 (run 183).
 4. Rev B's release flow runs on the start netlist in ``build/ftdmx/eco_B`` with release 1.2's settings: the floorplan at release 1.2's rev B outline (``OUTLINE_DEF``, since the patched netlist's cell area would give a larger one), placement from the seed, clock tree, route, the three ECO rounds of flow/eco.tcl, antenna repair and fill. Three settings are its own. Its ECO rounds split each clock leaf that has a register clock pin over 230 ps at ss on sign-off's parasitics (``ECO_B_CLOCK_SLEW``, flow/eco_clock_leaves.tcl), since the tree that release 1.2's settings build on this placement gave three output FIFO leaves 162.7 ps at tt against sign-off's 150 ps (run 193, runs/clock_slew.rst). The patch's cells (``SEED_SPREAD = eco_* u_*.eco_*``) are spread by incremental global placement from their seeds with every other cell held, as rev A's edit spreads them, since seeded and only legalized they doubled the overflow over the output FIFO against release 1.2's rev B (1,892 tracks against 647 at 1500 to 1650, 850 to 1050 um; spread, 1,364; run 183). The floorplan labels each cell with its unit by name, and by the vote of its neighbours where the name has none, so the sequencer's copies, named into it, go to the sequencer's region: by vote, 46 of them that choose between the register interface's live SWEEP_STEPS and FRAME_SWEEPS and the frame's copy went to the register interface's region 500 um south, and their nets crossed the table column's mouth (run 210). Repair buffers that lie in a region join it, as in rev A (``REGION_JOIN``).
 
 In run 190 the route stage routed clean and the rounds left 21, then 16 router violations, at the three places where the ECO on rev B's database had left them, and the third round closed in its last call; layouts from other seeds and round settings had been stopped with 9 to 50 left (runs/eco_fifo.rst). With the leaf split (run 195, the same routed database) the rounds left 2, then 0, and the third round closed in its first call.

@@ -265,9 +265,10 @@ eco-netlist: $(ECO_B_START)
 equiv-eco-start-b equiv-eco-start-b-bad: $(ECO_B_START) $(ECO_NETLIST) $(ECO_DESIGN_JSON)
 
 # The seed: rev A's global placement for the cells of rev A's netlist, and rev A's placement
-# after its last ECO round for the ECO's cells. Rev A's finish only adds antenna diodes and
-# routes again, so rev B can start beside it.
-ECO_A_SEED_STAGE = repair3
+# after its edit for the ECO's cells. The rounds move only the cells they resize (37 of the
+# ECO's 2,125 cells in run 209, by 7 um at the median and 15.9 um at most) and the finish none,
+# so rev B starts beside rev A's rounds.
+ECO_A_SEED_STAGE = edit
 
 $(BUILD)/eco_A/eco.odb:
 	$(MAKE) REV=A eco-layout

@@ -76,7 +76,7 @@ Rev A
 1. The patched RTL is synthesized with release 1.2's script and settings (``build/ftdmx/eco_synth``).
 2. ``netlist_patch.py`` compares the netlist of the routed database with the patched netlist. Register outputs, input ports and macro outputs keep their names through the flow, so both netlists are simulated on the same 4,096 random values of them, with ``scan_en`` and ``test_mode`` low. A register, clock-gate enable or macro input whose value differs, or that only the patched netlist has, takes its cone from the patched netlist. The copy stops at every net whose values the routed netlist already has, and a load of such a net takes the copy nearest to it, so the new loads spread over the old buffer trees. A copied gate whose endpoints all lie in one of the changed units (``u_seq``, ``u_out``) is named into it, as ``u_seq.eco_g1572``, so that both layouts hold the sequencer's copies in the sequencer's placement region. Nets that are nearly constant on random values are never reused. A false match would fail sign-off's equivalence check against the patched netlist, and every net the edit names must be either new or one of the routed netlist's. Since ``test_mode`` is held low, a reused net may equal the patched netlist's only in that mode: the patched netlists are proved equal to the patched synthesis with ``scan_en`` and ``test_mode`` low, as sign-off holds them, and with ``test_mode`` free the proof of rev B's start netlist was not reached.
 3. ``bin_ready`` reaches the head's clock gate with about 2 ns left once the clock tree's latency is in, and synthesis, which timed with ideal clocks, put it at the head of the enable cones. Every endpoint that ``bin_ready`` reaches (17 of them: the head's clock gate, ``bin_valid``, ``bin_last``, both indices, the store count and its empty flag) is therefore split on it: two copies of its cone, with the port held at 0 and at 1, and a mux of three ``nand2`` beside the endpoint. The mux's select pins take both polarities of the port's first inverted copy from a pair of inverters in the middle of each group of endpoints within 200 um of each other, which also gives the late port a buffer tree of its own. A ``mux2`` takes 0.6 to 0.7 ns from its select at ss, the pair of ``nand2`` about 0.35 ns.
-4. ``functional.tcl`` makes the edit. The new clock gate hangs on the clock net of entry 14's gate, and its branch copies that gate's buffers and inverters (26), so the new flops see the tree of their neighbours. The tree is not rebuilt. The new flops are scan flops like their neighbours and join the core chains by ``scan_plan.py``, which keeps the 15 core chains within one flop of each other (699 or 700 flops). Gates that drive nothing are swept. The new cells are spread by the global placer with every routed cell fixed, those named into the sequencer or the register interface as members of that unit's placement region: the placer keeps every other cell out of a region, and the first edit of release 1.4, without them, left 291 of the patch's cells in a 60 um strip along the sequencer region's west edge at the table column's mouth, where its rounds kept 3 router violations (run 209). The new registers, the new clock gate and the copied branch stay on their templates' places during that placement, so the branch keeps the template's wire lengths (run 162 moved them with the other new cells, and the branch's leaves reached 549 ps of slew at tt). The new cells are buffered on placement estimates, and their setup is repaired there with every other net and cell held (only the patched endpoints are timed, with a 2.5 ns margin for the estimates' optimism). They are legalized with every other cell locked, and the nets that the edit touched lose their wires and are routed again, every other wire as it was. In the edit, the rounds and the finish, a cell that repair adds and that lies in a placement region when it is legalized joins the region's group (``REGION_JOIN``, flow/lib.tcl): the buffer on an address pin of twiddle copy 1, whose pins face the sequencer's region, was otherwise legalized 330 um from its pin, over the 0.5 ns pin slew bound (run 214).
+4. ``functional.tcl`` makes the edit. The new clock gate hangs on the clock net of entry 14's gate, and its branch copies that gate's buffers and inverters (26), so the new flops see the tree of their neighbours. The tree is not rebuilt. The new flops are scan flops like their neighbours and join the core chains by ``scan_plan.py``, which keeps the 15 core chains within one flop of each other (699 or 700 flops). Gates that drive nothing are swept. The new cells are spread by the global placer with every routed cell fixed, those named into the sequencer or the register interface as members of that unit's placement region: the placer keeps every other cell out of a region, and the first edit of release 1.4, without them, left 291 of the patch's cells in a 60 um strip along the sequencer region's west edge at the table column's mouth, where its rounds kept 3 router violations (run 209). The new registers, the new clock gate and the copied branch stay on their templates' places during that placement, so the branch keeps the template's wire lengths (run 162 moved them with the other new cells, and the branch's leaves reached 549 ps of slew at tt). The new cells are buffered on placement estimates, and their setup is repaired there with every other net and cell held (only the patched endpoints are timed, with a 2.5 ns margin for the estimates' optimism). They are legalized with every other cell locked, and the nets that the edit touched lose their wires and are routed again, every other wire as it was. In the edit, the rounds and the finish, a cell that repair adds and that lies in the sequencer's placement region when it is legalized joins the region's group (``REGION_JOIN``, flow/lib.tcl): the buffer on an address pin of twiddle copy 1, whose pins face the sequencer's region, was otherwise legalized 330 um from its pin, over the 0.5 ns pin slew bound (run 214).
 5. Three ECO rounds follow, each on sign-off's parasitics of the round before (``repair.tcl``: the release flow's round in flow/eco.tcl, with setup repair allowed to rebuild cones and the router's own repair price of tools/eco_hooks.tcl). The third repairs slew and load alone, since the second round's reroute left one net over its load limit (run 173) and a third round of every repair broke more than it mended (run 174). Hold is repaired just under 0 ns, against sign-off's own check with its 50 ps of hold uncertainty from the SDC: at the release's 0.02 ns the router's repair padded ends that met hold for coupling that sign-off does not count (RSZ-9495), and run 175's rounds added 677 hold buffers for 3 ends that missed. Antenna repair and fill end the stage (``finish.tcl``), which also takes up the nets around any violation that the rounds left.
 6. Every detailed route of the edit, the rounds and the finish holds the wires of the nets that it does not change where the router allows (tools/eco_hold_wires.tcl, since the router's option for it is laypnr's own): each net that still has its wires gives way last. In run 175 the router moved the wires of about 5,600 neighbours of the changed nets, 96% of them within 30 um of a new, resized or moved cell in the first round, where the router rips up the nets around those cells' pins to make room; holding them halved that count in a first round (runs 180 and 181).
 
@@ -90,7 +90,7 @@ The specification makes rev B the frozen rev A netlist, placed and routed again.
 1. ``netlist_patch.py`` against rev A's netlist with its scan chains (without the scan outputs' assignments, since the patch changes no port), with rev A's global placement for the places that the patch gives its copies. It copies the same cones of the patched netlist and splits the same endpoints on ``bin_ready``; the copies stop at that netlist's nets, which have no layout buffers.
 2. ``start_b.tcl`` applies the patch and rev A's scan insertions to that netlist as logic alone: the new clock gate and flops take their templates' scan masters and clocks, and dead gates are swept. The result (``build/ftdmx/eco_B/patched.v``) is the start netlist: every gate and flop of rev A's ECO without rev A's clock tree, layout buffers and sizes. ``make REV=B equiv-eco-start-b`` proves it equal to the patched synthesis before it is laid out.
 3. ``seed_def.py`` seeds each cell of rev A's netlist at its place in rev A's global placement, which release 1.2's rev B is seeded from, and each cell that the ECO added at its place in rev A's layout after its edit, where that DEF has it under the same name and master family (a copied gate only where rev A's patch made the same gate under that name). Rev A's rounds move only the cells that they resize (37 of the ECO's 2,125 cells in run 209, 15.9 um at most) and its finish none, so rev B's layout runs beside them. Seeded from rev A's final placement alone, where the clock tree, repair and legalization had moved the cells, the start netlist came to 17,229 gcell-edge tracks of global-route overflow, and from rev A's global placement to 15,142 (run 183).
-4. Rev B's release flow runs on the start netlist in ``build/ftdmx/eco_B`` with release 1.2's settings: the floorplan at release 1.2's rev B outline (``OUTLINE_DEF``, since the patched netlist's cell area would give a larger one), placement from the seed, clock tree, route, the three ECO rounds of flow/eco.tcl, antenna repair and fill. Three settings are its own. Its ECO rounds split each clock leaf that has a register clock pin over 230 ps at ss on sign-off's parasitics (``ECO_B_CLOCK_SLEW``, flow/eco_clock_leaves.tcl), since the tree that release 1.2's settings build on this placement gave three output FIFO leaves 162.7 ps at tt against sign-off's 150 ps (run 193, runs/clock_slew.rst). The patch's cells (``SEED_SPREAD = eco_* u_*.eco_*``) are spread by incremental global placement from their seeds with every other cell held, as rev A's edit spreads them, since seeded and only legalized they doubled the overflow over the output FIFO against release 1.2's rev B (1,892 tracks against 647 at 1500 to 1650, 850 to 1050 um; spread, 1,364; run 183). The floorplan labels each cell with its unit by name, and by the vote of its neighbours where the name has none, so the sequencer's copies, named into it, go to the sequencer's region: by vote, 46 of them that choose between the register interface's live SWEEP_STEPS and FRAME_SWEEPS and the frame's copy went to the register interface's region 500 um south, and their nets crossed the table column's mouth (run 210). Repair buffers that lie in a region join it, as in rev A (``REGION_JOIN``).
+4. Rev B's release flow runs on the start netlist in ``build/ftdmx/eco_B`` with release 1.2's settings: the floorplan at release 1.2's rev B outline (``OUTLINE_DEF``, since the patched netlist's cell area would give a larger one), placement from the seed, clock tree, route, the three ECO rounds of flow/eco.tcl, antenna repair and fill. Three settings are its own. Its ECO rounds split each clock leaf that has a register clock pin over 230 ps at ss on sign-off's parasitics (``ECO_B_CLOCK_SLEW``, flow/eco_clock_leaves.tcl), since the tree that release 1.2's settings build on this placement gave three output FIFO leaves 162.7 ps at tt against sign-off's 150 ps (run 193, runs/clock_slew.rst). The patch's cells (``SEED_SPREAD = eco_* u_*.eco_*``) are spread by incremental global placement from their seeds with every other cell held, as rev A's edit spreads them, since seeded and only legalized they doubled the overflow over the output FIFO against release 1.2's rev B (1,892 tracks against 647 at 1500 to 1650, 850 to 1050 um; spread, 1,364; run 183). The floorplan labels each cell with its unit by name, and by the vote of its neighbours where the name has none, so the sequencer's copies, named into it, go to the sequencer's region: by vote, 46 of them that choose between the register interface's live SWEEP_STEPS and FRAME_SWEEPS and the frame's copy went to the register interface's region 500 um south, and their nets crossed the table column's mouth (run 210). Repair buffers that lie in the sequencer's region join it, as in rev A (``REGION_JOIN``); in every region, the input buffers at the raw pins joined the feedthrough regions, and the clock tree stage added 145 hold buffers beside them (run 217).
 
 In run 190 the route stage routed clean and the rounds left 21, then 16 router violations, at the three places where the ECO on rev B's database had left them, and the third round closed in its last call; layouts from other seeds and round settings had been stopped with 9 to 50 left (runs/eco_fifo.rst). With the leaf split (run 195, the same routed database) the rounds left 2, then 0, and the third round closed in its first call.
 

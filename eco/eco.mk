@@ -92,9 +92,14 @@ $(BUILD)/eco_A/scan.tcl: $(BUILD)/eco_A/patch.tcl eco/scan_plan.py
 eco-netlist: $(ECO_DIR)/patch.tcl $(ECO_SCAN_PLAN)
 
 # the edit: patch, clock branch, scan, placement of the new cells and their route
-# Cells that the edit, the repairs and the finish add and that lie in a placement region when
-# they are legalized join its group (REGION_JOIN, flow/lib.tcl).
-ECO_PNR_ENV = $(PNR_ENV) MACRO_LIBS="$(PIN_SLEW_LIBS)" STAGE_DIR=$(ECO_DIR) $(CORNER_ENV) REGION_JOIN=1
+# Cells that rev A's edit, rounds and finish add and that lie in a placement region when they
+# are legalized join its group (REGION_JOIN, flow/lib.tcl): they are the ECO's cells and their
+# buffers, among port buffers that stand as routed. Rev B's whole flow names the sequencer's
+# region alone (ECO_B_REGION_JOIN): with every region named, its port buffers at the raw pins
+# joined the feedthrough regions, and its clock tree stage added 2,185 buffers and 280 hold
+# buffers, 145 of them beside those pins, against 987 and 133 (runs 217 and 219).
+ECO_REGION_JOIN = sequencer csr feed_west feed_east
+ECO_PNR_ENV = $(PNR_ENV) MACRO_LIBS="$(PIN_SLEW_LIBS)" STAGE_DIR=$(ECO_DIR) $(CORNER_ENV) REGION_JOIN="$(ECO_REGION_JOIN)"
 
 # Target density of the new cells' placement, and the detailed router's calls on the edit.
 ECO_PLACE_DENSITY = 0.62
@@ -112,13 +117,13 @@ export $(ECO_EDIT_SETTINGS)
 # settings stamps: the edit runs again when its script or a setting that it reads changes, and
 # the rounds and the finish when theirs do
 $(ECO_DIR)/settings.sha: FORCE $(PIN_SLEW_LIBS)
-	$(call stamp,eco/functional.tcl $(FLOW_TCL) $(ECO_WIRE_HOOKS) $(PIN_SLEW_LIBS),$(foreach v,$(ECO_EDIT_SETTINGS) $(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT,$(v)=$($(v))))
+	$(call stamp,eco/functional.tcl $(FLOW_TCL) $(ECO_WIRE_HOOKS) $(PIN_SLEW_LIBS),$(foreach v,$(ECO_EDIT_SETTINGS) $(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT ECO_REGION_JOIN,$(v)=$($(v))))
 
 $(ECO_DIR)/rounds.sha: FORCE
-	$(call stamp,eco/repair.tcl $(FLOW_TCL) $(ECO_WIRE_HOOKS) flow/eco.tcl $(ECO_HOOKS) $(PIN_SLEW_LIBS),$(foreach v,$(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT ECO_HOLD_WIRES ECO_REPAIR_MARGIN ECO_ROUND_HOLD_MARGIN,$(v)=$($(v))))
+	$(call stamp,eco/repair.tcl $(FLOW_TCL) $(ECO_WIRE_HOOKS) flow/eco.tcl $(ECO_HOOKS) $(PIN_SLEW_LIBS),$(foreach v,$(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT ECO_HOLD_WIRES ECO_REPAIR_MARGIN ECO_ROUND_HOLD_MARGIN ECO_REGION_JOIN,$(v)=$($(v))))
 
 $(ECO_DIR)/finish.sha: FORCE
-	$(call stamp,eco/finish.tcl $(FLOW_TCL) $(ECO_WIRE_HOOKS) $(PIN_SLEW_LIBS),$(foreach v,$(ROUTE_SETTINGS) ECO_HOLD_WIRES ECO_FINISH_CALLS ECO_FINISH_REACH,$(v)=$($(v))))
+	$(call stamp,eco/finish.tcl $(FLOW_TCL) $(ECO_WIRE_HOOKS) $(PIN_SLEW_LIBS),$(foreach v,$(ROUTE_SETTINGS) ECO_HOLD_WIRES ECO_FINISH_CALLS ECO_FINISH_REACH ECO_REGION_JOIN,$(v)=$($(v))))
 
 $(ECO_DIR)/edit.odb: $(ECO_DIR)/patch.tcl $(ECO_SCAN_PLAN) $(ECO_DIR)/settings.sha $(FLOW_TCL)
 	$(ECO_PNR_ENV) DB_IN=$(ECO_START).odb ECO_PATCH=$(ECO_DIR)/patch.tcl ECO_SCAN=$(ECO_SCAN_PLAN) ECO_OUT=edit \
@@ -287,6 +292,10 @@ $(ECO_B_SEED): $(ECO_B_START) $(BUILD)/eco_A/$(ECO_A_SEED_STAGE).odb eco/seed_de
 # 1,364 (run 183).
 ECO_B_SPREAD = eco_* u_*.eco_*
 
+# the placement regions in which rev B's cells of no group join the region's group (see
+# ECO_REGION_JOIN)
+ECO_B_REGION_JOIN = sequencer
+
 # release 1.2's rev B floorplan, whose outline the layout keeps
 $(ECO_B_OUTLINE): $(SCAN_NETLIST_A)
 	$(MAKE) REV=B floorplan
@@ -304,7 +313,7 @@ ECO_B_CLOCK_SLEW = 0.230
 # for the route gate. The sub-make has none of the rules above or of rev A's netlist, so that
 # none of them can run with its stage folder.
 ECO_B_LAYOUT = $(MAKE) REV=B ECO_B_SUBMAKE=1 STAGE_DIR=$(ECO_DIR) LAYOUT_NETLIST=$(ECO_B_START) SEED_DEF=$(ECO_B_SEED) SEED_SPREAD='$(ECO_B_SPREAD)' \
-	ECO_CLOCK_SLEW=$(ECO_B_CLOCK_SLEW) LAYOUT_SRAM_LIBS='$(PIN_SLEW_LIBS)' REGION_JOIN=1 \
+	ECO_CLOCK_SLEW=$(ECO_B_CLOCK_SLEW) LAYOUT_SRAM_LIBS='$(PIN_SLEW_LIBS)' REGION_JOIN=$(ECO_B_REGION_JOIN) \
 	OUTLINE_DEF=$(ECO_B_OUTLINE) SIGNOFF_CONFIG=$(ECO_CONFIG) FLOORPLAN_CHECK_NETLIST=$(ECO_NETLIST) \
 	ROUTE_CHECK_NAME=check_route_eco_b
 

@@ -336,13 +336,14 @@ proc add_region_boxes {name boxes cells} {
 }
 
 # The legalizer keeps every cell that is no member of a region's group out of the region, and
-# the cells that repair, the clock tree and an ECO add join no group. With REGION_JOIN set, such
-# a cell that lies in a region when it is legalized joins the region's group, so that it stays
-# where it was put: a buffer that repair put under an SRAM pin facing the sequencer's region was
-# otherwise legalized out of it, up to 330 um from the pin.
-proc join_regions {} {
+# the cells that repair, the clock tree and an ECO add join no group. REGION_JOIN names regions:
+# a cell of no group that lies in one of them when it is legalized joins its group, so that it
+# stays where it was put. A buffer that repair put under an SRAM pin facing the sequencer's
+# region was otherwise legalized out of it, up to 330 um from the pin.
+proc join_regions {names} {
     set boxes {}
     foreach region [[block] getRegions] {
+        if {[$region getName] ni $names} continue
         set group [lindex [$region getGroups] 0]
         if {$group eq "" || $group eq "NULL"} continue
         foreach box [$region getBoundaries] {
@@ -365,11 +366,10 @@ proc join_regions {} {
     return $joined
 }
 
-if {[info exists ::env(REGION_JOIN)] && $::env(REGION_JOIN) ne "" && $::env(REGION_JOIN)
-    && [info commands detailed_placement_unjoined] eq ""} {
+if {[info exists ::env(REGION_JOIN)] && $::env(REGION_JOIN) ne "" && [info commands detailed_placement_unjoined] eq ""} {
     rename detailed_placement detailed_placement_unjoined
     proc detailed_placement {args} {
-        puts "regions: [join_regions] cells that lie in a region join its group before legalization"
+        puts "regions: [join_regions $::env(REGION_JOIN)] cells that lie in $::env(REGION_JOIN) join its group before legalization"
         detailed_placement_unjoined {*}$args
     }
 }

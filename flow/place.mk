@@ -27,10 +27,10 @@ PLACE_SEED_B = 1
 SEED_SPREAD =
 export SEED_SPREAD
 
-# With REGION_JOIN set, a cell that no group holds and that lies in a placement region when it
-# is legalized joins the region's group (flow/lib.tcl), so that buffers put under the SRAM pins
+# Placement regions (names) in which a cell that no group holds, and that lies in one when it is
+# legalized, joins the region's group (flow/lib.tcl), so that buffers put under the SRAM pins
 # that face the sequencer's region stay there. Empty for release 1.2; the layouts after the ECO
-# set it (eco/eco.mk). Stamped only where it is set, as SEED_SPREAD is.
+# name the sequencer's region (eco/eco.mk). Stamped only where it is set, as SEED_SPREAD is.
 REGION_JOIN =
 export REGION_JOIN
 

@@ -8,7 +8,10 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 
+# A report left by an earlier finish in the same folder would stand for this one's route when
+# no antenna round routes: it goes first.
 set report $::env(STAGE_DIR)/$::env(ECO_OUT)_drc.rpt
+file delete -force $report
 remove_fillers
 for {set round 1} {$round <= 3} {incr round} {
     set nets [check_antennas]

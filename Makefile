@@ -253,8 +253,24 @@ $(ECO2_SPEF_DIR)/$(SLOW_CORNER).spef: $(STAGE_DIR)/eco2.odb $(NETLIST) $(SRAM_LE
 $(STAGE_DIR)/eco.sha: FORCE $(STAGE_DIR)/eco2.odb $(ECO2_SPEF_DIR)/$(SLOW_CORNER).spef
 	$(call stamp,$(STAGE_DIR)/eco2.odb $(ECO2_SPEF_DIR)/$(SLOW_CORNER).spef $(FLOW_TCL) flow/eco.tcl flow/eco_clock_leaves.tcl flow/place.mk flow/eco.mk $(LAYOUT_SDC),$(foreach v,$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) ECO3_SETUP_MARGIN ECO_CLOCK_SLEW,$(v)=$($(v)))$(if $(REGION_JOIN), REGION_JOIN=$(REGION_JOIN)))
 
-$(STAGE_DIR)/eco.odb: $(STAGE_DIR)/eco.sha
-	$(call run_stage,eco,DB_IN=$(STAGE_DIR)/eco2.odb $(CORNER_ENV) ECO_SPEF_DIR=$(ECO2_SPEF_DIR) SLOW_CORNER=$(SLOW_CORNER) FAST_CORNER=$(FAST_CORNER) ECO_OUT=eco ECO_SETUP_MARGIN=$(ECO3_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW))
+# With ECO_FINISH set (a script; empty for release 1.2), the third round writes eco3 and the
+# final eco is the finish of it: antenna repair, the nets around any violation left, and fill
+# (eco/finish.tcl, which rev B after the output FIFO ECO names).
+ECO_FINISH =
+ECO3_OUT = $(if $(ECO_FINISH),eco3,eco)
+$(STAGE_DIR)/$(ECO3_OUT).odb: $(STAGE_DIR)/eco.sha
+	$(call run_stage,$(ECO3_OUT),DB_IN=$(STAGE_DIR)/eco2.odb $(CORNER_ENV) ECO_SPEF_DIR=$(ECO2_SPEF_DIR) SLOW_CORNER=$(SLOW_CORNER) FAST_CORNER=$(FAST_CORNER) ECO_OUT=$(ECO3_OUT) ECO_SETUP_MARGIN=$(ECO3_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW),eco)
+
+ifneq ($(ECO_FINISH),)
+$(STAGE_DIR)/finish.sha: FORCE $(STAGE_DIR)/eco3.odb
+	$(call stamp,$(STAGE_DIR)/eco3.odb $(FLOW_TCL) $(ECO_FINISH) $(ECO_WIRE_HOOKS) $(LAYOUT_SDC),$(foreach v,$(ROUTE_SETTINGS) ECO_HOLD_WIRES ECO_FINISH_CALLS ECO_FINISH_REACH,$(v)=$($(v)))$(if $(REGION_JOIN), REGION_JOIN=$(REGION_JOIN)))
+
+$(STAGE_DIR)/eco.odb: $(STAGE_DIR)/finish.sha
+	$(PNR_ENV) DB_IN=$(STAGE_DIR)/eco3.odb $(CORNER_ENV) ECO_FROM=eco3 ECO_OUT=eco ECO_WIRE_HOOKS=$(ECO_WIRE_HOOKS) ECO_HOLD_WIRES=$(ECO_HOLD_WIRES) \
+	  /usr/bin/time -f 'eco finish: %e s, %M kB' $(PNR_RUN) -log $(STAGE_DIR)/eco.log $(ECO_FINISH) \
+	  > /dev/null 2> $(STAGE_DIR)/eco.time || { grep -E 'Error|ERROR' $(STAGE_DIR)/eco.log | tail -5; tail -3 $(STAGE_DIR)/eco.time; exit 1; }
+	@cat $(STAGE_DIR)/eco.time
+endif
 
 eco1: $(STAGE_DIR)/eco1.odb
 eco2: $(STAGE_DIR)/eco2.odb

@@ -71,6 +71,17 @@ ECO_SCAN_PLAN = $(BUILD)/eco_A/scan.tcl
 # rev B's start netlist after the ECO (eco/start_b.tcl)
 ECO_B_START = $(BUILD)/eco_B/patched.v
 
+# Both revisions' ECO routes and finishes share these.
+# The edit's and the rounds' routes hold the wires of the nets that they do not change, where
+# the router allows ($(ECO_WIRE_HOOKS)): run 175 rerouted 10,650 nets, about 5,600 of them
+# neighbours that the router moved.
+ECO_HOLD_WIRES = 1
+# antenna repair and fill
+# Violations that the rounds leave are taken up with the nets around them (eco/finish.tcl).
+ECO_FINISH_CALLS = 3
+ECO_FINISH_REACH = 10
+export ECO_FINISH_CALLS ECO_FINISH_REACH
+
 ifneq ($(REV),B)
 
 # the netlist of the routed start and the patch against the resynthesized netlist
@@ -107,10 +118,6 @@ ECO_ROUTE_CALLS = 3
 # The edit's setup repair works on placement estimates, which read the clock-gate enables
 # 3.3 ns better than sign-off's extraction of the routed edit did (-0.69 against -4.00 ns).
 ECO_EDIT_SETUP_MARGIN = 2.5
-# The edit's and the rounds' routes hold the wires of the nets that they do not change, where
-# the router allows ($(ECO_WIRE_HOOKS)): run 175 rerouted 10,650 nets, about 5,600 of them
-# neighbours that the router moved.
-ECO_HOLD_WIRES = 1
 ECO_EDIT_SETTINGS = ECO_PLACE_DENSITY ECO_ROUTE_CALLS ECO_EDIT_SETUP_MARGIN ECO_HOLD_WIRES
 export $(ECO_EDIT_SETTINGS)
 
@@ -171,11 +178,6 @@ $(eval $(call eco_round,repair2,repair1,$(ECO_REPAIR_MARGIN),0))
 $(eval $(call eco_parasitics,repair2))
 $(eval $(call eco_round,repair3,repair2,$(ECO_REPAIR_MARGIN),1))
 
-# antenna repair and fill
-# Violations that the rounds leave are taken up with the nets around them (eco/finish.tcl).
-ECO_FINISH_CALLS = 3
-ECO_FINISH_REACH = 10
-export ECO_FINISH_CALLS ECO_FINISH_REACH
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/$(ECO_LAST_ROUND).odb $(ECO_DIR)/finish.sha
 	$(ECO_PNR_ENV) DB_IN=$(ECO_DIR)/$(ECO_LAST_ROUND).odb ECO_FROM=$(ECO_LAST_ROUND) ECO_OUT=eco \
@@ -313,7 +315,7 @@ ECO_B_CLOCK_SLEW = 0.230
 # for the route gate. The sub-make has none of the rules above or of rev A's netlist, so that
 # none of them can run with its stage folder.
 ECO_B_LAYOUT = $(MAKE) REV=B ECO_B_SUBMAKE=1 STAGE_DIR=$(ECO_DIR) LAYOUT_NETLIST=$(ECO_B_START) SEED_DEF=$(ECO_B_SEED) SEED_SPREAD='$(ECO_B_SPREAD)' \
-	ECO_CLOCK_SLEW=$(ECO_B_CLOCK_SLEW) LAYOUT_SRAM_LIBS='$(PIN_SLEW_LIBS)' REGION_JOIN=$(ECO_B_REGION_JOIN) \
+	ECO_CLOCK_SLEW=$(ECO_B_CLOCK_SLEW) LAYOUT_SRAM_LIBS='$(PIN_SLEW_LIBS)' REGION_JOIN=$(ECO_B_REGION_JOIN) ECO_FINISH=eco/finish.tcl \
 	OUTLINE_DEF=$(ECO_B_OUTLINE) SIGNOFF_CONFIG=$(ECO_CONFIG) FLOORPLAN_CHECK_NETLIST=$(ECO_NETLIST) \
 	ROUTE_CHECK_NAME=check_route_eco_b
 

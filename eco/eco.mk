@@ -161,9 +161,10 @@ endef
 
 # The copied cones come from synthesis without the layout's timing repair, so two rounds of
 # the release flow's ECO run on them (eco/repair.tcl), each on sign-off's parasitics of the
-# round before. A third round repairs slew and load alone, since the second round's reroute
-# left rev A one net over its load limit and two pins over the slew limit (run 173), and a
-# third round of every repair broke more than it mended (run 174).
+# round before. A third round repairs slew, load and the setup of failing paths alone, by a few
+# of their cells (eco/repair.tcl), since the second round's reroute left rev A one net over its
+# load limit and two pins over the slew limit (run 173), then one end 0.274 ns short (run 218),
+# and a third round of every repair broke more than it mended (run 174).
 ECO_REPAIR_MARGIN = 0.1
 # Hold is repaired against sign-off's own check, whose margin is the SDC's 50 ps of hold
 # uncertainty, just under 0: at 0.02 ns the router's repair also padded ends that met hold for

@@ -11,8 +11,11 @@ rename repair_timing repair_timing_as_released
 set ::eco_hooks_read 0
 proc repair_timing {args} {
     if {[eco_electrical_only]} {
-        puts "eco: repair_timing $args left out, the round repairs slew and load alone"
-        return
+        if {"-setup" ni $args} {
+            puts "eco: repair_timing $args left out, the round repairs slew, load and failing setup ends alone"
+            return
+        }
+        lappend args -few_cells
     }
     if {!$::eco_hooks_read} {
         source $::env(ECO_HOOKS)
@@ -24,7 +27,11 @@ proc repair_timing {args} {
     repair_timing_as_released {*}$args
 }
 
-# A round with ECO_ELECTRICAL_ONLY set (the last) repairs slew and load alone: after run 169's
+# A round with ECO_ELECTRICAL_ONLY set (the last) repairs slew and load, and setup only on the
+# paths that fail, by changing a few of their cells (-few_cells), without hold repair: after
+# release 1.4's second round one end missed by 0.274 ns on sign-off's parasitics, an a22oi_1 of
+# the output FIFO's read mux on 35 fF, and one cell resized closed it (runs 218 and 222).
+# Before that, such a round repaired slew and load alone: after run 169's
 # second round, sign-off's extraction of its reroute put one net 3.8% over its load limit and
 # two of its pins 5.7% over the slew limit. A third round that also repaired setup and hold,
 # and slew and load with 10% in hand, added 80 buffers, and its reroute broke setup on a

@@ -71,6 +71,16 @@ ECO_SCAN_PLAN = $(BUILD)/eco_A/scan.tcl
 # rev B's start netlist after the ECO (eco/start_b.tcl)
 ECO_B_START = $(BUILD)/eco_B/patched.v
 
+# Sign-off limits the clock-pin slew to 150 ps at the typical corner. Rev B's tree after the
+# ECO gives the output FIFO's entries, whose registers lie with their bits across the FIFO, a
+# few leaves of 500 to 620 um of wire behind mid-level nets near 200 ps (run 193: 27 pins over
+# 150 ps, up to 162.7 ps, on three leaves). On run 193's parasitics every pin over 150 ps at
+# tt was at 256.5 ps or more at ss, and every pin at 140 ps or less at tt at 226.1 ps or less,
+# so the ECO rounds split the leaves with a pin over 230 ps at ss (flow/eco_clock_leaves.tcl).
+# Rev A's rounds do too since release 1.4, whose sign-off found 3 pins of the sequencer's leaf
+# at u_seq.fft_stage[0] at 154.94 ps at tt and 260 ps at ss (run 224).
+ECO_CLOCK_LEAF_SLEW = 0.230
+
 # Both revisions' ECO routes and finishes share these.
 # The edit's and the rounds' routes hold the wires of the nets that they do not change, where
 # the router allows ($(ECO_WIRE_HOOKS)): run 175 rerouted 10,650 nets, about 5,600 of them
@@ -127,7 +137,7 @@ $(ECO_DIR)/settings.sha: FORCE $(PIN_SLEW_LIBS)
 	$(call stamp,eco/functional.tcl $(FLOW_TCL) $(ECO_WIRE_HOOKS) $(PIN_SLEW_LIBS),$(foreach v,$(ECO_EDIT_SETTINGS) $(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT ECO_REGION_JOIN,$(v)=$($(v))))
 
 $(ECO_DIR)/rounds.sha: FORCE
-	$(call stamp,eco/repair.tcl $(FLOW_TCL) $(ECO_WIRE_HOOKS) flow/eco.tcl $(ECO_HOOKS) $(PIN_SLEW_LIBS),$(foreach v,$(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT ECO_HOLD_WIRES ECO_REPAIR_MARGIN ECO_ROUND_HOLD_MARGIN ECO_REGION_JOIN,$(v)=$($(v))))
+	$(call stamp,eco/repair.tcl $(FLOW_TCL) $(ECO_WIRE_HOOKS) flow/eco.tcl flow/eco_clock_leaves.tcl $(ECO_HOOKS) $(PIN_SLEW_LIBS),$(foreach v,$(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT ECO_HOLD_WIRES ECO_REPAIR_MARGIN ECO_ROUND_HOLD_MARGIN ECO_REGION_JOIN ECO_CLOCK_LEAF_SLEW,$(v)=$($(v))))
 
 $(ECO_DIR)/finish.sha: FORCE
 	$(call stamp,eco/finish.tcl $(FLOW_TCL) $(ECO_WIRE_HOOKS) $(PIN_SLEW_LIBS),$(foreach v,$(ROUTE_SETTINGS) ECO_HOLD_WIRES ECO_FINISH_CALLS ECO_FINISH_REACH ECO_REGION_JOIN,$(v)=$($(v))))
@@ -153,7 +163,7 @@ endef
 define eco_round
 $(ECO_DIR)/$(1).odb: $(ECO_DIR)/$(2).odb $(ECO_DIR)/$(2)_signoff/parasitics/$(SLOW_CORNER).spef $(ECO_DIR)/rounds.sha
 	$(ECO_PNR_ENV) DB_IN=$(ECO_DIR)/$(2).odb ECO_SPEF_DIR=$(ECO_DIR)/$(2)_signoff/parasitics SLOW_CORNER=$(SLOW_CORNER) \
-	  FAST_CORNER=$(FAST_CORNER) ECO_OUT=$(1) ECO_SETUP_MARGIN=$(3) ECO_ELECTRICAL_ONLY=$(4) ECO_HOLD_MARGIN=$(ECO_ROUND_HOLD_MARGIN) \
+	  FAST_CORNER=$(FAST_CORNER) ECO_OUT=$(1) ECO_SETUP_MARGIN=$(3) ECO_ELECTRICAL_ONLY=$(4) ECO_HOLD_MARGIN=$(ECO_ROUND_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_LEAF_SLEW) \
 	  /usr/bin/time -f '$(1): %e s, %M kB' $(PNR_RUN) -log $(ECO_DIR)/$(1).log eco/repair.tcl \
 	  > /dev/null 2> $(ECO_DIR)/$(1).time || { grep -E 'Error|ERROR' $(ECO_DIR)/$(1).log | tail -5; tail -3 $(ECO_DIR)/$(1).time; exit 1; }
 	@cat $(ECO_DIR)/$(1).time
@@ -303,20 +313,13 @@ ECO_B_REGION_JOIN = sequencer
 $(ECO_B_OUTLINE): $(SCAN_NETLIST_A)
 	$(MAKE) REV=B floorplan
 
-# Sign-off limits the clock-pin slew to 150 ps at the typical corner. Rev B's tree after the
-# ECO gives the output FIFO's entries, whose registers lie with their bits across the FIFO, a
-# few leaves of 500 to 620 um of wire behind mid-level nets near 200 ps (run 193: 27 pins over
-# 150 ps, up to 162.7 ps, on three leaves). On run 193's parasitics every pin over 150 ps at
-# tt was at 256.5 ps or more at ss, and every pin at 140 ps or less at tt at 226.1 ps or less,
-# so the ECO rounds split the leaves with a pin over 230 ps at ss.
-ECO_B_CLOCK_SLEW = 0.230
 
 # rev B's release flow in $(ECO_DIR), with the patched netlist checked against the patched
 # synthesis, the ECO's sign-off configuration for the rounds' parasitics, and names of its own
 # for the route gate. The sub-make has none of the rules above or of rev A's netlist, so that
 # none of them can run with its stage folder.
 ECO_B_LAYOUT = $(MAKE) REV=B ECO_B_SUBMAKE=1 STAGE_DIR=$(ECO_DIR) LAYOUT_NETLIST=$(ECO_B_START) SEED_DEF=$(ECO_B_SEED) SEED_SPREAD='$(ECO_B_SPREAD)' \
-	ECO_CLOCK_SLEW=$(ECO_B_CLOCK_SLEW) LAYOUT_SRAM_LIBS='$(PIN_SLEW_LIBS)' REGION_JOIN=$(ECO_B_REGION_JOIN) ECO_FINISH=eco/finish.tcl \
+	ECO_CLOCK_SLEW=$(ECO_CLOCK_LEAF_SLEW) LAYOUT_SRAM_LIBS='$(PIN_SLEW_LIBS)' REGION_JOIN=$(ECO_B_REGION_JOIN) ECO_FINISH=eco/finish.tcl \
 	OUTLINE_DEF=$(ECO_B_OUTLINE) SIGNOFF_CONFIG=$(ECO_CONFIG) FLOORPLAN_CHECK_NETLIST=$(ECO_NETLIST) \
 	ROUTE_CHECK_NAME=check_route_eco_b
 

@@ -13,6 +13,39 @@ set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 set report $::env(STAGE_DIR)/$::env(ECO_OUT)_drc.rpt
 file delete -force $report
 remove_fillers
+
+# A net that a round's route led far round the macros is routed again from its pins, as the
+# rounds do with clock nets: rev B's third round of release 1.4 routed a buffer's net of a
+# 200 um span on 2,306 um of wire, 409 fF against the buffer's 353 fF (run 224).
+set detours 0
+global_route -start_incremental
+foreach net [[block] getNets] {
+    if {![is_signal_net $net] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] < 2} continue
+    set span [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {[um [[$net getWire] getLength]] > 3 * $span + 200} {
+        odb::dbWire_destroy [$net getWire]
+        incr detours
+    }
+}
+global_route -end_incremental
+puts "eco: $detours nets led far round the macros routed again"
+if {$detours} {
+    detailed_route -output_drc $report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+}
+
 for {set round 1} {$round <= 3} {incr round} {
     set nets [check_antennas]
     puts "eco: antenna round $round, $nets nets over the ratios"

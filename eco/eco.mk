@@ -137,7 +137,7 @@ $(ECO_DIR)/settings.sha: FORCE $(PIN_SLEW_LIBS)
 	$(call stamp,eco/functional.tcl $(FLOW_TCL) $(ECO_WIRE_HOOKS) $(PIN_SLEW_LIBS),$(foreach v,$(ECO_EDIT_SETTINGS) $(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT ECO_REGION_JOIN,$(v)=$($(v))))
 
 $(ECO_DIR)/rounds.sha: FORCE
-	$(call stamp,eco/repair.tcl $(FLOW_TCL) $(ECO_WIRE_HOOKS) flow/eco.tcl flow/eco_clock_leaves.tcl $(ECO_HOOKS) $(PIN_SLEW_LIBS),$(foreach v,$(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT ECO_HOLD_WIRES ECO_REPAIR_MARGIN ECO_ROUND_HOLD_MARGIN ECO_REGION_JOIN ECO_CLOCK_LEAF_SLEW,$(v)=$($(v))))
+	$(call stamp,eco/repair.tcl $(FLOW_TCL) $(ECO_WIRE_HOOKS) flow/eco.tcl flow/eco_clock_leaves.tcl $(ECO_HOOKS) $(PIN_SLEW_LIBS),$(foreach v,$(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT ECO_HOLD_WIRES ECO_REPAIR_MARGIN ECO_ROUND_HOLD_MARGIN ECO_REGION_JOIN ECO_CLOCK_LEAF_SLEW ECO_TT_CORNERS,$(v)=$($(v))))
 
 $(ECO_DIR)/finish.sha: FORCE
 	$(call stamp,eco/finish.tcl $(FLOW_TCL) $(ECO_WIRE_HOOKS) $(PIN_SLEW_LIBS),$(foreach v,$(ROUTE_SETTINGS) ECO_HOLD_WIRES ECO_FINISH_CALLS ECO_FINISH_REACH ECO_REGION_JOIN,$(v)=$($(v))))
@@ -159,11 +159,11 @@ $(ECO_DIR)/$(1)_signoff/parasitics/$(SLOW_CORNER).spef: $(ECO_DIR)/$(1).odb $(EC
 	test -s $$@
 endef
 
-# eco_round STAGE, FROM, MARGIN, ELECTRICAL_ONLY
+# eco_round STAGE, FROM, MARGIN, ELECTRICAL_ONLY, further settings
 define eco_round
 $(ECO_DIR)/$(1).odb: $(ECO_DIR)/$(2).odb $(ECO_DIR)/$(2)_signoff/parasitics/$(SLOW_CORNER).spef $(ECO_DIR)/rounds.sha
 	$(ECO_PNR_ENV) DB_IN=$(ECO_DIR)/$(2).odb ECO_SPEF_DIR=$(ECO_DIR)/$(2)_signoff/parasitics SLOW_CORNER=$(SLOW_CORNER) \
-	  FAST_CORNER=$(FAST_CORNER) ECO_OUT=$(1) ECO_SETUP_MARGIN=$(3) ECO_ELECTRICAL_ONLY=$(4) ECO_HOLD_MARGIN=$(ECO_ROUND_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_LEAF_SLEW) \
+	  FAST_CORNER=$(FAST_CORNER) ECO_OUT=$(1) ECO_SETUP_MARGIN=$(3) ECO_ELECTRICAL_ONLY=$(4) ECO_HOLD_MARGIN=$(ECO_ROUND_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_LEAF_SLEW) $(5) \
 	  /usr/bin/time -f '$(1): %e s, %M kB' $(PNR_RUN) -log $(ECO_DIR)/$(1).log eco/repair.tcl \
 	  > /dev/null 2> $(ECO_DIR)/$(1).time || { grep -E 'Error|ERROR' $(ECO_DIR)/$(1).log | tail -5; tail -3 $(ECO_DIR)/$(1).time; exit 1; }
 	@cat $(ECO_DIR)/$(1).time
@@ -187,7 +187,10 @@ $(eval $(call eco_round,repair1,edit,$(ECO_REPAIR_MARGIN),0))
 $(eval $(call eco_parasitics,repair1))
 $(eval $(call eco_round,repair2,repair1,$(ECO_REPAIR_MARGIN),0))
 $(eval $(call eco_parasitics,repair2))
-$(eval $(call eco_round,repair3,repair2,$(ECO_REPAIR_MARGIN),1))
+# The last round times tt too, since sign-off judges hold there and the new entry's scan inputs
+# missed it at tt alone (run 230).
+ECO_TT_CORNERS = CORNERS="slow fast typ" TYP_LIB=$(subst ss_100C_1v60,tt_025C_1v80,$(SLOW_LIB)) TYP_CORNER=tt_025C_1v80
+$(eval $(call eco_round,repair3,repair2,$(ECO_REPAIR_MARGIN),1,$(ECO_TT_CORNERS)))
 
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/$(ECO_LAST_ROUND).odb $(ECO_DIR)/finish.sha

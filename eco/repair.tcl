@@ -11,11 +11,9 @@ rename repair_timing repair_timing_as_released
 set ::eco_hooks_read 0
 proc repair_timing {args} {
     if {[eco_electrical_only]} {
-        if {"-setup" ni $args} {
-            puts "eco: repair_timing $args left out, the round repairs slew, load and failing setup ends alone"
-            return
+        if {"-setup" in $args} {
+            lappend args -few_cells
         }
-        lappend args -few_cells
     }
     if {!$::eco_hooks_read} {
         source $::env(ECO_HOOKS)
@@ -27,8 +25,10 @@ proc repair_timing {args} {
     repair_timing_as_released {*}$args
 }
 
-# A round with ECO_ELECTRICAL_ONLY set (the last) repairs slew and load, and setup only on the
-# paths that fail, by changing a few of their cells (-few_cells), without hold repair: after
+# A round with ECO_ELECTRICAL_ONLY set (the last) repairs slew and load, setup only on the
+# paths that fail, by changing a few of their cells (-few_cells), and hold, with tt timed as
+# well (eco/eco.mk): release 1.4's rev A missed hold at tt alone, by 0.031 ns at the new
+# entry 15's scan inputs, which the rounds, timing ss and ff, did not see (run 230). After
 # release 1.4's second round one end missed by 0.274 ns on sign-off's parasitics, an a22oi_1 of
 # the output FIFO's read mux on 35 fF, and one cell resized closed it (runs 218 and 222).
 # Before that, such a round repaired slew and load alone: after run 169's

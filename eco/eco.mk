@@ -137,7 +137,7 @@ $(ECO_DIR)/settings.sha: FORCE $(PIN_SLEW_LIBS)
 	$(call stamp,eco/functional.tcl $(FLOW_TCL) $(ECO_WIRE_HOOKS) $(PIN_SLEW_LIBS),$(foreach v,$(ECO_EDIT_SETTINGS) $(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT ECO_REGION_JOIN,$(v)=$($(v))))
 
 $(ECO_DIR)/rounds.sha: FORCE
-	$(call stamp,eco/repair.tcl $(FLOW_TCL) $(ECO_WIRE_HOOKS) flow/eco.tcl flow/eco_clock_leaves.tcl $(ECO_HOOKS) $(PIN_SLEW_LIBS),$(foreach v,$(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT ECO_HOLD_WIRES ECO_REPAIR_MARGIN ECO_ROUND_HOLD_MARGIN ECO_REGION_JOIN ECO_CLOCK_LEAF_SLEW ECO_TT_CORNERS,$(v)=$($(v))))
+	$(call stamp,eco/repair.tcl $(FLOW_TCL) $(ECO_WIRE_HOOKS) flow/eco.tcl flow/eco_clock_leaves.tcl $(ECO_HOOKS) $(PIN_SLEW_LIBS),$(foreach v,$(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT ECO_HOLD_WIRES ECO_REPAIR_MARGIN ECO_ROUND_HOLD_MARGIN ECO_REGION_JOIN ECO_CLOCK_LEAF_SLEW ECO_TT_CORNERS ECO_LAST_HOLD_MARGIN,$(v)=$($(v))))
 
 $(ECO_DIR)/finish.sha: FORCE
 	$(call stamp,eco/finish.tcl $(FLOW_TCL) $(ECO_WIRE_HOOKS) $(PIN_SLEW_LIBS),$(foreach v,$(ROUTE_SETTINGS) ECO_HOLD_WIRES ECO_FINISH_CALLS ECO_FINISH_REACH ECO_REGION_JOIN,$(v)=$($(v))))
@@ -189,8 +189,11 @@ $(eval $(call eco_round,repair2,repair1,$(ECO_REPAIR_MARGIN),0))
 $(eval $(call eco_parasitics,repair2))
 # The last round times tt too, since sign-off judges hold there and the new entry's scan inputs
 # missed it at tt alone (run 230).
+# Its hold repair keeps 5 ps in hand, since its own reroute left an end it had repaired at
+# -0.001 ns on sign-off's parasitics (run 231).
 ECO_TT_CORNERS = CORNERS="slow fast typ" TYP_LIB=$(subst ss_100C_1v60,tt_025C_1v80,$(SLOW_LIB)) TYP_CORNER=tt_025C_1v80
-$(eval $(call eco_round,repair3,repair2,$(ECO_REPAIR_MARGIN),1,$(ECO_TT_CORNERS)))
+ECO_LAST_HOLD_MARGIN = 0.005
+$(eval $(call eco_round,repair3,repair2,$(ECO_REPAIR_MARGIN),1,$(ECO_TT_CORNERS) ECO_HOLD_MARGIN=$(ECO_LAST_HOLD_MARGIN)))
 
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/$(ECO_LAST_ROUND).odb $(ECO_DIR)/finish.sha

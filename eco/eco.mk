@@ -189,10 +189,10 @@ $(eval $(call eco_round,repair2,repair1,$(ECO_REPAIR_MARGIN),0))
 $(eval $(call eco_parasitics,repair2))
 # The last round times tt too, since sign-off judges hold there and the new entry's scan inputs
 # missed it at tt alone (run 230).
-# Its hold repair keeps 5 ps in hand, since its own reroute left an end it had repaired at
-# -0.001 ns on sign-off's parasitics (run 231).
+# Its hold repair aims at 0 ns, not the rounds' -0.001 ns, since its own reroute left an end it had
+# repaired to -0.001 ns at -0.001 ns on sign-off's parasitics (run 231); 5 ps in hand padded 500 ends (run 232).
 ECO_TT_CORNERS = CORNERS="slow fast typ" TYP_LIB=$(subst ss_100C_1v60,tt_025C_1v80,$(SLOW_LIB)) TYP_CORNER=tt_025C_1v80
-ECO_LAST_HOLD_MARGIN = 0.005
+ECO_LAST_HOLD_MARGIN = 0.0
 $(eval $(call eco_round,repair3,repair2,$(ECO_REPAIR_MARGIN),1,$(ECO_TT_CORNERS) ECO_HOLD_MARGIN=$(ECO_LAST_HOLD_MARGIN)))
 
 

@@ -1,7 +1,7 @@
 ftdmx rev A after the output FIFO ECO: hand-off views
 ======================================================
 
-These are the hand-off views of ftdmx rev A in release 1.3.1: release 1.2's routed rev A with the output FIFO ECO of eco/README.rst (a 17th output FIFO entry and 17 output credits) made on its database. ``make eco-views REV=A`` writes them into build/ftdmx/views_eco_A from the layout that ``make signoff`` builds, and copies this file beside them as README.rst. They rest on commit 9be3703, built by ``make signoff`` from a clean clone with build/ a link to an empty folder (run 197), and were written by ``make eco-views REV=A`` in that build from the commit that brought these notes, whose changes since 9be3703 touch no input of the layouts (records, documents, the views target and its checks). The records are runs/eco_fifo.rst (the ECO) and runs/clock_slew.rst (release 1.3.1).
+These notes describe the hand-off views of ftdmx rev A in release 1.3.1 (commit 9be3703). Release 1.4's rev A has no views yet, since its sign-off has not passed (README); ``make eco-views REV=A`` at this commit would write views of release 1.4's layout beside these notes, which do not describe them. The views of release 1.3.1 are: release 1.2's routed rev A with the output FIFO ECO of eco/README.rst (a 17th output FIFO entry and 17 output credits) made on its database. ``make eco-views REV=A`` writes them into build/ftdmx/views_eco_A from the layout that ``make signoff`` builds, and copies this file beside them as README.rst. They rest on commit 9be3703, built by ``make signoff`` from a clean clone with build/ a link to an empty folder (run 197), and were written by ``make eco-views REV=A`` in that build from the commit that brought these notes, whose changes since 9be3703 touch no input of the layouts (records, documents, the views target and its checks). The records are runs/eco_fifo.rst (the ECO) and runs/clock_slew.rst (release 1.3.1).
 
 Files
 -----

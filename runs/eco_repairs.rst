@@ -133,3 +133,122 @@ Run 214 is ``signoff run signoff/ftdmx_eco.toml -D final=repair3 --only slack,el
 Run 212 is the function checks of the ECO's configuration on the repaired RTL and bench (``signoff run signoff/ftdmx_eco.toml --only lock,design,bench,mutants,coverage``): all five pass, 27 of 30 mutants caught with the same survivors as release 1.3.1, the bench runs 48 s on four cores beside layout runs (``note: over 40 s makes gatesim and mutants slow``), and the workload gives ``bench_frame_cycles=4635``. Run 213 is ``.ci/run`` from a clean clone of commit 225a617 with an empty HOME: exit 0 in 28.0 minutes, beside runs 209 and 210. Run 215 is the same from a clean clone of commit 020f3f3: exit 0 in 27.0 minutes.
 
 Not run: the full sign-offs of release 1.4, its pin comparisons, scan flush, reset checks and views, since neither layout routed clean; the proof of the two revisions' netlists against each other; a byte comparison of run 203 with runs 190 and 195.
+
+The table column's mouth (runs 217 to 220)
+-------------------------------------------
+
+Runs 209 and 210 left their violations where the passage narrows over the table column: at the corners of twiddle copy 0's top edge (1,088 to 1,101 um and 1,579 to 1,590 um, at 887 to 896 um) and, in rev B, where the channels beside the table column meet the upper banks (984 to 1,006 um at 1,047 to 1,063 um). The placements of release 1.3.1 (run 203) and release 1.4 (runs 209 and 210) were compared cell by cell and net by net there, with scripts of the session that are not kept.
+
+Rev A
+~~~~~
+
+The sequencer's region is a fence over the table column from 920.9 to 1,261.4 um, and the placer and the legalizer keep every cell that is not a member of its group out of it. The edit creates the patch's cells outside every group, so the sequencer's new cones, 425 gates once the waiting start was in the patch against about 30 before, were spread by the edit's global placement up to the fence and no further:
+
+.. list-table:: Cells of the patch beside and in the sequencer's region, rev A after its third round
+   :header-rows: 1
+
+   * - Run
+     - in the 60 um west of the region (1,040 to 1,101 um)
+     - in the 60 um east of it
+     - in the region
+   * - 203, release 1.3.1
+     - 70
+     - 211
+     - 87
+   * - 209, release 1.4
+     - 280
+     - 259
+     - 213
+   * - 218, release 1.4 with the mend (after the edit)
+     - 94
+     - 235
+     - 462
+
+The same rule put the buffer that the second round added on ``g_twiddle[1].u_twiddle.u_sram/addr1[2]`` 330 um from its pin: copy 1's address pins for port 1 face the region from its north edge, and the legalizer moved the buffer out of the region to (1,550.66, 1,283.84) um, so the pin stayed at 0.681 ns at ss (run 214).
+
+Rev B
+~~~~~
+
+Rev B's floorplan labels each cell with its unit by name, and by the vote of its neighbours where it has none, and holds the sequencer's and the register interface's cells in their regions. Of the sequencer's new gates, 46 choose between the register interface's live SWEEP_STEPS and FRAME_SWEEPS and the frame's copy (``a22oi`` on ``u_csr.frame_sweeps[i]`` and ``u_seq.sweeps[i]``), and the vote put them in the register interface's region, 500 um south of the sequencer. Their nets ran up the channels beside the table column and turned into the sequencer's region at the corners above. Nets from the south half (below 600 um) to the middle (above 900 um) between 900 and 1,700 um numbered 162 in release 1.3.1 and 213 in run 210.
+
+The mend
+~~~~~~~~
+
+- eco/netlist_patch.py names a copied gate into its unit where all its endpoints lie in one changed unit (``u_seq.eco_g1572``, 425 gates of ``u_seq`` and 1,527 of ``u_out``); the patch is otherwise the same byte for byte.
+- The edit makes the gates named into the sequencer or the register interface members of that region before it places them (eco/functional.tcl), and rev B's floorplan labels them by name.
+- ``REGION_JOIN`` (flow/lib.tcl) names regions in which a cell of no group that lies there when it is legalized joins the region's group, so that a repair buffer stays where repair put it. Rev A's ECO names every region; rev B the sequencer's alone (run 217, below). Release 1.2 leaves it empty, and its rev A rebuilt with the new flow/lib.tcl gives the same DEF byte for byte.
+- Rev B spreads ``u_*.eco_*`` from its seed as well as ``eco_*``, and is seeded from rev A's edit: rev A's rounds moved only 37 of the ECO's 2,125 cells in run 209, by 15.9 um at most.
+
+The layouts with the mend
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All runs below are on eight threads in one build, with release 1.2's rev A rebuilt first with the new flow/lib.tcl (its ``eco.def`` equal byte for byte to run 203's).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Result
+   * - 217
+     - rev B, the names and every region named in ``REGION_JOIN``
+     - 732 cells joined regions at placement, among them the input buffers at the raw pins in the feedthrough regions. The clock tree stage's repair added 2,185 buffers (1,089 in release 1.3.1) and 280 hold buffers (2), 145 of them beside the raw pins. Global-route congestion 23,413; the route left 738 violations, at the three places above and at the raw pins; stopped.
+   * - 218
+     - rev A, the names and every region named
+     - 426 new cells joined their unit's region before the edit's placement; 94 of the patch's cells west of the sequencer's region (280 in run 209). The edit and the three rounds routed with 0 violations. Run again after flow/lib.tcl took region names, with the four regions named: the edit and the three rounds' DEFs equal byte for byte.
+   * - 219
+     - rev B, the sequencer's region alone named
+     - 167 cells joined at placement. The clock tree stage added 987 buffers and 133 hold buffers; congestion 23,117 (release 1.3.1: 20,066); the route stage ended with 0 violations. The rounds left 24, 26 and 2 (two shorts at twiddle copy 0's west corner, 1,097.5 um, 892 to 894.7 um), and 122 nets over the antenna ratios.
+   * - 220
+     - rev A's finish of run 218
+     - no antenna net over the ratios, so no route; the finish read a router report of the previous session's finish in the same folder (2 violations) and its calls on the nets around them made 24; stopped, and eco/finish.tcl now deletes the stage's report first
+   * - 221
+     - eco/finish.tcl on run 219's last round, first by hand and then as rev B's last stage
+     - one antenna round (122 nets), whose route also closed the two shorts: 0 violations, 0 nets over the ratios. Rev B's route gate: drc, unrouted and antenna pass, setup +0.469 ns and hold +0.069 ns on sign-off's parasitics; floorplan and scan targets, scan flush (16 chains) and the four-state reset check pass.
+   * - 222
+     - rev A: run 218's finish gave the route gate ``FAIL setup -0.274 ns`` at ``u_out.bin_data[5]`` (next end +0.17 ns): the second round's reroute left the read mux's ``u_out.eco_g976`` (a22oi_1) on 35 fF with a 1.21 ns slew, and the third round repairs no setup. A trial third round with setup repair of the failing ends by a few cells (``-few_cells``)
+     - one cell resized; 0 violations; ``signoff run signoff/ftdmx_eco.toml -D final=repair3 --only slack,electrical``: both pass, setup +0.170 ns, hold +0.001 ns, every SRAM address and mask pin within 0.5 ns at every corner in both modes
+   * - 223
+     - rev A with the third round of run 222 (commit b1798d0), ``make REV=A eco-layout`` and ``eco-layout-checks``
+     - 0 violations after every round and the finish; route gate: drc, unrouted and antenna pass, setup +0.169 ns, hold +0.023 ns; scan flush and reset check pass; [frozen] table: 3,031 cells added
+   * - 224
+     - ``make signoff`` on runs 223 and 221
+     - pin comparisons pass (604 pins, 0 differences against rev A after the ECO and against release 1.2's rev B), ``equiv-eco-revisions`` EQUIVALENT. Rev A's sign-off: FAIL on clocks (``u_seq.fft_stage[0]`` and 2 more clock pins at 154.94 ps at tt against 150 ps, 260 ps at ss) and goals (cells added 3,031 against 2,500, nets rerouted 9,974 against 6,000, die area). Rev B's: FAIL on electrical: ``net11954`` (``load_slew13413`` to ``load_slew13208``, a 200 um span) routed by the third round on 2,306 um of wire, 409.3 fF against 353.4 fF and 2.211 ns of slew at ss
+   * - 225
+     - rev B with the finish rerouting nets led far round the macros (commit e2e23db), ``make REV=B eco-layout-checks``
+     - 1 net routed again; 0 violations, 0 antenna nets; route gate pass, setup +0.467 ns, hold +0.069 ns; floorplan and scan targets, scan flush and reset check pass
+   * - 226
+     - rev A with its rounds splitting clock leaves over 230 ps at ss (ECO_CLOCK_LEAF_SLEW) and the finish of run 225
+     - 2 leaves split in the first round; 0 violations; route gate pass, setup +0.124 ns, hold +0.019 ns; [frozen] table 3,032 added
+   * - 227
+     - ``signoff run signoff/ftdmx_eco.toml --record`` on run 226, stopped
+     - FAIL frozen: the clock-tree check counted the 2 split buffers and the 3 flops on them, which eco/frozen_table.py did not list; the table now lists them
+   * - 228
+     - ``signoff run signoff/ftdmx_b_eco.toml --record`` on run 225
+     - SIGNOFF OPEN, 29 passed; open: goals (die area, listed). Setup +0.468 ns, hold +0.072 ns, power 169.73 mW; electrical passes in both modes at every corner (SRAM address and mask pins within 0.5 ns; worst 0.376 ns at ss by the flow's timer on sign-off's ss parasitics)
+   * - 229
+     - ``signoff run signoff/ftdmx_b_eco.toml --release`` on run 225
+     - SIGNOFF FAIL, 30 passed; failed: goals alone (die area, listed)
+   * - 230
+     - ``signoff run signoff/ftdmx_eco.toml --record`` on run 226 with the table of run 227
+     - FAIL slack: hold at tt alone, -0.031 ns at ``u_out.g_entry[15].data[4]$_DFF_P_/SCD`` and -0.003 ns at ``data[1]`` (ff +0.025 ns, ss +0.067 ns); the rounds time ss and ff, and repair2's parasitics already showed it at tt (-0.023 ns by the flow's timer)
+   * - 231
+     - rev A with the last round timing tt and repairing hold at the rounds' -0.001 ns (commit 386bccd)
+     - 14 hold buffers in the last round; 0 violations; route gate FAIL hold: ``u_out.g_entry[15].data[21]$_DFF_P_/D`` at -0.001 ns on sign-off's parasitics, the round's margin
+   * - 232
+     - the same with 5 ps in hand (commit 95ea92a), in a copy of the build
+     - the last round found 1 end under 0 and inserted 500 hold buffers for the ends between 0 and 5 ps; stopped
+   * - 233
+     - the same with the repair aimed at 0 ns (commit 5182482), in the copy of the build
+     - the last round found 1 end under 0 and inserted 433 hold buffers; its route was at 45 violations when this record was written
+   * - 236
+     - ``make eco-pin-compare`` and ``make equiv-eco-revisions`` on runs 226 and 225
+     - 604 pins, 0 differences against rev A after the ECO and against release 1.2's rev B; the two revisions' netlists EQUIVALENT (exit 0). The ECO's rounds do not touch the pins, and run 224 gave the same on run 223.
+   * - 237
+     - ``make REV=B eco-views`` on run 225
+     - written; the views' SDC check passes, OpenSTA 3.8 ps above the flow's timer at tt (reported, not judged)
+   * - 239
+     - ``.ci/run`` from clean clones, empty HOME
+     - exit 0: commit 95ea92a in 20.8 minutes, commit 5182482 in 22.5 minutes, beside layout runs
+
+Runs 234, 235 and 238 (rev A's ``--record`` and ``--release`` and its views) were not made, since no rev A layout of release 1.4 has passed its route gate and sign-off together. Rev A's hold at its last round is the open item: the round's repair at -0.001 ns left one end at -0.001 ns after its reroute (run 231), and at 0 ns or 5 ps it padded hundreds of ends that sign-off does not fail, for coupling (runs 232 and 233). The next step is a delay cell on each end that still misses after the last round's reroute, by ``insert_buffer -load_pins``, in a scripted stage on the routed database.

@@ -33,35 +33,35 @@ ftdmx_b,timed_endpoints,44483
 ftdmx_b,wire_length_um,4.35487e+06
 ftdmx_b_eco,bench_frame_cycles,4635
 ftdmx_b_eco,bench_lanes,4
-ftdmx_b_eco,cell_area_um2,589993
+ftdmx_b_eco,cell_area_um2,599935
 ftdmx_b_eco,core_area_um2,4.6662e+06
 ftdmx_b_eco,die_area_um2,4.71467e+06
 ftdmx_b_eco,eco_frame_lane_cycles,18540
-ftdmx_b_eco,excepted_endpoints,8
+ftdmx_b_eco,excepted_endpoints,12
 ftdmx_b_eco,exceptions,8
 ftdmx_b_eco,frame_lane_cycles,18540
-ftdmx_b_eco,hold_slack_ns,0.067875
+ftdmx_b_eco,hold_slack_ns,0.072368
 ftdmx_b_eco,max_delays_ns,9.615
 ftdmx_b_eco,period_ns,9.615
-ftdmx_b_eco,power_mw,169.347
-ftdmx_b_eco,setup_slack_ns,0.402269
-ftdmx_b_eco,synth_cells,45079
-ftdmx_b_eco,timed_endpoints,45009
-ftdmx_b_eco,wire_length_um,4.43723e+06
+ftdmx_b_eco,power_mw,169.728
+ftdmx_b_eco,setup_slack_ns,0.467744
+ftdmx_b_eco,synth_cells,44777
+ftdmx_b_eco,timed_endpoints,45015
+ftdmx_b_eco,wire_length_um,4.46196e+06
 ftdmx_eco,bench_frame_cycles,4635
 ftdmx_eco,bench_lanes,4
-ftdmx_eco,cell_area_um2,616938
+ftdmx_eco,cell_area_um2,620488
 ftdmx_eco,core_area_um2,4.76795e+06
 ftdmx_eco,die_area_um2,4.81684e+06
 ftdmx_eco,eco_frame_lane_cycles,18540
 ftdmx_eco,excepted_endpoints,8
 ftdmx_eco,exceptions,8
 ftdmx_eco,frame_lane_cycles,18540
-ftdmx_eco,hold_slack_ns,0.01812
+ftdmx_eco,hold_slack_ns,0.001448
 ftdmx_eco,max_delays_ns,9.615
 ftdmx_eco,period_ns,9.615
-ftdmx_eco,power_mw,171.458
-ftdmx_eco,setup_slack_ns,0.108396
-ftdmx_eco,synth_cells,45079
-ftdmx_eco,timed_endpoints,45009
-ftdmx_eco,wire_length_um,4.61976e+06
+ftdmx_eco,power_mw,171.554
+ftdmx_eco,setup_slack_ns,0.169558
+ftdmx_eco,synth_cells,44777
+ftdmx_eco,timed_endpoints,45013
+ftdmx_eco,wire_length_um,4.65536e+06

@@ -6,7 +6,7 @@ Each release's account as the README gave it at the time, with its commit, runs 
 Release 1.4: the waiting start and the SRAM pin bound
 -----------------------------------------------------
 
-Release 1.4 is release 1.2 with the output FIFO ECO of release 1.3.1 and two repairs in the same ECO: a frame start that waits for the banks keeps its frame (doc/design_review.rst, row W8), and the SRAM address and mask pins are held to 0.5 ns in the layouts after the ECO and their sign-off (row W9). Its first layouts did not route, since the sequencer's placement region kept the patch's gates and repair buffers out (row W10, runs 209 to 216); the mend and the layouts that route clean are runs 217 to 239 (runs/eco_repairs.rst). The README gives its figures. Rev B: SIGNOFF OPEN with the die-area goal alone open (run 228), SIGNOFF FAIL on that listed goal alone with ``--release`` (run 229). Rev A: not closed; its layouts route clean, but its sign-off failed on a clock leaf at tt (run 224) and then on hold at tt (run 230), and its `--release` run was not made. It is the work in progress at this entry's writing; the README gives the current state.
+Release 1.4 is release 1.2 with the output FIFO ECO of release 1.3.1 and two repairs in the same ECO: a frame start that waits for the banks keeps its frame (doc/design_review.rst, row W8), and the SRAM address and mask pins are held to 0.5 ns in the layouts after the ECO and their sign-off (row W9). Its first layouts did not route, since the sequencer's placement region kept the patch's gates and repair buffers out (row W10, runs 209 to 216); the mend and the layouts that route clean are runs 217 to 240 (runs/eco_repairs.rst). The README gives its figures. Rev B: SIGNOFF OPEN with the die-area goal alone open (run 228), SIGNOFF FAIL on that listed goal alone with ``--release`` (run 229). Rev A: not closed; its layouts route clean, but its sign-off failed on a clock leaf at tt (run 224), then on hold at tt (runs 230 and 240), then on the slew of one net behind a hold buffer (run 234), and its ``--release`` run and views were not made. The README gives the current state.
 
 Release 1.3.1: rev B's clock slew and the views' SDCs
 ------------------------------------------------------

@@ -240,15 +240,21 @@ All runs below are on eight threads in one build, with release 1.2's rev A rebui
      - the last round found 1 end under 0 and inserted 500 hold buffers for the ends between 0 and 5 ps; stopped
    * - 233
      - the same with the repair aimed at 0 ns (commit 5182482), in the copy of the build
-     - the last round found 1 end under 0 and inserted 433 hold buffers; its route was at 45 violations when this record was written
+     - the last round found 1 end under 0 and inserted 433 hold buffers (173 and 5 in the first two rounds); 0 violations after the round and the finish (which rerouted one net led round the macros); route gate pass, setup +0.131 ns, hold +0.059 ns; scan flush and reset check pass; [frozen] table 3,466 added
+   * - 234
+     - ``signoff run signoff/ftdmx_eco.toml --record`` on run 233, in the clone of the copy
+     - SIGNOFF FAIL, 27 passed; failed: electrical, on one net: ``u_out.g_entry[15].data[13]$_DFF_P_/D`` and its diode at 1.541 ns of slew at ss against 1.5 ns (both modes), and goals (cells added 3,466, nets rerouted 10,855, die area); setup +0.131 ns, hold +0.042 ns, power 171.57 mW; the lock not applicable in the clone. Its ``--release`` run was stopped unfinished.
    * - 236
-     - ``make eco-pin-compare`` and ``make equiv-eco-revisions`` on runs 226 and 225
-     - 604 pins, 0 differences against rev A after the ECO and against release 1.2's rev B; the two revisions' netlists EQUIVALENT (exit 0). The ECO's rounds do not touch the pins, and run 224 gave the same on run 223.
+     - ``make eco-pin-compare`` and ``make equiv-eco-revisions`` on runs 226 and 225, and again on runs 233 and 225
+     - 604 pins, 0 differences against rev A after the ECO and against release 1.2's rev B; the two revisions' netlists EQUIVALENT (exit 0), each time
    * - 237
      - ``make REV=B eco-views`` on run 225
      - written; the views' SDC check passes, OpenSTA 3.8 ps above the flow's timer at tt (reported, not judged)
    * - 239
      - ``.ci/run`` from clean clones, empty HOME
      - exit 0: commit 95ea92a in 20.8 minutes, commit 5182482 in 22.5 minutes, beside layout runs
+   * - 240
+     - ``signoff run signoff/ftdmx_eco.toml`` on run 231, stopped after the slack check
+     - FAIL slack: hold at ``u_out.g_entry[15].data[21]$_DFF_P_/D``, -0.040 ns at tt and -0.001 ns at ff, both modes
 
-Runs 234, 235 and 238 (rev A's ``--record`` and ``--release`` and its views) were not made, since no rev A layout of release 1.4 has passed its route gate and sign-off together. Rev A's hold at its last round is the open item: the round's repair at -0.001 ns left one end at -0.001 ns after its reroute (run 231), and at 0 ns or 5 ps it padded hundreds of ends that sign-off does not fail, for coupling (runs 232 and 233). The next step is a delay cell on each end that still misses after the last round's reroute, by ``insert_buffer -load_pins``, in a scripted stage on the routed database.
+Rev A's ``--release`` run (235) and views (238) were not made on a layout that passes, since none of release 1.4's rev A layouts has passed sign-off but for the listed goals. Rev A's hold in its last round is the open cause: at the rounds' -0.001 ns the round left entry 15's ends a few ps short after its reroute (runs 231 and 240), and at 0 ns or 5 ps it padded hundreds of ends that sign-off does not fail, one of whose nets then broke the slew limit (runs 232 to 234). The next step is one delay cell on each end that still misses after the last round's reroute, by ``insert_buffer -load_pins``, in a scripted stage on the routed database, with the slew of its net repaired.

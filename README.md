@@ -8,7 +8,7 @@ Rev B's final layout in release 1.4 (run 225: rev A's netlist after the output F
 
 ## Targets and results
 
-Release 1.4's figures: rev A from runs 223 (layout and project checks) and 224 (its sign-off inside `make signoff`), the last rev A layout that sign-off judged whole; rev B from runs 225 (layout and project checks), 228 (`signoff run --record`) and 229 (`--release`); the pin comparisons and the proof of the two netlists from run 236; all in one build on eight threads, rev B at commit e2e23db (later commits change rev A's stages and records alone); the function rows from run 212. Rev A is not closed (below). Every figure of a path through an SRAM rests on the macros' typical-only Liberty with a 10% derate and is an estimate.
+Release 1.4's figures: rev A from runs 233 (layout and project checks) and 234 (`signoff run --record` in a copy of the build), its last layout; rev B from runs 225 (layout and project checks), 228 (`signoff run --record`) and 229 (`--release`); the pin comparisons and the proof of the two netlists from run 236; all on eight threads, rev B in one build at commit e2e23db (later commits change rev A's stages and records alone), rev A in a copy of that build at commit 5182482; the function rows from run 212. Rev A is not closed (below). Every figure of a path through an SRAM rests on the macros' typical-only Liberty with a 10% derate and is an estimate.
 
 | Target | Specification | Rev A after the ECO | Rev B after the ECO | Source |
 | --- | --- | --- | --- | --- |
@@ -18,18 +18,18 @@ Release 1.4's figures: rev A from runs 223 (layout and project checks) and 224 (
 | utilization | 52% rev A, 57% rev B | 26.9%: missed, listed in signoff/pending | 28.4%: missed, listed | doc/floorplan.rst, runs/area_recovery.rst |
 | die area (goal) | at most 3,890,000 um2 rev A, 3,800,000 um2 rev B | 4,816,845 um2: missed, listed | 4,714,669 um2: missed, listed | sign-off goals |
 | detailed route | no router violation, no antenna violation | 0 and 0 after the edit, three rounds and the finish on release 1.2's database | 0 and 0 after the route, three rounds and the finish | route gates, sign-off routing and antenna |
-| setup, worst over modes and corners | at least 0, 5% OCV | +0.170 ns (run 224) | +0.468 ns | sign-off slack |
-| hold, worst over modes and corners | at least 0 | +0.001 ns (run 224) | +0.072 ns | sign-off slack |
-| SRAM address and mask pins | at most 0.5 ns, every mode and corner | within 0.5 ns (sign-off electrical, run 224) | within 0.5 ns (sign-off electrical); worst 0.376 ns at ss, at `g_tile[2].u_tile.g_bank[0].u_bank.u_sram/addr0[0]` | sign-off electrical; worst by the flow's timer on sign-off's ss parasitics |
-| slew, load, fanout, clock-pin slew, port skew | kit limits, 150 ps at tt on register clock pins, 0.5 ns | rev A: clock-pin slew failed (run 224), the rest pass | pass | sign-off electrical and clocks |
-| power at the workload, static IR drop | for the grid; 3% a rail | 171.55 mW; pass (run 224) | 169.73 mW; pass | sign-off power and ir |
-| ECO footprint | cells added at most 2,500, nets rerouted at most 6,000 | 3,031 cells, 9,974 nets (run 224): both missed, listed | not bounded: rev B is laid out again | sign-off goals |
+| setup, worst over modes and corners | at least 0, 5% OCV | +0.131 ns | +0.468 ns | sign-off slack |
+| hold, worst over modes and corners | at least 0 | +0.042 ns | +0.072 ns | sign-off slack |
+| SRAM address and mask pins | at most 0.5 ns, every mode and corner | within 0.5 ns (sign-off electrical) | within 0.5 ns (sign-off electrical); worst 0.376 ns at ss, at `g_tile[2].u_tile.g_bank[0].u_bank.u_sram/addr0[0]` | sign-off electrical; worst by the flow's timer on sign-off's ss parasitics |
+| slew, load, fanout, clock-pin slew, port skew | kit limits, 150 ps at tt on register clock pins, 0.5 ns | rev A: slew fails on one net, 1.541 ns at ss against 1.5 ns; clocks pass | pass | sign-off electrical and clocks |
+| power at the workload, static IR drop | for the grid; 3% a rail | 171.57 mW; pass | 169.73 mW; pass | sign-off power and ir |
+| ECO footprint | cells added at most 2,500, nets rerouted at most 6,000 | 3,466 cells, 10,855 nets: both missed, listed (3,031 and 9,974 in run 224) | not bounded: rev B is laid out again | sign-off goals |
 | rev B pins | west, east and south exact; north in order and at rev A's offsets |  | 604 pins, 0 differences against rev A after the ECO and against release 1.2's rev B | `make eco-pin-compare`, run 236 |
 | equivalence | netlists equal to the RTL | sign-off: equal to the patched synthesis and the patched RTL with scan and test mode off | the same; start netlist equal to the patched synthesis; equal to rev A's netlist (`make equiv-eco-revisions`, run 236) | sign-off equiv and rtl |
 | four-state reset check, scan flush | no control output unknown after reset; every chain | pass; 16 chains flushed | pass; 16 chains flushed | `make REV=A eco-layout-checks`, `make REV=B eco-layout-checks` |
 | mutants, coverage | 85% of mutants and 70% in control logic caught; 90% of lines and branches | 27 of 30 (90%); coverage passes | the same bench and RTL | sign-off mutants and coverage |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDCs and notes | not written for release 1.4 | written (run 237); the SDC check passes (OpenSTA 3.8 ps above the flow's timer at tt, reported) | `make eco-views` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 29 passed; failed: clocks (3 pins of the sequencer's leaf at 154.94 ps at tt, against 150) and goals (run 224) | SIGNOFF OPEN, 29 passed, open: goals (die area, listed) | runs 224 and 228 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed; failed: electrical (one net) and goals; the lock not applicable in the copy (run 234) | SIGNOFF OPEN, 29 passed, open: goals (die area, listed) | runs 234 and 228 |
 | `signoff run --release` | SIGNOFF PASS | not run on a rev A layout that passes | SIGNOFF FAIL, 30 passed; failed: goals alone (die area, listed) | run 229 |
 
 ## Release 1.4
@@ -39,19 +39,20 @@ Release 1.4 repairs two faults of release 1.3.1 in the same ECO as the output FI
 - A frame start that waits for the banks now keeps the strobes and the held beats of its wait (eco/rtl.patch, doc/interface.rst "Frame start and strobes"). Release 1.3.1 lost the frame and disarmed the block. The bench run `start_wait` checks it at four and two lanes and fails on release 1.3.1's RTL.
 - The SRAM address and mask pins are held to 0.5 ns in the layouts after the ECO and in their sign-off, through copies of the SRAM Liberty that carry 0.5 ns on those pins. Release 1.3.1 held them to the design's 1.5 ns only (1.489 ns in rev A, 1.391 ns in rev B at ss). Release 1.2's layouts keep the 1.5 ns.
 
-Its first layouts did not route clean (runs 209 and 210): the sequencer's placement region keeps out every cell that is not its member, and the patch's copied gates and repair buffers belonged to none. The patch now names each copied gate into its unit, the edit and rev B's floorplan place the sequencer's gates in its region, and repair buffers that lie in it join it (`REGION_JOIN`). Rev B, with a finish of its own on the routed database that repairs antennas and reroutes a net that a round had led far round the macros, routes clean, passes its layout checks and the pin comparisons, and signs off but for its listed die-area goal (runs 219 to 229).
+Its first layouts did not route clean (runs 209 and 210): the sequencer's placement region keeps out every cell that is not its member, and the patch's copied gates and repair buffers belonged to none. The patch now names each copied gate into its unit, the edit and rev B's floorplan place the sequencer's gates in its region, and repair buffers that lie in it join it (`REGION_JOIN`). Rev B, with a finish of its own on the routed database that repairs antennas and reroutes a net that a round had led far round the macros, routes clean, passes its layout checks and the pin comparisons, and signs off but for its listed die-area goal (runs 219 to 229); rev A's runs are 218 to 240.
 
-Rev A is not closed. Its layouts route clean and pass their route gate, scan flush and reset check (runs 218, 223 and 226), with the SRAM pins within 0.5 ns and setup met (runs 222 and 224), but none has yet passed sign-off on all but the listed rows:
+Rev A is not closed. Its layouts route clean and pass their route gate, scan flush and reset check (runs 223, 226 and 233), with the SRAM pins within 0.5 ns and setup met, but none has passed sign-off on all but the listed rows:
 - run 223: sign-off fails clocks, 3 pins of the sequencer's clock leaf at 154.94 ps at tt against 150 ps (run 224). Rev A's rounds now split such leaves, as rev B's do.
-- run 226, with the leaves split: hold misses at tt alone, -0.031 ns at two scan and data inputs of the new entry 15, since the rounds time ss and ff (run 230). The last round now times tt too.
-- run 231: its hold repair at the rounds' -0.001 ns left one end at -0.001 ns, and the route gate fails on it. Aiming at 5 ps or 0 ns, the repair padded 500 and 433 ends for one that missed (runs 232 and 233), and run 233's route was still at 9 violations when this was written.
-The next step is a targeted delay cell on the few ends that miss after the last round, in place of the round's hold repair at 0 ns.
+- run 226, with the leaves split: hold misses at tt alone, -0.031 ns at two inputs of the new entry 15, since the rounds timed ss and ff (run 230). The last round now times tt too.
+- run 231, the last round repairing hold at the rounds' -0.001 ns with tt timed: one end of entry 15 at -0.040 ns at tt and -0.001 ns at ff (run 240).
+- run 233, the last round repairing hold to 0 ns: 433 hold buffers for one end that missed; the route gate passes (setup +0.131 ns, hold +0.059 ns), but sign-off fails electrical on one of the new nets, `u_out.g_entry[15].data[13]` D at 1.541 ns of slew at ss against 1.5 ns, behind a hold buffer (run 234).
+The hold repair of the last round is the open cause: at the rounds' margin it leaves entry 15's ends a few ps short at tt, and at 0 ns it pads hundreds of ends that sign-off does not fail. The next step is one delay cell on each end that still misses after the last round's reroute, in a scripted stage on the routed database, with the slew of its net repaired.
 
 ## Closed and open
 
 Closed: the RTL of the bank-pair tiles (frozen at commit 6fc4398) with its specification, model, bench, mutants, coverage and review rows; the flow from synthesis to GDS and views, with scan, ECO rounds on sign-off's parasitics and the project's own gates; release 1.2 of both revisions and release 1.3.1 (doc/releases.rst, rebuilt at commit 9be3703); release 1.4's RTL repair with its bench run; rev B of release 1.4, routed clean, its checks, pin comparisons and views, signed off but for its listed die-area goal; the proof of the two revisions' netlists.
 
-Open: rev A of release 1.4 (above), whose sign-off has not passed on its clock-pin slew and then its hold at tt, so its `--release` run and views were not made. Each of the following stays in signoff/pending with its cause: utilization at about half the specification's (26.9% against 52%, 28.4% against 57%) and with it both die-area goals, since the routing floor ends four layers between 30% and 34% in rev A (runs/floor_demand.rst); rev A's ECO bounds on cells added and nets rerouted (3,031 against 2,500 and 9,974 against 6,000 in run 224). So the design is not signed off.
+Open: rev A of release 1.4 (above), whose sign-off has not passed, so its `--release` run and views were not made. Each of the following stays in signoff/pending with its cause: utilization at about half the specification's (26.9% against 52%, 28.4% against 57%) and with it both die-area goals, since the routing floor ends four layers between 30% and 34% in rev A (runs/floor_demand.rst); rev A's ECO bounds on cells added and nets rerouted (3,466 against 2,500 and 10,855 against 6,000 in run 234). So the design is not signed off.
 
 Not run or resting on estimates: with `test_mode` free, the proof of rev B's start netlist against the patched synthesis and RTL was not reached, so test-mode capture of the patched logic is not checked against the RTL; every figure through an SRAM rests on the macros' typical-only Liberty with a 10% derate, and the SRAM pins' 0.5 ns is still 12 times the 0.04 ns to which their tables are characterized; sign-off's RTL comparison rests part of its compare points on random cycles. `make signoff` was not run from a clean clone for release 1.4: the layouts and sign-offs above come from one build in which the stages ran as the commits landed, each stage run again when its inputs' content changed (runs/eco_repairs.rst).
 

@@ -56,7 +56,7 @@ Open: rev A of release 1.4 (above), whose sign-off has not passed, so its `--rel
 
 Not run or resting on estimates: with `test_mode` free, the proof of rev B's start netlist against the patched synthesis and RTL was not reached, so test-mode capture of the patched logic is not checked against the RTL; every figure through an SRAM rests on the macros' typical-only Liberty with a 10% derate, and the SRAM pins' 0.5 ns is still 12 times the 0.04 ns to which their tables are characterized; sign-off's RTL comparison rests part of its compare points on random cycles. `make signoff` was not run from a clean clone for release 1.4: the layouts and sign-offs above come from one build in which the stages ran as the commits landed, each stage run again when its inputs' content changed (runs/eco_repairs.rst).
 
-Noticed and not changed: at tt the flow's timer reads rev B's east output budgets 0.15 ns tighter than OpenSTA and sign-off, which the views' SDC check reports without judging (runs/clock_slew.rst). flow/eco.tcl reads the SDC before the parasitics, so its rounds see port paths about 0.1 ns worse than sign-off. The ECO's copied sources and rev A's ECO stages are made by file times as well as by content. Four RTL assertions hold by construction and only guard later changes (tb/README.rst).
+Noticed and not changed: at tt OpenSTA reads rev B's worst setup 3.8 ps above the flow's timer in the views' SDC check of release 1.4 (43 ps in release 1.3.1, from the east outputs' budget paths), which the check reports without judging (runs/clock_slew.rst). Rev A's last round of run 233 added 433 hold buffers for one end that missed, which the cells-added figure carries. flow/eco.tcl reads the SDC before the parasitics, so its rounds see port paths about 0.1 ns worse than sign-off. The ECO's copied sources and rev A's ECO stages are made by file times as well as by content. Four RTL assertions hold by construction and only guard later changes (tb/README.rst).
 
 ## Building and testing
 

@@ -137,7 +137,7 @@ $(ECO_DIR)/settings.sha: FORCE $(PIN_SLEW_LIBS)
 	$(call stamp,eco/functional.tcl $(FLOW_TCL) $(ECO_WIRE_HOOKS) $(PIN_SLEW_LIBS),$(foreach v,$(ECO_EDIT_SETTINGS) $(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT ECO_REGION_JOIN,$(v)=$($(v))))
 
 $(ECO_DIR)/rounds.sha: FORCE
-	$(call stamp,eco/repair.tcl $(FLOW_TCL) $(ECO_WIRE_HOOKS) flow/eco.tcl flow/eco_clock_leaves.tcl $(ECO_HOOKS) $(PIN_SLEW_LIBS),$(foreach v,$(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT ECO_HOLD_WIRES ECO_REPAIR_MARGIN ECO_ROUND_HOLD_MARGIN ECO_REGION_JOIN ECO_CLOCK_LEAF_SLEW ECO_TT_CORNERS ECO_LAST_HOLD_MARGIN,$(v)=$($(v))))
+	$(call stamp,eco/repair.tcl $(FLOW_TCL) $(ECO_WIRE_HOOKS) flow/eco.tcl flow/eco_clock_leaves.tcl $(ECO_HOOKS) $(PIN_SLEW_LIBS),$(foreach v,$(ECO_SETTINGS) $(ROUTE_SETTINGS) ROUTE_ADJUSTMENT ECO_HOLD_WIRES ECO_REPAIR_MARGIN ECO_ROUND_HOLD_MARGIN ECO_REGION_JOIN ECO_CLOCK_LEAF_SLEW ECO_TT_CORNERS,$(v)=$($(v))))
 
 $(ECO_DIR)/finish.sha: FORCE
 	$(call stamp,eco/finish.tcl $(FLOW_TCL) $(ECO_WIRE_HOOKS) $(PIN_SLEW_LIBS),$(foreach v,$(ROUTE_SETTINGS) ECO_HOLD_WIRES ECO_FINISH_CALLS ECO_FINISH_REACH ECO_REGION_JOIN,$(v)=$($(v))))
@@ -189,15 +189,39 @@ $(eval $(call eco_round,repair2,repair1,$(ECO_REPAIR_MARGIN),0))
 $(eval $(call eco_parasitics,repair2))
 # The last round times tt too, since sign-off judges hold there and the new entry's scan inputs
 # missed it at tt alone (run 230).
-# Its hold repair aims at 0 ns, not the rounds' -0.001 ns, since its own reroute left an end it had
-# repaired to -0.001 ns at -0.001 ns on sign-off's parasitics (run 231); 5 ps in hand padded 500 ends (run 232).
+# Its hold repair keeps the rounds' -0.001 ns. Its own reroute left one end it had repaired at
+# -0.040 ns at tt on sign-off's parasitics (runs 231 and 240), so the ends stage below pads the
+# ends that still miss. Aimed at 0 ns, the round padded 433 ends that sign-off passes, and one of
+# their nets broke the slew limit (runs 233 and 234); with 5 ps in hand, 500 (run 232).
 ECO_TT_CORNERS = CORNERS="slow fast typ" TYP_LIB=$(subst ss_100C_1v60,tt_025C_1v80,$(SLOW_LIB)) TYP_CORNER=tt_025C_1v80
-ECO_LAST_HOLD_MARGIN = 0.0
-$(eval $(call eco_round,repair3,repair2,$(ECO_REPAIR_MARGIN),1,$(ECO_TT_CORNERS) ECO_HOLD_MARGIN=$(ECO_LAST_HOLD_MARGIN)))
+$(eval $(call eco_round,repair3,repair2,$(ECO_REPAIR_MARGIN),1,$(ECO_TT_CORNERS)))
+$(eval $(call eco_parasitics,$(ECO_LAST_ROUND)))
 
+# The ends stage (eco/ends.tcl): one cell ahead of each end whose hold slack is under
+# ECO_ENDS_HOLD_MARGIN at ss, ff or tt on sign-off's parasitics of the last round, the first of
+# ECO_ENDS_CELLS with which the end meets that margin and keeps ECO_ENDS_SETUP_MARGIN of setup
+# slack. Run 231's last round left 2 ends under 0.02 ns at tt (-0.039 and +0.017 ns by the
+# flow's timer on its finish's parasitics, -0.040 ns by sign-off's), and the next at 0.025 ns: 0.02 ns keeps the stage to the ends
+# that the round's reroute left short.
+ECO_ENDS_HOLD_MARGIN = 0.02
+ECO_ENDS_SETUP_MARGIN = 0.5
+ECO_ENDS_CELLS = sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1
+ECO_ENDS_SETTINGS = ECO_ENDS_HOLD_MARGIN ECO_ENDS_SETUP_MARGIN ECO_ENDS_CELLS
+export $(ECO_ENDS_SETTINGS)
 
-$(ECO_DIR)/eco.odb: $(ECO_DIR)/$(ECO_LAST_ROUND).odb $(ECO_DIR)/finish.sha
-	$(ECO_PNR_ENV) DB_IN=$(ECO_DIR)/$(ECO_LAST_ROUND).odb ECO_FROM=$(ECO_LAST_ROUND) ECO_OUT=eco \
+$(ECO_DIR)/ends.sha: FORCE
+	$(call stamp,eco/ends.tcl flow/eco.tcl $(FLOW_TCL) $(ECO_WIRE_HOOKS) $(PIN_SLEW_LIBS),$(foreach v,$(ECO_ENDS_SETTINGS) $(ROUTE_SETTINGS) ECO_ROUTE_ADJUSTMENT ECO_HOLD_WIRES ECO_REGION_JOIN ECO_TT_CORNERS,$(v)=$($(v))))
+
+$(ECO_DIR)/ends.odb: $(ECO_DIR)/$(ECO_LAST_ROUND).odb $(ECO_DIR)/$(ECO_LAST_ROUND)_signoff/parasitics/$(SLOW_CORNER).spef $(ECO_DIR)/ends.sha
+	$(ECO_PNR_ENV) DB_IN=$(ECO_DIR)/$(ECO_LAST_ROUND).odb ECO_SPEF_DIR=$(ECO_DIR)/$(ECO_LAST_ROUND)_signoff/parasitics SLOW_CORNER=$(SLOW_CORNER) \
+	  FAST_CORNER=$(FAST_CORNER) ECO_OUT=ends ECO_SETUP_MARGIN=$(ECO_REPAIR_MARGIN) ECO_HOLD_MARGIN=$(ECO_ENDS_HOLD_MARGIN) ECO_CLOCK_SLEW= $(ECO_TT_CORNERS) \
+	  /usr/bin/time -f 'ends: %e s, %M kB' $(PNR_RUN) -log $(ECO_DIR)/ends.log eco/ends.tcl \
+	  > /dev/null 2> $(ECO_DIR)/ends.time || { grep -E 'Error|ERROR' $(ECO_DIR)/ends.log | tail -5; tail -3 $(ECO_DIR)/ends.time; exit 1; }
+	@grep '^ends:' $(ECO_DIR)/ends.log
+	@cat $(ECO_DIR)/ends.time
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/ends.odb $(ECO_DIR)/finish.sha
+	$(ECO_PNR_ENV) DB_IN=$(ECO_DIR)/ends.odb ECO_FROM=ends ECO_OUT=eco \
 	  /usr/bin/time -f 'eco finish: %e s, %M kB' $(PNR_RUN) -log $(ECO_DIR)/eco.log eco/finish.tcl \
 	  > /dev/null 2> $(ECO_DIR)/eco.time || { grep -E 'Error|ERROR' $(ECO_DIR)/eco.log | tail -5; tail -3 $(ECO_DIR)/eco.time; exit 1; }
 	@cat $(ECO_DIR)/eco.time

@@ -50,18 +50,18 @@ ftdmx_b_eco,timed_endpoints,45015
 ftdmx_b_eco,wire_length_um,4.46196e+06
 ftdmx_eco,bench_frame_cycles,4635
 ftdmx_eco,bench_lanes,4
-ftdmx_eco,cell_area_um2,623388
+ftdmx_eco,cell_area_um2,620504
 ftdmx_eco,core_area_um2,4.76795e+06
 ftdmx_eco,die_area_um2,4.81684e+06
 ftdmx_eco,eco_frame_lane_cycles,18540
 ftdmx_eco,excepted_endpoints,8
 ftdmx_eco,exceptions,8
 ftdmx_eco,frame_lane_cycles,18540
-ftdmx_eco,hold_slack_ns,0.042095
+ftdmx_eco,hold_slack_ns,0.026491
 ftdmx_eco,max_delays_ns,9.615
 ftdmx_eco,period_ns,9.615
-ftdmx_eco,power_mw,171.574
-ftdmx_eco,setup_slack_ns,0.130933
+ftdmx_eco,power_mw,171.547
+ftdmx_eco,setup_slack_ns,0.126078
 ftdmx_eco,synth_cells,44777
 ftdmx_eco,timed_endpoints,45013
-ftdmx_eco,wire_length_um,4.65835e+06
+ftdmx_eco,wire_length_um,4.65313e+06

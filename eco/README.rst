@@ -77,7 +77,7 @@ Rev A
 2. ``netlist_patch.py`` compares the netlist of the routed database with the patched netlist. Register outputs, input ports and macro outputs keep their names through the flow, so both netlists are simulated on the same 4,096 random values of them, with ``scan_en`` and ``test_mode`` low. A register, clock-gate enable or macro input whose value differs, or that only the patched netlist has, takes its cone from the patched netlist. The copy stops at every net whose values the routed netlist already has, and a load of such a net takes the copy nearest to it, so the new loads spread over the old buffer trees. A copied gate whose endpoints all lie in one of the changed units (``u_seq``, ``u_out``) is named into it, as ``u_seq.eco_g1572``, so that both layouts hold the sequencer's copies in the sequencer's placement region. Nets that are nearly constant on random values are never reused. A false match would fail sign-off's equivalence check against the patched netlist, and every net the edit names must be either new or one of the routed netlist's. Since ``test_mode`` is held low, a reused net may equal the patched netlist's only in that mode: the patched netlists are proved equal to the patched synthesis with ``scan_en`` and ``test_mode`` low, as sign-off holds them, and with ``test_mode`` free the proof of rev B's start netlist was not reached.
 3. ``bin_ready`` reaches the head's clock gate with about 2 ns left once the clock tree's latency is in, and synthesis, which timed with ideal clocks, put it at the head of the enable cones. Every endpoint that ``bin_ready`` reaches (17 of them: the head's clock gate, ``bin_valid``, ``bin_last``, both indices, the store count and its empty flag) is therefore split on it: two copies of its cone, with the port held at 0 and at 1, and a mux of three ``nand2`` beside the endpoint. The mux's select pins take both polarities of the port's first inverted copy from a pair of inverters in the middle of each group of endpoints within 200 um of each other, which also gives the late port a buffer tree of its own. A ``mux2`` takes 0.6 to 0.7 ns from its select at ss, the pair of ``nand2`` about 0.35 ns.
 4. ``functional.tcl`` makes the edit. The new clock gate hangs on the clock net of entry 14's gate, and its branch copies that gate's buffers and inverters (26), so the new flops see the tree of their neighbours. The tree is not rebuilt. The new flops are scan flops like their neighbours and join the core chains by ``scan_plan.py``, which keeps the 15 core chains within one flop of each other (699 or 700 flops). Gates that drive nothing are swept. The new cells are spread by the global placer with every routed cell fixed, those named into the sequencer or the register interface as members of that unit's placement region: the placer keeps every other cell out of a region, and the first edit of release 1.4, without them, left 291 of the patch's cells in a 60 um strip along the sequencer region's west edge at the table column's mouth, where its rounds kept 3 router violations (run 209). The new registers, the new clock gate and the copied branch stay on their templates' places during that placement, so the branch keeps the template's wire lengths (run 162 moved them with the other new cells, and the branch's leaves reached 549 ps of slew at tt). The new cells are buffered on placement estimates, and their setup is repaired there with every other net and cell held (only the patched endpoints are timed, with a 2.5 ns margin for the estimates' optimism). They are legalized with every other cell locked, and the nets that the edit touched lose their wires and are routed again, every other wire as it was. In the edit, the rounds and the finish, a cell that repair adds and that lies in the sequencer's placement region when it is legalized joins the region's group (``REGION_JOIN``, flow/lib.tcl): the buffer on an address pin of twiddle copy 1, whose pins face the sequencer's region, was otherwise legalized 330 um from its pin, over the 0.5 ns pin slew bound (run 214).
-5. Three ECO rounds follow, each on sign-off's parasitics of the round before (``repair.tcl``: the release flow's round in flow/eco.tcl, with setup repair allowed to rebuild cones and the router's own repair price of tools/eco_hooks.tcl). The third repairs slew, load and the setup of failing paths alone, by a few of their cells, since the second round's reroute left one net over its load limit (run 173) and a third round of every repair broke more than it mended (run 174); release 1.4's second round left one end of the output FIFO's read mux 0.274 ns short on sign-off's parasitics, which one resized cell closed (runs 218 and 222). Hold is repaired just under 0 ns, against sign-off's own check with its 50 ps of hold uncertainty from the SDC: at the release's 0.02 ns the router's repair padded ends that met hold for coupling that sign-off does not count (RSZ-9495), and run 175's rounds added 677 hold buffers for 3 ends that missed. The last round times tt as well as ss and ff, since the new entry's scan inputs missed hold at tt alone (run 230). Its own reroute then left one end of entry 15, which it had repaired to the rounds' margin on the parasitics of the round before, at -0.040 ns at tt on sign-off's parasitics (runs 231 and 240), and aimed at 0 ns instead it padded 433 ends that sign-off passes (run 233). So ``ends.tcl`` reads sign-off's parasitics of the last round at the three corners, puts one cell ahead of each end under 0.02 ns of hold at any of them (``insert_buffer -load_pins``, beside the end's pin), the first of ``buf_1`` and three delay cells with which the end meets 0.02 ns and keeps 0.5 ns of setup, and routes as a round does (run 241: two ends, each with a ``buf_1``). Antenna repair and fill end the layout (``finish.tcl``), which also takes up the nets around any violation that the rounds left.
+5. Three ECO rounds follow, each on sign-off's parasitics of the round before (``repair.tcl``: the release flow's round in flow/eco.tcl, with setup repair allowed to rebuild cones and the router's own repair price of tools/eco_hooks.tcl). The third repairs slew, load and the setup of failing paths alone, by a few of their cells, since a third round of every repair broke more than it mended (run 174). Hold is repaired just under 0 ns (-0.001 ns), against sign-off's own check with its 50 ps of hold uncertainty from the SDC. At 0.02 ns the router's repair pads ends that meet hold for coupling that sign-off does not count (RSZ-9495), and at 0 ns the last round padded 433 ends (run 233). The last round times tt as well as ss and ff, since the new entry's scan inputs are nearest to hold at tt. A round times the cells that it resizes on their old wires and then routes their nets again, so its reroute can move an end that it left at its margin: a resized hold buffer's input net came 42 um shorter and one end of entry 15 40 ps earlier at tt (runs/eco_repairs.rst, "The last round's hold"). So ``ends.tcl`` reads sign-off's parasitics of the last round at the three corners and puts one cell ahead of each end under 0.02 ns of hold at any of them (``insert_buffer -load_pins``, beside the end's pin): the first of ``buf_1`` and three delay cells with which the end meets 0.02 ns and keeps 0.5 ns of setup. Its route redoes the two nets of each new cell and, as every round does, the wire of the clock port's net (flow/eco.tcl). Antenna repair and fill end the layout (``finish.tcl``), which also takes up the nets around any violation that the rounds left.
 6. Every detailed route of the edit, the rounds and the finish holds the wires of the nets that it does not change where the router allows (tools/eco_hold_wires.tcl, since the router's option for it is laypnr's own): each net that still has its wires gives way last. In run 175 the router moved the wires of about 5,600 neighbours of the changed nets, 96% of them within 30 um of a new, resized or moved cell in the first round, where the router rips up the nets around those cells' pins to make room; holding them halved that count in a first round (runs 180 and 181).
 
 Rev B

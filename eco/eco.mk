@@ -187,22 +187,17 @@ $(eval $(call eco_round,repair1,edit,$(ECO_REPAIR_MARGIN),0))
 $(eval $(call eco_parasitics,repair1))
 $(eval $(call eco_round,repair2,repair1,$(ECO_REPAIR_MARGIN),0))
 $(eval $(call eco_parasitics,repair2))
-# The last round times tt too, since sign-off judges hold there and the new entry's scan inputs
-# missed it at tt alone (run 230).
-# Its hold repair keeps the rounds' -0.001 ns. Its own reroute left one end it had repaired at
-# -0.040 ns at tt on sign-off's parasitics (runs 231 and 240), so the ends stage below pads the
-# ends that still miss. Aimed at 0 ns, the round padded 433 ends that sign-off passes, and one of
-# their nets broke the slew limit (runs 233 and 234); with 5 ps in hand, 500 (run 232).
+# The last round times tt as well, since the new entry's scan inputs are nearest to hold there.
+# It keeps the rounds' hold margin, and the ends stage below takes up what its reroute moves.
 ECO_TT_CORNERS = CORNERS="slow fast typ" TYP_LIB=$(subst ss_100C_1v60,tt_025C_1v80,$(SLOW_LIB)) TYP_CORNER=tt_025C_1v80
 $(eval $(call eco_round,repair3,repair2,$(ECO_REPAIR_MARGIN),1,$(ECO_TT_CORNERS)))
 $(eval $(call eco_parasitics,$(ECO_LAST_ROUND)))
 
-# The ends stage (eco/ends.tcl): one cell ahead of each end whose hold slack is under
-# ECO_ENDS_HOLD_MARGIN at ss, ff or tt on sign-off's parasitics of the last round, the first of
-# ECO_ENDS_CELLS with which the end meets that margin and keeps ECO_ENDS_SETUP_MARGIN of setup
-# slack. Run 231's last round left 2 ends under 0.02 ns at tt (-0.039 and +0.017 ns by the
-# flow's timer on its finish's parasitics, -0.040 ns by sign-off's), and the next at 0.025 ns: 0.02 ns keeps the stage to the ends
-# that the round's reroute left short.
+# The ends stage (eco/ends.tcl) puts one cell ahead of each end whose hold slack is under
+# ECO_ENDS_HOLD_MARGIN at ss, ff or tt on sign-off's parasitics of the last round. The round
+# times the cells it resizes on their old wires and then routes their nets again, which moved
+# one end of entry 15 by 40 ps at tt (runs/eco_repairs.rst). The next end lies at 0.025 ns (run 241),
+# so 0.02 ns keeps the stage to the ends that the reroute left short.
 ECO_ENDS_HOLD_MARGIN = 0.02
 ECO_ENDS_SETUP_MARGIN = 0.5
 ECO_ENDS_CELLS = sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1

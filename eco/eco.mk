@@ -370,7 +370,20 @@ eco-views: eco-layout
 
 endif
 
-.PHONY: eco-route-report eco-route-check eco-scan-flush eco-xcheck eco-layout-checks eco-place eco-views
+.PHONY: eco-route-report eco-route-check eco-scan-flush eco-xcheck eco-layout-checks eco-place eco-views eco-sram-pin-slew
+
+# Worst slew at the SRAM address and mask pins of the final layout, by the flow's timer on
+# sign-off's parasitics, each corner in a session of its own. It reports; sign-off's electrical
+# check judges the 0.5 ns.
+ECO_SRAM_CORNERS = slow:ss_100C_1v60 typ:tt_025C_1v80 fast:ff_n40C_1v95
+eco-sram-pin-slew:
+	@for pair in $(ECO_SRAM_CORNERS); do \
+	  corner=$${pair%%:*}; name=$${pair#*:}; \
+	  $(PNR_ENV) MACRO_LIBS="$(PIN_SLEW_LIBS)" CORNERS=$$corner SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) \
+	    TYP_LIB=$(subst ss_100C_1v60,tt_025C_1v80,$(SLOW_LIB)) DB_IN=$(ECO_DIR)/eco.odb SPEF=$(ECO_DIR)/eco_signoff/parasitics/$$name.spef \
+	    $(PNR_RUN) -log $(ECO_DIR)/sram_pin_slew_$$corner.log flow/sram_pin_slew.tcl > /dev/null || { tail -3 $(ECO_DIR)/sram_pin_slew_$$corner.log; exit 1; }; \
+	  grep '^sram pins:' $(ECO_DIR)/sram_pin_slew_$$corner.log || exit 1; \
+	done
 
 eco-signoff-revision: eco-layout-checks $(ECO_NETLIST)
 	$(SIGNOFF_RUN) $(ECO_CONFIG) --out build/signoff/$(SIGNOFF_NAME)_eco

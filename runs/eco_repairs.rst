@@ -256,5 +256,82 @@ All runs below are on eight threads in one build, with release 1.2's rev A rebui
    * - 240
      - ``signoff run signoff/ftdmx_eco.toml`` on run 231, stopped after the slack check
      - FAIL slack: hold at ``u_out.g_entry[15].data[21]$_DFF_P_/D``, -0.040 ns at tt and -0.001 ns at ff, both modes
+   * - 241
+     - rev A with the ends stage after the last round (commit 50395f0), ``make REV=A eco-layout`` and ``eco-layout-checks``; the edit and the three rounds of run 231 kept, their stamps unchanged
+     - the ends stage found 2 ends under 0.02 ns (``u_out.g_entry[15].data[21]`` D at -0.039 ns and ``data[26]`` SCD at +0.017 ns at tt) and put a ``buf_1`` beside each; 0 violations after its route and the finish; route gate pass, setup +0.126 ns, hold +0.026 ns on sign-off's parasitics; scan flush (16 chains) and reset check pass; [frozen] table 3,048 added
+   * - 242
+     - ``signoff run signoff/ftdmx_eco.toml --record`` on run 241, in the build, the lock applying
+     - SIGNOFF OPEN, 29 passed; open: goals alone (die area, cells added 3,048, nets rerouted 10,020, all listed). Setup +0.126 ns, hold +0.026 ns (tt, ``u_out.g_entry[15].data[18]`` SCD), power 171.55 mW; electrical passes in both modes at every corner; clock-pin slew 131.13 ps at tt
+   * - 243
+     - ``.ci/run`` from a clean clone of commit f2b02c3, empty HOME
+     - exit 0 in 21.3 minutes. The CI run of that commit had failed after 1,014 s on ``No space left on device``, with the machine's disk full of old build copies, which were deleted
 
-Rev A's ``--release`` run (235) and views (238) were not made on a layout that passes, since none of release 1.4's rev A layouts has passed sign-off but for the listed goals. Rev A's hold in its last round is the open cause: at the rounds' -0.001 ns the round left entry 15's ends a few ps short after its reroute (runs 231 and 240), and at 0 ns or 5 ps it padded hundreds of ends that sign-off does not fail, one of whose nets then broke the slew limit (runs 232 to 234). The next step is one delay cell on each end that still misses after the last round's reroute, by ``insert_buffer -load_pins``, in a scripted stage on the routed database, with the slew of its net repaired.
+The last round's hold
+~~~~~~~~~~~~~~~~~~~~~
+
+The end that the last round left short is ``u_out.g_entry[15].data[21]`` D, on the path from ``g_tile[0].u_tile.u_post.out_word[21]`` through ``rebuffer43686`` and the hold buffer ``hold44497``. Timed at tt by the flow's timer on sign-off's parasitics of each round (run 231's rounds, which run 241 reused):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - ``hold44497``
+     - wire of ``net28443`` (``rebuffer43686`` to ``hold44497``)
+     - load of ``rebuffer43686``
+     - data arrival
+     - hold slack at tt
+   * - second round
+     - ``clkbuf_1``
+     - 245.4 um
+     - 59.8 fF
+     - 3.825 ns
+     - +0.017 ns
+   * - last round
+     - ``buf_2``, same place
+     - 203.2 um
+     - 45.5 fF
+     - 3.784 ns
+     - -0.039 ns
+
+The last round resized ``hold44497`` in place (its log counts 13 cells resized, 10 of them by the hold repair, which found ``data[4]`` SCD of the same entry at -0.023 ns). A round times a resized cell on the wires that it had, and then routes every net on that cell again: ``net28443`` had run 59 um round an obstacle, and its new route came 42 um shorter, so the path arrived 40 ps earlier at tt and the end fell from +0.017 to -0.039 ns at tt and from +0.033 to -0.001 ns at ff. The capture clock of the new entry passes its ``sdlclkp_1`` gate at 0.78 ns of output slew at tt, and the worst hold at tt is at one of the entry's ends in runs 230, 240 and 242. Since only a route shows what the round's reroute changed, the mend is a stage after it (``eco/ends.tcl``) that times the routed wires at the three corners and pads only the ends still under 0.02 ns, with one cell beside the end's pin, so that its own route changes no other signal wire (it routes the clock port's net again, as every round does). Keeping the wires of a net whose cell is resized in place was not tried.
+
+Release 1.4 from a clean clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 244 is ``make signoff`` from a clean clone of commit 065cc41, with build/ a link to an empty folder, on eight threads, in a checkout beside the locked limits, so that the lock check applies. It ended with exit 0 after 191 minutes, with runs 245 to 248 beside it. Release 1.2's rev A, rev A's ECO stage by stage (the edit, the three rounds, the ends stage and the finish) and rev B's layout came out byte for byte as in the build of runs 225 and 241 (their DEFs compared), and the generated signoff/ftdmx_eco_frozen.toml as committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What
+     - Result
+   * - 244
+     - rev A's layout checks
+     - route gate pass (0 router violations, 0 of 64,564 nets unrouted, no antenna net, setup +0.126 ns, hold +0.026 ns on sign-off's parasitics); scan flush pass (16 chains, 764 shifts); reset check pass (400 core cycles, no unknown control sample)
+   * - 244
+     - rev B's start netlist, layout and checks
+     - the start netlist proved equal to the patched synthesis (EQUIVALENT, exit 0); route gate pass (0 router violations, 0 of 58,245 nets unrouted, no antenna net, setup +0.467 ns, hold +0.069 ns); floorplan and scan targets, scan flush (16 chains) and reset check pass
+   * - 244
+     - pin comparisons and proof
+     - 604 pins, 0 differences against rev A after the ECO and against release 1.2's rev B; the two revisions' netlists EQUIVALENT (exit 0)
+   * - 244
+     - ``signoff run signoff/ftdmx_eco.toml``
+     - ``SIGNOFF OPEN ftdmx_eco (not signed off): 30 passed; open: goals``, on the three listed goals alone (die area 4,816,845 um2, cells added 3,048, nets rerouted 10,020); lock pass; its record check finds run 242's figures (setup +0.126 ns, hold +0.026 ns, power 171.55 mW)
+   * - 244
+     - ``signoff run signoff/ftdmx_b_eco.toml``
+     - ``SIGNOFF OPEN ftdmx_b_eco (not signed off): 30 passed; open: goals``, on the listed die-area goal alone; lock pass; its record check finds run 228's figures
+   * - 245
+     - ``signoff run signoff/ftdmx_eco.toml --release`` on run 244, in the same checkout
+     - SIGNOFF FAIL, 30 passed; failed: goals alone (die area, cells added 3,048, nets rerouted 10,020, all listed); the record check finds run 242's figures; 23 minutes
+   * - 246
+     - ``signoff run signoff/ftdmx_b_eco.toml --release`` on run 244, in the same checkout
+     - SIGNOFF FAIL, 30 passed; failed: goals alone (die area, listed); the record check finds run 228's figures (setup +0.468 ns, hold +0.072 ns, power 169.73 mW); 23 minutes
+   * - 247
+     - ``make REV=A eco-views`` on run 244
+     - written in 5 minutes; the views' SDC check passes: the flow's timer reads the writing session's worst slacks, OpenSTA within 1.7 ps of them (hold at ss), at tt reported and not judged; the views' README.rst was copied from this commit's doc/views_eco_a.rst after the run, since the clone's copy still described release 1.3.1's views
+   * - 248
+     - ``.ci/run`` from a clean clone of commit 81e35c7, empty HOME
+     - exit 0 in 22.9 minutes, beside run 244
+
+Run 249 is ``make eco-sram-pin-slew REV=A`` and ``REV=B`` (commit d6b9c76) on run 244's build, the worst slew at the SRAM address and mask pins by the flow's timer on sign-off's parasitics, one corner a session: rev A 0.462 ns at ss (``g_tile[2].u_tile.g_bank[0].u_bank.u_sram/addr0[1]``), 0.277 ns at tt and 0.199 ns at ff; rev B 0.376, 0.215 and 0.151 ns.

@@ -181,12 +181,12 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The constraints and sign-off configurations said that the SRAM address and mask pins were held to 0.5 ns, but the flow read SRAM views without their pin limit, so only the design's 1.5 ns applied. Rev A had 1.489 ns at an address pin at ss, far outside the 0.04 ns to which the macros' tables are characterized.
      - moderate
      - The layouts after the ECO read SRAM Liberty with 0.5 ns on those pins, in repair and in sign-off, which no longer lists them as exceptions (Makefile, ``PIN_SLEW_LIBS``).
-     - sign-off's electrical check with the 0.5 ns copies, seen to fail on release 1.3.1's layouts (runs 204 and 205: 128 and 134 pins over at ss, worst 1.489 and 1.391 ns) and on release 1.4's first rev A (run 214: 3 pins, worst 0.681 ns); no SRAM pin is over it on release 1.4's layouts, in both modes at every corner (runs 224, 228 and 234, runs/eco_repairs.rst)
+     - sign-off's electrical check with the 0.5 ns copies, seen to fail on release 1.3.1's layouts (runs 204 and 205: 128 and 134 pins over at ss, worst 1.489 and 1.391 ns) and on release 1.4's first rev A (run 214: 3 pins, worst 0.681 ns); no SRAM pin is over it on release 1.4's layouts, in both modes at every corner (run 244, runs/eco_repairs.rst), the worst at 0.462 ns in rev A and 0.376 ns in rev B at ss (``make eco-sram-pin-slew``)
    * - W10
      - The sequencer's placement region keeps out every cell that is not a member of its group, and the ECO's copied gates and repair buffers belonged to none. Rev A's edit left 280 of the sequencer's new gates in a strip along the region's west edge at the table column's mouth, where the route kept 3 violations, and a buffer on a twiddle address pin that faces the region stood 330 um from it (0.681 ns at ss). Rev B's floorplan voted 46 of the new gates into the register interface's region, 500 um south, and its route left 968 violations at the same mouth.
      - serious
      - The patch names each copied gate into its unit (``u_seq.eco_gN``), the edit makes those of the sequencer members of its region before placing them, rev B's floorplan labels them by name, and a repair buffer that lies in the sequencer's region when it is legalized joins it (``REGION_JOIN``, flow/lib.tcl; eco/README.rst).
-     - the route gates of both revisions after the ECO (0 violations, runs 221, 225, 226 and 233) and sign-off's routing check and the SRAM pins in its electrical check (runs 228 and 234); run 209 (rev A) and run 210 (rev B) show the failure
+     - the route gates of both revisions after the ECO (0 violations, run 244) and sign-off's routing check and the SRAM pins in its electrical check (run 244); run 209 (rev A) and run 210 (rev B) show the failure
    * - D1
      - After a core reset alone, the core's synchronizer releases one or two ``core_clk`` cycles before the combined handshake reset register, which is clocked by ``cfg_clk``. A slave that takes "core in reset" from the core's own reset accepts a twiddle write at the last ``cfg_clk`` edge of the combined reset and toggles the request, and that same edge clears it. Request and acknowledge then both read 0, so the write is never answered, or is answered OKAY with no effect.
      - serious

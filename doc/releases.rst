@@ -6,7 +6,7 @@ Each release's account as the README gave it at the time, with its commit, runs 
 Release 1.4: the waiting start and the SRAM pin bound
 -----------------------------------------------------
 
-Release 1.4 is release 1.2 with the output FIFO ECO of release 1.3.1 and two repairs in the same ECO: a frame start that waits for the banks keeps its frame (doc/design_review.rst, row W8), and the SRAM address and mask pins are held to 0.5 ns in the layouts after the ECO and their sign-off (row W9). Its first layouts did not route, since the sequencer's placement region kept the patch's gates and repair buffers out (row W10, runs 209 to 216); the mend and the layouts that route clean are runs 217 to 249 (runs/eco_repairs.rst). Its figures come from run 244, ``make signoff`` from a clean clone of commit 065cc41 with build/ a link to an empty folder, on eight threads, which rebuilt both layouts byte for byte as runs 241 (rev A) and 225 (rev B). Rev A: SIGNOFF OPEN on its listed goals alone (die area, cells added, nets rerouted), SIGNOFF FAIL on those alone with ``--release`` (run 245), views written (run 247). Rev B: SIGNOFF OPEN with the die-area goal alone open, SIGNOFF FAIL on that listed goal alone with ``--release`` (run 246). The rev B pin comparisons are clean and the two netlists are equivalent. The README gives the figures.
+Release 1.4 is release 1.2 with the output FIFO ECO of release 1.3.1 and two repairs in the same ECO: a frame start that waits for the banks keeps its frame (doc/design_review.rst, row W8), and the SRAM address and mask pins are held to 0.5 ns in the layouts after the ECO and their sign-off (row W9). Its first layouts did not route, since the sequencer's placement region kept the patch's gates and repair buffers out (row W10, runs 209 to 216); the mend and the layouts that route clean are runs 217 to 250 (runs/eco_repairs.rst). Its figures come from run 244, ``make signoff`` from a clean clone of commit 065cc41 with build/ a link to an empty folder, on eight threads, which rebuilt both layouts byte for byte as runs 241 (rev A) and 225 (rev B). Rev A: SIGNOFF OPEN on its listed goals alone (die area, cells added, nets rerouted), SIGNOFF FAIL on those alone with ``--release`` (run 245), views written (run 247). Rev B: SIGNOFF OPEN with the die-area goal alone open, SIGNOFF FAIL on that listed goal alone with ``--release`` (run 246). The rev B pin comparisons are clean and the two netlists are equivalent. The README gives the figures.
 
 Release 1.3.1: rev B's clock slew and the views' SDCs
 ------------------------------------------------------

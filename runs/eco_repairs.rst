@@ -333,5 +333,8 @@ Run 244 is ``make signoff`` from a clean clone of commit 065cc41, with build/ a 
    * - 248
      - ``.ci/run`` from a clean clone of commit 81e35c7, empty HOME
      - exit 0 in 22.9 minutes, beside run 244
+   * - 250
+     - ``.ci/run`` from a clean clone of commit b209559, empty HOME
+     - exit 0 in 24.2 minutes
 
 Run 249 is ``make eco-sram-pin-slew REV=A`` and ``REV=B`` (commit d6b9c76) on run 244's build, the worst slew at the SRAM address and mask pins by the flow's timer on sign-off's parasitics, one corner a session: rev A 0.462 ns at ss (``g_tile[2].u_tile.g_bank[0].u_bank.u_sram/addr0[1]``), 0.277 ns at tt and 0.199 ns at ff; rev B 0.376, 0.215 and 0.151 ns.
